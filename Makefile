@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 BUILD_DIR ?= build/flow
 NUM_CORES := 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -19,8 +20,8 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 SDC = $(wildcard constraints/*.sdc)
 COMMON = flow/scripts/common.tcl
 
-.PHONY: all synth floorplan place report picture ci clean FORCE
-all: place
+.PHONY: all synth floorplan place report picture cts route eco final signoff ci clean FORCE
+all: final
 
 # content stamps
 # a stage runs again only when the content of one of its inputs changes, so a
@@ -38,6 +39,10 @@ $(eval $(call stamp,scan,$(COMMON) flow/scripts/scan.tcl,$(BUILD_DIR)/2_1_floorp
 $(eval $(call stamp,pdn,$(COMMON) flow/scripts/pdn.tcl,$(BUILD_DIR)/2_2_scan.odb))
 $(eval $(call stamp,place,$(COMMON) $(FLOW_SDC) flow/scripts/place.tcl,$(BUILD_DIR)/2_3_pdn.odb))
 $(eval $(call stamp,report,$(COMMON) $(SDC) flow/scripts/report.tcl,$(BUILD_DIR)/3_place.odb))
+$(eval $(call stamp,cts,$(COMMON) $(FLOW_SDC) flow/scripts/cts.tcl,$(BUILD_DIR)/3_place.odb))
+$(eval $(call stamp,route,$(COMMON) $(FLOW_SDC) flow/scripts/route.tcl,$(BUILD_DIR)/4_cts.odb))
+$(eval $(call stamp,eco,$(COMMON) $(FLOW_SDC) flow/scripts/eco.tcl,$(BUILD_DIR)/5_route.odb))
+$(eval $(call stamp,final,$(COMMON) $(FLOW_SDC) flow/scripts/final.tcl,$(BUILD_DIR)/5_eco.odb))
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -64,6 +69,30 @@ place: $(BUILD_DIR)/3_place.odb
 
 $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sha256
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log; exit $${PIPESTATUS[0]}
+
+# clock trees
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha256
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log; exit $${PIPESTATUS[0]}
+
+# routing, antennas and fill
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sha256
+	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log; exit $${PIPESTATUS[0]}
+
+# timing repair on the routed database
+eco: $(BUILD_DIR)/5_eco.odb
+
+$(BUILD_DIR)/5_eco.odb: $(STAMP_DIR)/eco.sha256
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco.log; exit $${PIPESTATUS[0]}
+
+# final database, netlist, GDS and extracted timing
+final: $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha256
+	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log; exit $${PIPESTATUS[0]}
 
 MODES = func shift bist
 REPORTS = $(foreach mode,$(MODES),$(BUILD_DIR)/reports/3_place_$(mode).txt)

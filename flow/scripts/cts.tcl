@@ -9,12 +9,14 @@ set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 # a buffer at x y (um) that takes the given pins off their net
+# its output net gets a name of its own, since a Verilog netlist can't give a
+# net and an instance the same name
 proc buffer_pins {pins master name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set input_net [[lindex $pins 0] getNet]
   set buffer [odb::dbInst_create $block $master $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm X] connect $output_net

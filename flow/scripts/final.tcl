@@ -12,16 +12,16 @@ set block [ord::get_db_block]
 # database, netlist and DEF
 # these are written before extraction, which drops the router's patches; the
 # netlist leaves out the fill cells, which have no logic
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/final.v
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/6_final.v
 
 # GDS
 # the layout tool finds the LEFs named in its technology file relative to the
 # DEF's folder, so the file is written for that folder; a DEF streamed from
 # elsewhere loses its vias with only a warning; pins go on the kit's pin
 # datatype 2, and the cells' and macros' own GDS replace their abstracts
-set technology $flow_dir/final.lyt
+set technology $flow_dir/6_final.lyt
 exec python3 $flow_home/util/generate_klayout_tech.py \
   --template $platform_dir/sg13g2.lyt --output $technology \
   --lef-files $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
@@ -30,22 +30,22 @@ exec python3 $flow_home/util/generate_klayout_tech.py \
 # the kit's macro GDS holds four empty edge cells of its bit array, which the
 # merge would otherwise report as cells without layout
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_1P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)}
-exec klayout -zz -rd design_name=shadbush_voq -rd in_def=$flow_dir/final.def \
+exec klayout -zz -rd design_name=shadbush_voq -rd in_def=$flow_dir/6_final.def \
   -rd in_files=[list $platform_dir/gds/sg13g2_stdcell.gds $platform_dir/gds/$macro_name.gds] \
-  -rd seal_file= -rd out_file=$flow_dir/final.gds -rd tech_file=$technology -rd layer_map= \
+  -rd seal_file= -rd out_file=$flow_dir/6_final.gds -rd tech_file=$technology -rd layer_map= \
   -r $flow_home/util/def2stream.py >@ stdout 2>@ stderr
 
 # pictures
 set ::env(QT_QPA_PLATFORM) offscreen
 set no_grid {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -resolution 2 {*}$no_grid $report_dir/final_layout.png
-save_image -resolution 8 $report_dir/final_small.png
+save_image -resolution 2 {*}$no_grid $report_dir/6_final_layout.png
+save_image -resolution 8 $report_dir/6_final_small.png
 
 # extracted timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/final.spef
+write_spef $flow_dir/6_final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/final.spef
+  read_spef -corner $corner $flow_dir/6_final.spef
 }
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
@@ -57,7 +57,7 @@ foreach corner {slow fast} {
   puts [format "final: %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner {*}$figures]
 }
 
-utl::redirectFileBegin $report_dir/final.txt
+utl::redirectFileBegin $report_dir/6_final.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3
