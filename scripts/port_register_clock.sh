@@ -137,12 +137,13 @@ else
 fi
 
 # edited databases, functional mode only
-# each case must fail with the line that it expects
+# each case must fail with the line that it expects. Cases take placement
+# parasitics, since a SPEF of the layout does not know their edited nets.
 if [ "$self_test" -eq 1 ]; then
   for case in tests/cases/${check}_*.tcl; do
     name=$(basename "$case" .tcl)
     expected=$(sed -n 's/^# expect: //p' "$case")
-    if ! measure "$name" func "$case" > "$work/$name.summary" \
+    if ! slow_spef='' fast_spef='' measure "$name" func "$case" > "$work/$name.summary" \
         || ! awk 'END { exit NR == 0 }' "$work/$name.func.arrivals"; then
       cat "$work/$name.summary"
       echo "$name: the edited database could not be measured"
