@@ -78,45 +78,6 @@ for {set slot 0} {$slot < 8} {incr slot} {
 }
 set trunk_y [expr {$band_top - 40.0}]
 
-# cells at the macro pins
-# placement leaves each west-facing macro's tie cells and some of its pin
-# buffers east of the back-to-back macro pair, so that their nets cross two
-# macros on Metal5 alone and overflow global routing there; every movable
-# cell on a macro's signal pin that stands behind the macro is set in front of
-# its pin, past the keep-out, and legalized with the trunk; clock pins and
-# nets shared beyond a few pins are left alone
-set moved 0
-foreach macro $macro_list {
-  set box [$macro getBBox]
-  set facing_west [expr {[$macro getOrient] eq "MXR90"}]
-  foreach pin [$macro getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [[$pin getMTerm] getName] in {A_CLK A_BIST_CLK} ||
-        [llength [$net getITerms]] > 4} {
-      continue
-    }
-    set pin_box [$pin getBBox]
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {$inst eq $macro || [$inst isFixed]} {
-        continue
-      }
-      set cell_box [$inst getBBox]
-      set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
-      if {$facing_west && $x > [$box xMax]} {
-        set x [expr {[$box xMin] - round(12.0 * $dbu) - [[$inst getMaster] getWidth]}]
-      } elseif {!$facing_west && $x < [$box xMin]} {
-        set x [expr {[$box xMax] + round(12.0 * $dbu)}]
-      } else {
-        continue
-      }
-      $inst setLocation $x [$pin_box yMin]
-      incr moved
-    }
-  }
-}
-puts "cts: $moved cells set in front of their macro pins"
-
 # macro clock pins
 # the macros' clock pins are kept off the leaf trees and get an early branch
 # after them
@@ -315,6 +276,63 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {tap mean} $means {
     set count [expr {round(($latest - $mean) / $step)}]
     delay_pin [$tap findITerm A] $count [$tap getName]_delay_$round
+    incr added $count
+  }
+  if {$added == 0} {
+    break
+  }
+  update_tree
+}
+
+# port registers
+# the leaf trees spread the registers behind the inputs and ahead of the
+# outputs over more than the specification's 150 ps, so each early one gets
+# buffers ahead of its clock pin until it is within 150 ps of the latest
+set register_data_pins [dict create]
+foreach pin [all_registers -edge_triggered -data_pins] {
+  dict set register_data_pins [get_full_name $pin] 1
+}
+set port_registers [dict create]
+foreach port [all_inputs] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[dict exists $register_data_pins [get_full_name $pin]]} {
+      dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
+      set inst [sta::sta_to_db_inst $cell]
+      if {![[$inst getMaster] isBlock]} {
+        dict set port_registers $inst 1
+      }
+    }
+  }
+}
+set skew_target 0.15
+for {set round 1} {$round <= 3} {incr round} {
+  set latencies [dict get [::clock_arrival::latencies] clk]
+  set arrivals {}
+  foreach pin [dict keys $latencies] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[dict exists $port_registers $inst]} {
+      lappend arrivals [list [expr {[dict get $latencies $pin slow] * 1e9}] $inst]
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set earliest [lindex $arrivals 0 0]
+  set latest [lindex $arrivals end 0]
+  puts [format "cts: port register round %d, %d registers from %.3f to %.3f ns" \
+    $round [llength $arrivals] $earliest $latest]
+  set added 0
+  foreach entry $arrivals {
+    lassign $entry arrival inst
+    if {$arrival >= $latest - $skew_target + 0.02} {
+      break
+    }
+    set count [expr {int(ceil(($latest - $skew_target + 0.03 - $arrival) / $step))}]
+    delay_pin [$inst findITerm CLK] $count clk_port_[$inst getId]_$round
     incr added $count
   }
   if {$added == 0} {

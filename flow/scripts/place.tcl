@@ -178,6 +178,47 @@ for {set strip 0} {$strip < $strips} {incr strip} {
 # a margin on slew and load leaves room for the clock tree and routing
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# cells at the macro pins
+# placement leaves each west-facing macro's tie cells and some of its pin
+# buffers east of the back-to-back macro pair, so that their nets cross two
+# macros on Metal5 alone and overflow global routing there; every movable
+# cell on a macro's signal pin that stands behind the macro is set in front of
+# its pin, past the keep-out, and legalized with the rest; clock pins and
+# nets shared beyond a few pins are left alone
+set dbu [$block getDbUnitsPerMicron]
+set macro_list [lmap cell $macros {sta::sta_to_db_inst $cell}]
+set moved 0
+foreach macro $macro_list {
+  set box [$macro getBBox]
+  set facing_west [expr {[$macro getOrient] eq "MXR90"}]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$pin getMTerm] getName] in {A_CLK A_BIST_CLK} ||
+        [llength [$net getITerms]] > 4} {
+      continue
+    }
+    set pin_box [$pin getBBox]
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro || [$inst isFixed]} {
+        continue
+      }
+      set cell_box [$inst getBBox]
+      set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+      if {$facing_west && $x > [$box xMax]} {
+        set x [expr {[$box xMin] - round(12.0 * $dbu) - [[$inst getMaster] getWidth]}]
+      } elseif {!$facing_west && $x < [$box xMin]} {
+        set x [expr {[$box xMax] + round(12.0 * $dbu)}]
+      } else {
+        continue
+      }
+      $inst setLocation $x [$pin_box yMin]
+      incr moved
+    }
+  }
+}
+puts "place: $moved cells set in front of their macro pins"
 detailed_placement
 
 # timing repair
