@@ -94,6 +94,10 @@ final: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha256
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log; exit $${PIPESTATUS[0]}
 
+# the whole sign-off and the own checks on the final layout
+signoff: $(BUILD_DIR)/6_final.odb
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff_checks.sh
+
 MODES = func shift bist
 REPORTS = $(foreach mode,$(MODES),$(BUILD_DIR)/reports/3_place_$(mode).txt)
 

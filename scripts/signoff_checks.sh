@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow_dir=${FLOW_DIR:-build/flow}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+run_dir=build/signoff/shadbush_voq
+database=$flow_dir/6_final.odb
+summary=build/signoff/summary.txt
+jobs=${NUM_CORES:-4}
+
+for tool in signoff openroad git; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "signoff_checks: $tool is not on PATH"
+    exit 1
+  fi
+done
+if [ ! -f "$database" ]; then
+  echo "signoff_checks: no final database $database"
+  exit 1
+fi
+mkdir -p build/signoff
+
+# the sign-off command
+# its verdict is read from the last line, since an open run also exits with 0
+signoff run signoff/shadbush_voq.toml -j "$jobs" 2>&1 | tee build/signoff/signoff.log
+verdict=$(grep "^SIGNOFF " build/signoff/signoff.log | tail -n 1)
+if [ -z "$verdict" ]; then
+  verdict="SIGNOFF (no verdict line)"
+fi
+
+# own checks
+# each runs on the final layout; a check that fails is failed here unless
+# signoff/pending holds a row under its key
+declare -A results
+own_check() {
+  local key=$1
+  shift
+  echo "== $key: $*"
+  "$@" 2>&1 | tee "build/signoff/$key.log"
+  if [ "${PIPESTATUS[0]}" -eq 0 ]; then
+    results[$key]=pass
+  else
+    results[$key]=fail
+  fi
+}
+
+slow_spef=$(ls "$run_dir"/parasitics/*slow*.spef 2> /dev/null | head -n 1)
+fast_spef=$(ls "$run_dir"/parasitics/*fast*.spef 2> /dev/null | head -n 1)
+spef=()
+if [ -n "$slow_spef" ] && [ -n "$fast_spef" ]; then
+  spef=("$slow_spef" "$fast_spef")
+fi
+
+own_check scan_shift bash scripts/scan_shift.sh --self-test "$database"
+own_check reset_four_state bash scripts/reset_four_state.sh --self-test "$database"
+own_check port_register_skew bash scripts/port_register_clock.sh --self-test "$database" "${spef[@]}"
+own_check current_density openroad -exit -no_splash -threads 4 -python scripts/current_density.py \
+  --self-test "$database" "$run_dir" "$flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
+own_check floorplan_final bash scripts/check_floorplan_cases.sh "$database"
+
+# summary
+status=0
+{
+  echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"
+  echo "$verdict"
+  for key in scan_shift reset_four_state port_register_skew current_density floorplan_final; do
+    row=$(awk -v key="$key" '$1 == key' signoff/pending)
+    if [ "${results[$key]}" = pass ]; then
+      echo "$key pass"
+      if [ -n "$row" ]; then
+        echo "$key: passes, so its row in signoff/pending must go"
+        status=1
+      fi
+    elif [ -n "$row" ]; then
+      echo "$key fail (pending)"
+    else
+      echo "$key fail"
+      status=1
+    fi
+  done
+} | tee "$summary"
+if grep -q "fail$\|must go$" "$summary"; then
+  status=1
+fi
+case $verdict in
+  "SIGNOFF PASS"* | "SIGNOFF OPEN"*) ;;
+  *) status=1 ;;
+esac
+exit $status
