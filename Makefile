@@ -20,8 +20,8 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 SDC = $(wildcard constraints/*.sdc)
 COMMON = flow/scripts/common.tcl
 
-.PHONY: all synth floorplan place report picture cts route eco final signoff ci clean FORCE
-all: final
+.PHONY: all synth floorplan place report picture cts route eco final views signoff ci clean FORCE
+all: final views
 
 # content stamps
 # a stage runs again only when the content of one of its inputs changes, so a
@@ -43,6 +43,7 @@ $(eval $(call stamp,cts,$(COMMON) $(FLOW_SDC) flow/scripts/cts.tcl,$(BUILD_DIR)/
 $(eval $(call stamp,route,$(COMMON) $(FLOW_SDC) flow/scripts/route.tcl,$(BUILD_DIR)/4_cts.odb))
 $(eval $(call stamp,eco,$(COMMON) $(FLOW_SDC) flow/scripts/eco.tcl,$(BUILD_DIR)/5_route.odb))
 $(eval $(call stamp,final,$(COMMON) $(FLOW_SDC) flow/scripts/final.tcl,$(BUILD_DIR)/5_eco.odb))
+$(eval $(call stamp,views,$(FLOW_SDC) flow/scripts/views.tcl $(wildcard $(BUILD_DIR)/6_final.spef),$(BUILD_DIR)/6_final.odb))
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -94,9 +95,22 @@ final: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha256
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log; exit $${PIPESTATUS[0]}
 
+# hand-off views
+# every timing model comes from a session that loads its own corner alone
+VIEWS = $(addprefix $(BUILD_DIR)/handoff/shadbush_voq,.lef .sdc _slow.lib _fast.lib)
+
+views: $(VIEWS)
+
+$(VIEWS) &: $(STAMP_DIR)/views.sha256
+	@mkdir -p $(LOG_DIR)
+	for view in abstract slow fast; do \
+	  VIEW=$$view $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$$view.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
 # the whole sign-off and the own checks on the final layout
-signoff: $(BUILD_DIR)/6_final.odb
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff_checks.sh
+signoff: $(BUILD_DIR)/6_final.odb views
+	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_checks.sh
 
 MODES = func shift bist
 REPORTS = $(foreach mode,$(MODES),$(BUILD_DIR)/reports/3_place_$(mode).txt)

@@ -4,9 +4,8 @@ Shadbush-VOQ Integration Notes
 
 ``shadbush_voq`` is placed as one hard block between the eight link-layer blocks to the north
 and the eight egress reassembly blocks to the south. Its core is about 4:1 with the long edges
-east-west, and the die is about 4,404 um by 1,111 um at the planned cell area. The exact outline
-follows the synthesized area and is fixed at RTL freeze (see *Shadbush-VOQ Specification*,
-section Floorplan). Ports, budgets and protocols are given in *Shadbush-VOQ Interface*.
+east-west, and the die is 4,581.12 um by 1,164.24 um, the outline that the synthesized area gives
+at 48% utilization (see *Shadbush-VOQ Specification*, section Floorplan). Ports, budgets and protocols are given in *Shadbush-VOQ Interface*.
 
 Pins and edges
 ==============
@@ -37,14 +36,14 @@ Pins and edges
      - none
 
 Within a port on the north and south edges the pins follow the order of the port tables in
-*Shadbush-VOQ Interface*, lowest bit westmost. The slot pitch is 535.68 um at the planned
-outline, so port *i* is centred near *x* = 108.48 + 535.68 (*i* + 0.5) um from the die's west
-edge. The LEF view gives the exact pin positions.
+*Shadbush-VOQ Interface*, lowest bit westmost. The slot pitch is 557.76 um, so port *i* is
+centred near *x* = 108.96 + 557.76 (*i* + 0.5) um from the die's west edge. The LEF view gives
+the exact pin positions.
 
 Layers
 ======
 
-Signals inside the block use Metal1 to Metal5. The block's grid uses Metal1 followpins, Metal5
+Signals inside the block use Metal2 to Metal5. The block's grid uses Metal1 followpins, Metal5
 and TopMetal1, so the chip must route nothing on Metal1 to TopMetal1 over the block. TopMetal2 is
 left whole to the chip, for its supply straps and for any routing that crosses the block.
 
@@ -53,10 +52,10 @@ Supply
 
 The block's only supply pins are twelve TopMetal1 pads, 20 um by 20 um, on its centerline
 (*y* = *H* / 2), at *x* = (*k* + 0.5) *W* / 12 for *k* = 0 to 11, where *W* and *H* are the die's
-width and height. VDD is at even *k* and VSS at odd *k*. At the planned outline the pads are
-367.0 um apart, from *x* = 183.5 um (VDD) to *x* = 4,220.5 um (VSS). The chip's TopMetal2 straps
-cross the block north-south, one over each pad, and drop onto it through TopVia2. Each pad must
-be fed by a strap of its own net.
+width and height. VDD is at even *k* and VSS at odd *k*. The pads are 381.76 um apart, from
+*x* = 190.88 um (VDD) to *x* = 4,390.24 um (VSS). The chip's TopMetal2 straps cross the block
+north-south, one over each pad, and drop onto it through TopVia2. Each pad must be fed by a strap
+of its own net.
 
 At 1.25 times the peak workload's power the busiest tap carries about 31 mA and the inner taps
 about 25 mA (*Shadbush-VOQ Specification*, section Power grid). The block's static drop limit
@@ -116,6 +115,25 @@ BIST_CONTROL and BIST_STATUS.
 Hand-off views
 ==============
 
-The block is delivered as GDS, LEF (outline, pins, the twelve supply pads and the obstructions
-of Metal1 to TopMetal1), a Liberty timing model, the final netlist, SPEF and the SDC of each mode,
-together with the grid, IR and electromigration reports.
+``make views`` writes the views from the final layout into the flow's ``handoff`` folder, beside
+the final GDS, netlist and SPEF (``6_final.gds``, ``6_final.v`` and ``6_final.spef``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``shadbush_voq.lef``
+     - outline, pins, the twelve supply pads on TopMetal1, and obstructions of Metal1 to
+       TopMetal1
+   * - ``shadbush_voq_slow.lib``, ``shadbush_voq_fast.lib``
+     - timing models of the ``func`` mode at the slow and fast corner, each written with only
+       its own corner loaded, with the clock insertion delay on ``clk`` and ``lite_clk``
+   * - ``shadbush_voq.sdc``
+     - the ``func`` constraints as the timing tool read them, with every reference resolved
+
+The SDC's port delays refer to the clock pins of registers inside the block, and its case
+analysis and load limits to the macros' pins. It applies to the block's netlist with its SPEF,
+not to the Liberty models. The constraints of the ``shift`` and ``bist`` modes are in the
+repository's ``constraints`` folder.

@@ -808,8 +808,9 @@ No pin is placed on the east edge.
 Layers
 ------
 
-Signals use Metal1 to Metal5. The grid uses Metal1 followpins, Metal5 and TopMetal1. TopMetal2
-belongs to the chip and is not used in the block.
+Signals are routed on Metal2 to Metal5, and Metal1 holds only the cells' own wiring and the
+followpins. The grid uses Metal1 followpins, Metal5 and TopMetal1. TopMetal2 belongs to the chip
+and is not used in the block.
 
 Clock tree
 ==========

@@ -22,8 +22,10 @@ fi
 mkdir -p build/signoff
 
 # the sign-off command
-# its verdict is read from the last line, since an open run also exits with 0
-signoff run signoff/shadbush_voq.toml -j "$jobs" 2>&1 | tee build/signoff/signoff.log
+# its verdict is read from the last line, since an open run also exits with 0;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+# shellcheck disable=SC2086
+signoff run signoff/shadbush_voq.toml -j "$jobs" ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff/signoff.log
 verdict=$(grep "^SIGNOFF " build/signoff/signoff.log | tail -n 1)
 if [ -z "$verdict" ]; then
   verdict="SIGNOFF (no verdict line)"
