@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 BUILD_DIR ?= build/flow
-NUM_CORES := 4
+NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 
 ORFS_HOME = $(abspath $(BUILD_DIR))/orfs

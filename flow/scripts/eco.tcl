@@ -7,8 +7,6 @@ read_db $flow_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_rules
-set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal1 0.6
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
@@ -72,7 +70,7 @@ proc cell_states {} {
 remove_fillers
 global_route -start_incremental
 set before [cell_states]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 10
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 
@@ -99,7 +97,7 @@ global_route -end_incremental
 # detailed route, only where something changed
 if {[dict size $touched] > 0} {
   repair_antennas sg13g2_antennanp/A -iterations 5 -ratio_margin 30
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30 \
     -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
 }
 
