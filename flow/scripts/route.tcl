@@ -75,7 +75,7 @@ if {$overflow > 0 || $setup < -0.6} {
 }
 
 # antennas
-repair_antennas sg13g2_antennanp/A -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 
 # fill
 # plain fill only, because the kit's decap cells break M1.b
