@@ -4,8 +4,10 @@ Shadbush-VOQ Integration Notes
 
 ``shadbush_voq`` is placed as one hard block between the eight link-layer blocks to the north
 and the eight egress reassembly blocks to the south. Its core is about 4:1 with the long edges
-east-west, and the die is 4,581.12 um by 1,164.24 um, the outline that the synthesized area gives
-at 48% utilization (see *Shadbush-VOQ Specification*, section Floorplan). Ports, budgets and protocols are given in *Shadbush-VOQ Interface*.
+east-west. At the planned cell area the die is about 4,404 um by 1,111 um. The synthesized area
+(1.008 mm2 of standard cells) gives the outline that the flow builds, 4,581.12 um by 1,164.24 um
+at 48% utilization (see *Shadbush-VOQ Specification*, section Floorplan). Ports, budgets and
+protocols are given in *Shadbush-VOQ Interface*.
 
 Pins and edges
 ==============
@@ -36,9 +38,9 @@ Pins and edges
      - none
 
 Within a port on the north and south edges the pins follow the order of the port tables in
-*Shadbush-VOQ Interface*, lowest bit westmost. The slot pitch is 557.76 um, so port *i* is
-centred near *x* = 108.96 + 557.76 (*i* + 0.5) um from the die's west edge. The LEF view gives
-the exact pin positions.
+*Shadbush-VOQ Interface*, lowest bit westmost. The slot pitch is 557.76 um on the built outline
+(535.68 um at the planned one), so port *i* is centred near *x* = 108.96 + 557.76 (*i* + 0.5) um
+from the die's west edge. The LEF view gives the exact pin positions.
 
 Layers
 ======
@@ -52,8 +54,9 @@ Supply
 
 The block's only supply pins are twelve TopMetal1 pads, 20 um by 20 um, on its centerline
 (*y* = *H* / 2), at *x* = (*k* + 0.5) *W* / 12 for *k* = 0 to 11, where *W* and *H* are the die's
-width and height. VDD is at even *k* and VSS at odd *k*. The pads are 381.76 um apart, from
-*x* = 190.88 um (VDD) to *x* = 4,390.24 um (VSS). The chip's TopMetal2 straps cross the block
+width and height. VDD is at even *k* and VSS at odd *k*. On the built outline the pads are
+381.76 um apart, from *x* = 190.88 um (VDD) to *x* = 4,390.24 um (VSS), and at the planned one
+367.0 um apart, from *x* = 183.5 um to *x* = 4,220.5 um. The chip's TopMetal2 straps cross the block
 north-south, one over each pad, and drop onto it through TopVia2. Each pad must be fed by a strap
 of its own net.
 
