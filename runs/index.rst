@@ -73,3 +73,12 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 8,016 in 4,964 gcells
      - not run
      - as cts-first
+   * - :doc:`groute-layers` (chosen reserves)
+     - 3ef3979
+     - global route (experiments)
+     - -2.613
+     - -730.9
+     - -0.438 (fast -0.444)
+     - 777 in 694 gcells
+     - not run
+     - 3.020 mm2 placed area with macros, 58%

@@ -75,7 +75,11 @@ if {$overflow > 0 || $setup < -0.6} {
 }
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# the repair reroutes the nets that it changed, and on a global route that still
+# overflows that reroute fought the congestion for over 40 minutes on one thread
+# after the first 775 diodes, so it is told to accept congestion as the global
+# route did
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 
 # fill
 # plain fill only, because the kit's decap cells break M1.b
