@@ -97,7 +97,7 @@ global_route -end_incremental
 # detailed route, only where something changed
 if {[dict size $touched] > 0} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30 \
+  detailed_route -droute_end_iter 30 \
     -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
 }
 

@@ -88,7 +88,7 @@ global_connect
 check_placement
 
 # detailed route
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30 \
+detailed_route -droute_end_iter 30 \
   -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/5_2_antennas.rpt
 
