@@ -11,56 +11,58 @@ BIST and full scan.
 
 ![Placed layout: placement density over the 16 macro columns](doc/images/3_place.png)
 
-The picture is the placed design (placement density, supply nets hidden) of the run
-[place-c40](runs/place-c40.rst).
+The picture is the placed design (placement density, supply nets hidden) of the first full pass
+([first-pass](runs/first-pass.rst)).
 
 ## Targets and results
 
-Figures come from commit 5b09fe4 (CI run from a clean clone, and a whole sign-off run on the same RTL) unless the run named says otherwise. The design is not
-signed off: `make` ends at placement, a first clock tree has been built by its own stage, and
-every check that needs routing or a GDS is open (listed in `signoff/pending`).
+Bench, coverage and mutant figures come from the CI run of commit a20b7c4 (a clean clone, empty
+HOME). Layout figures come from the first full pass, `make signoff` on a clean clone of commit
+f6f5fdf with the routing-stage fixes of commits 3bcfae2, 16f89c2 and a40800c, on 8 threads. The
+design is not signed off: the pass had not finished detailed routing when these figures were
+taken, and every check that needs a routed layout or a GDS is open (listed in `signoff/pending`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, peak workload | at least 95% | 100.0% | bench `+test=workload` |
 | uncontended latency | at most 11 cycles | 9 cycles | bench `+test=latency` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV | placed setup WNS +0.033 ns in `func` and `bist`, +24.27 ns in `shift` (slow corner) | place-c40 |
-| hold, fast and slow corners | 50 ps uncertainty | after the clock tree +0.105 ns slow, +0.020 ns fast (placement parasitics) | cts-first |
-| setup after the clock tree | as above | -0.005 ns (one path), placement parasitics | cts-first |
-| clock skew at the port registers | under 150 ps, slow corner | 259 ps after the first tree | cts-first |
-| global route | no overflow | 8,016 overflows in 4,964 gcells; not detailed-routed | groute-first |
-| macro input hold without delay cells (review R6) | no delay cells at the macro pins | 0 delay cells; macro clock lead 0.76 to 0.85 ns | cts-first |
-| port budgets | 3.2 / 2.9 / 3.6 / 2.9 / 7.1 ns | in the SDC; judged at placement with ideal clocks only | place-c40 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV | placed setup WNS +0.008 ns; after the tree -0.005 ns (placement parasitics); at global route -2.841 ns | first-pass |
+| hold, fast and slow corners | 50 ps uncertainty | after the tree +0.105 ns slow, +0.020 ns fast; at global route -0.331 ns slow, -0.360 ns fast, not yet repaired | first-pass |
+| clock skew at the port registers | under 150 ps, slow corner | 153 ps after the tree (placement parasitics), 135 ps fast | first-pass, `scripts/port_register_clock.sh` |
+| macro input hold without delay cells (review R6) | no delay cells at the macro pins | 0 delay cells; macro clock lead 0.76 to 0.84 ns; macro pins hold +0.105 ns slow, +0.060 ns fast | first-pass |
+| global route | no overflow | 773 overflows in 680 gcells, 402 of them over the slot 3/4 macro pair | first-pass, groute-layers |
+| detailed route, DRC, LVS, antennas | clean | not reached | |
+| timing in every mode with extracted parasitics | all met | not reached | |
+| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` (CI) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` (CI) |
 | gate-level simulation | every run on the synthesized and final netlists | every run passes on the synthesized netlist; no final netlist yet | sign-off `gatesim` |
-| scan shift through every chain | 16 chains | all 16 flush at 20 MHz on the placed netlist (99, and 764 or 765 flip-flops) | `make scan-check` |
-| no control output unknown after reset | four-state simulation | none on the RTL and the placed netlist | `make reset-check` |
+| scan shift through every chain | 16 chains | all 16 flush at 20 MHz on the placed netlist | `make scan-check` (CI) |
+| no control output unknown after reset | four-state simulation | none on the RTL and the placed netlist | `make reset-check` (CI) |
 | size | planned about 32,000 cells | 62,370 cells, 1.008 mm2, at `CELLS_PER_INPUT` = 40 | synth-c64, place-c40 |
-| utilization at the floorplan | 48% at 4:1 | 48.0%, core 4,560.96 x 1,141.56 um | place-c40 |
+| utilization | 48% at the floorplan, 4:1 | 48.0% at the floorplan (core 4,560.96 x 1,141.56 um); 58.0% with macros after the tree | place-c40, first-pass |
 | static IR drop | 2% per rail at 1.25 x peak power | estimate 0.63% (VDD), 0.59% (VSS) at the floorplan | grid-taps |
-| current density | under 70% of the LEF limit | estimate 32% (worst Metal5 strap) at the floorplan | grid-taps |
-| march test on all 16 macros | passes on the final netlist | passes on the RTL and the synthesized netlist (bench `+test=bist`); no final netlist yet | sign-off `bench`, `gatesim` |
-| timing in every mode with extracted parasitics, DRC, LVS, antennas | all met | not run: no routed layout yet | |
+| current density | under 70% of the LEF limit | estimate 32% (worst Metal5 strap) at the floorplan; the own check from the sign-off IR run is written and not yet run on one | grid-taps |
+| march test on all 16 macros | passes on the final netlist | passes on the RTL and the synthesized netlist; no final netlist yet | sign-off `bench`, `gatesim` |
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the design
-review table, the reference model, the full RTL at full size, the self-checking testbench (all
-twelve runs pass on the RTL and on the synthesized netlist, with coverage and both mutant bars
-met), constraints for the `func`, `shift` and `bist` modes, and the flow through placement on
-the designed floorplan (macro columns, pins by edge in port order, the power grid with twelve
-TopMetal1 supply pins, scan replacement and 16 stitched chains), with placed setup timing met,
-the scan flush and the four-state reset check passing on the placed netlist. A first clock tree
-with the early macro branch has been built by `flow/scripts/cts.tcl`, which is not yet part of
-`make`.
+Closed: the specification, interface and integration documents, the design review table, the
+reference model, the full RTL at full size, the self-checking testbench (all twelve runs pass on
+the RTL and on the synthesized netlist, with coverage and both mutant bars met and coverage in
+CI), constraints for the `func`, `shift` and `bist` modes, and the flow as scripted stages in
+`make`: synthesis, floorplan, scan, grid, placement (macro-pin cells relocated there), the clock
+tree (trunk, leaf trees, early macro branch, port-register and `lite_clk` balance), routing,
+ECO, final (GDS, netlist, SPEF) and hand-off views (LEF, Liberty per corner, SDC), and
+`make signoff`, which runs the whole sign-off and the own checks (scan shift, four-state reset,
+port-register clock, current density, floorplan rules) on the final layout.
 
-Open: the clock-tree, routing and final stages in `make` (`cts.tcl`, `route.tcl` and
-`final.tcl` exist and have run once by hand), routing itself (global route overflows on Metal3
-and Metal5 over the slot 3/4 macro pair, because placement draws the egress registers towards
-the middle of the band), clock skew at the port registers (259 ps against 150 ps), fill, GDS,
-the ECO stage, the whole sign-off run, the hand-off views, and the project's own checks of
-port-register skew and current density. Each open item stands in `signoff/pending`. The
+Open: the design has not been routed. Global routing leaves 773 overflows, most of them over the
+slot 3/4 macro pair, where the router gives east-west no capacity, and in the band under it, and
+setup reads -2.841 ns there; the ECO, final and view stages and `make signoff` have not yet run
+on a routed layout, so no sign-off figure of the final layout exists. The port-register skew is
+153 ps against 150 ps, since the tree's balance leaves out the registers that end the scan
+chains. The RTL is not yet ready to freeze: timing after routing may still call for registers
+on the crossbar, grant and BIST-status paths. Each open item stands in `signoff/pending`. The
 locked size limit (`cells = 64000`) is twice the requirements' estimate of 32,000; the design
 comes to 62,370 cells at the smallest legal `CELLS_PER_INPUT`, which the size check allows.
 
@@ -72,25 +74,28 @@ comes to 62,370 cells at the smallest legal `CELLS_PER_INPUT`, which the size ch
 | `tb/` | the self-checking testbench (twelve runs, listed in `design.json`) |
 | `model/` | the Python reference model; `tests/test_model.py` holds it to the documents |
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
-| `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, reports, picture) |
+| `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, clock tree, routing, ECO, final, views, reports, picture) |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, with bad cases in `tests/cases/` |
+| `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, current density, each with bad cases in `tests/cases/`, and `signoff_checks.sh`, which `make signoff` runs |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the reference model's tests, the sign-off checks
-`lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through placement with the flow's own checks (no untimed
-endpoint, no constraint that matches nothing, macros legal, every supply pin connected), the
-early sign-off on the placed database, the floorplan rule check, and the scan and reset checks,
-each own check with its bad cases. It takes about 20 minutes on 4 threads.
+The test command is `bash .ci/run`, which runs `make ci`: the reference model's tests, the
+sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through placement
+with the flow's own checks (no untimed endpoint, no constraint that matches nothing, macros
+legal, every supply pin connected), the early sign-off on the placed database, the floorplan
+rule check, and the scan and reset checks, each own check with its bad cases. It took 15 minutes
+on 8 threads at commit a20b7c4.
 
-`make place` builds the placed database in `build/flow`, `make report` writes timing per mode
-and corner, `make picture` the layout picture, and `make scan-check` and `make reset-check` run
-the scan flush and the four-state reset simulation (Icarus Verilog) on the placed netlist. Stages rerun only when the content of their
-inputs changes.
+`make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
+`eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. `make
+signoff` then runs `signoff run signoff/shadbush_voq.toml` and the own checks on the final
+layout and writes `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. `make report`, `make picture`, `make scan-check` and `make reset-check` work
+on the placed database. The whole flow runs for hours.
 
 Tools used, as installed on the machine: OpenROAD-flow-scripts with the ihp-sg13g2 platform,
-Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest for the model's tests, and the
-`signoff` command, which is the project's sign-off.
+Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest for
+the model's tests, and the `signoff` command, which is the project's sign-off.
