@@ -54,6 +54,14 @@ the logs of the run, slow corner and mode ``func`` unless stated:
    * - global route
      - 773 overflows in 680 gcells; setup WNS -2.841 ns (TNS -1,160), hold WNS -0.331 ns slow
        and -0.360 ns fast; detailed routing starts against the stage's verdict
+   * - antennas at global route
+     - 1,375, then 270 and 10 violations over three rounds (930 diodes, 917 jumpers), then 0
+   * - detailed route
+     - 0 violations after 32 minutes on 8 threads; setup WNS -2.814 ns (TNS -1,179), hold WNS
+       -0.470 ns at both corners (global-route parasitics); 3.025 mm2 with macros, 58%
+   * - ECO, extracted parasitics before repair
+     - setup WNS -2.975 ns slow (TNS -1,140), hold WNS -0.026 ns slow and -0.046 ns fast; the
+       repair was running when this record was written
 
 .. image:: first-pass-congestion.png
 
@@ -72,6 +80,6 @@ macros and 58.0% with them.
 Not reached
 ===========
 
-Detailed routing, the ECO stage, the final stage (GDS, netlist, extraction), the hand-off views,
-the whole sign-off run and the own checks on the final layout had not run when this record was
-written. Every check that needs them stands open in ``signoff/pending``.
+The ECO stage's repair, the final stage (GDS, netlist, extraction), the hand-off views, the
+whole sign-off run and the own checks on the final layout had not finished when this record was
+written. The antenna report after detailed routing was written and not yet read. Every check that needs them stands open in ``signoff/pending``.

@@ -84,10 +84,10 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 3.020 mm2 placed area with macros, 58%
    * - :doc:`first-pass`
      - 3ef3979
-     - routing (in progress)
-     - -2.841 at global route
-     - -1,160
-     - -0.331 (fast -0.360)
+     - detailed route (ECO running)
+     - -2.975 extracted
+     - -1,140
+     - -0.026 (fast -0.046)
      - 773 in 680 gcells
-     - not run
+     - 0 (router)
      - 3.020 mm2 placed area with macros, 58%

@@ -19,8 +19,8 @@ The picture is the placed design (placement density, supply nets hidden) of the 
 Bench, coverage and mutant figures come from the CI run of commit a20b7c4 (a clean clone, empty
 HOME). Layout figures come from the first full pass, `make signoff` on a clean clone of commit
 f6f5fdf with the routing-stage fixes of commits 3bcfae2, 16f89c2 and a40800c, on 8 threads. The
-design is not signed off: the pass had not finished detailed routing when these figures were
-taken, and every check that needs a routed layout or a GDS is open (listed in `signoff/pending`).
+design is not signed off: the pass had routed the design (0 router violations) and was in the
+ECO stage when these figures were taken, and every check that needs a routed layout or a GDS is open (listed in `signoff/pending`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,8 +31,9 @@ taken, and every check that needs a routed layout or a GDS is open (listed in `s
 | clock skew at the port registers | under 150 ps, slow corner | 153 ps after the tree (placement parasitics), 135 ps fast | first-pass, `scripts/port_register_clock.sh` |
 | macro input hold without delay cells (review R6) | no delay cells at the macro pins | 0 delay cells; macro clock lead 0.76 to 0.84 ns; macro pins hold +0.105 ns slow, +0.060 ns fast | first-pass |
 | global route | no overflow | 773 overflows in 680 gcells, 402 of them over the slot 3/4 macro pair | first-pass, groute-layers |
-| detailed route, DRC, LVS, antennas | clean | not reached | |
-| timing in every mode with extracted parasitics | all met | not reached | |
+| detailed route | clean | 0 router violations after 32 minutes, from a global route with 773 overflows | first-pass |
+| DRC, LVS, antennas in the GDS | clean | not reached | |
+| timing in every mode with extracted parasitics | all met | flow's extraction before ECO: setup -2.975 ns, hold -0.026 ns slow, -0.046 ns fast; sign-off not reached | first-pass |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` (CI) |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` (CI) |
 | gate-level simulation | every run on the synthesized and final netlists | every run passes on the synthesized netlist; no final netlist yet | sign-off `gatesim` |
@@ -56,10 +57,10 @@ ECO, final (GDS, netlist, SPEF) and hand-off views (LEF, Liberty per corner, SDC
 `make signoff`, which runs the whole sign-off and the own checks (scan shift, four-state reset,
 port-register clock, current density, floorplan rules) on the final layout.
 
-Open: the design has not been routed. Global routing leaves 773 overflows, most of them over the
+Open: the routed design misses setup by about 3 ns. Global routing leaves 773 overflows, most of them over the
 slot 3/4 macro pair, where the router gives east-west no capacity, and in the band under it, and
-setup reads -2.841 ns there; the ECO, final and view stages and `make signoff` have not yet run
-on a routed layout, so no sign-off figure of the final layout exists. The port-register skew is
+setup reads -2.841 ns there; detailed routing then finished without violations, but the ECO,
+final and view stages and `make signoff` had not finished on it, so no sign-off figure of the final layout exists. The port-register skew is
 153 ps against 150 ps, since the tree's balance leaves out the registers that end the scan
 chains. The RTL is not yet ready to freeze: timing after routing may still call for registers
 on the crossbar, grant and BIST-status paths. Each open item stands in `signoff/pending`. The
