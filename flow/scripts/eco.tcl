@@ -32,17 +32,15 @@ if {[info exists ::env(SIGNOFF_PARASITICS)]} {
   if {[llength $slow_spef] != 1 || [llength $fast_spef] != 1} {
     error "eco: no single SPEF per corner in $::env(SIGNOFF_PARASITICS)"
   }
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_dir/5_eco_input.spef
-  set slow_spef $flow_dir/5_eco_input.spef
-  set fast_spef $flow_dir/5_eco_input.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/5_eco_input.spef
+  }
 }
-proc read_parasitics {} {
-  read_spef -corner slow $::slow_spef
-  read_spef -corner fast $::fast_spef
-}
-read_parasitics
 
 # slack per corner, with the stage's name
 proc report_slack {stage} {
@@ -69,19 +67,17 @@ proc cell_states {} {
 }
 
 # repair
-# the resizer builds its buffer trees from the parasitics' source: on a routed
-# database that is the global route, which it rebuilds from the stored guides,
-# and on this layout one of them misses a load (RSZ-0074 at _151483_/Y); the
-# placement source makes it buffer on Steiner trees instead, while the timing
-# of every net that the repair leaves alone stays on the extracted parasitics
-# read again below
-estimate_parasitics -placement
-read_parasitics
-report_slack placement_source
 remove_fillers
 global_route -start_incremental
 set before [cell_states]
-repair_timing -setup -repair_tns 10
+# on a routed database repair_timing takes its parasitics' source as detailed
+# routing and builds its buffer trees from the global routes that it rebuilds
+# from the stored guides; on this layout one of them misses a load (RSZ-0074 at
+# _151483_/Y, net _076000_) and stops the repair at its first move, so the
+# setup repair sizes, swaps pins, clones and splits loads, and does not
+# rebuffer (a stage estimate of the placement source is overridden by the
+# command itself and then stops it with EST-0104)
+repair_timing -setup -repair_tns 10 -skip_buffering
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 
