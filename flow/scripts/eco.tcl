@@ -74,10 +74,10 @@ set before [cell_states]
 # routing and builds its buffer trees from the global routes that it rebuilds
 # from the stored guides; on this layout one of them misses a load (RSZ-0074 at
 # _151483_/Y, net _076000_) and stops the repair at its first move, so the
-# setup repair sizes, swaps pins, clones and splits loads, and does not
-# rebuffer (a stage estimate of the placement source is overridden by the
-# command itself and then stops it with EST-0104)
-repair_timing -setup -repair_tns 10 -skip_buffering
+# setup repair sizes, swaps pins and clones, and neither rebuffers nor removes
+# buffers, the two moves that build such trees (a stage estimate of the
+# placement source is overridden by the command and then stops it with EST-0104)
+repair_timing -setup -repair_tns 10 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 
