@@ -101,8 +101,18 @@ foreach net [dict keys $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# detailed route, only where something changed
+# detailed route
+# the router stopped reading the wires that it had itself written on nets
+# untouched by the repair (DRT-1010, a non-orthogonal wire, on 66 nets at
+# off-grid macro and port pins, and DRT-1231 at four cell pins), so every
+# signal wire is removed and the whole layout is routed again from its guides;
+# the antenna repair then runs on the global routes as in the routing stage
 if {[dict size $touched] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_route -droute_end_iter 30 \
     -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
