@@ -52,6 +52,14 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, and the tester then drives both resets as inputs timed to the shift clock"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]",
+  "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+  "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "registers are selected by addr[11:2] and every writable field lies in byte 0, so the register file ignores addr[1:0], wdata[31:8] and wstrb[3:1] (interface description, AXI4-Lite slave)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
