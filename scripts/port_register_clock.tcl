@@ -34,67 +34,19 @@ foreach clock [all_clocks] {
   }
 }
 
-# registers, their clock pins and their data pins
-# the macros sit on an early clock branch by design and are no port registers
+# port registers and their clock pins
 set clock_pin [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-    dict set clock_pin [get_full_name $cell] $pin
-  }
-}
-if {[dict size $clock_pin] == 0} {
-  error "no edge-triggered register found"
-}
-set data_pin [dict create]
-foreach pin [all_registers -edge_triggered -data_pins] {
-  dict set data_pin [get_full_name $pin] 1
-}
-foreach pin [all_registers -edge_triggered -async_pins] {
-  dict unset data_pin [get_full_name $pin]
-}
-
-# port registers
-# an input's are the registers whose data pins its timing paths reach first, and
-# an output's the registers that start its paths, through port buffers or logic
-# alike. A port that case analysis holds constant reaches none, and neither does
-# a reset that reaches only asynchronous pins.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
+  dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
 }
 set served [dict create]
 set unregistered {}
-proc note_registers {port pins direction} {
-  global clock_pin data_pin served
-  set found 0
-  foreach pin $pins {
-    if {$direction eq "input" && ![dict exists $data_pin [get_full_name $pin]]} {
-      continue
-    }
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $clock_pin $name]} {
-      dict lappend served $name $port
-      incr found
-    }
+dict for {port registers} [port_registers] {
+  if {[llength $registers] == 0} {
+    lappend unregistered $port
   }
-  return $found
-}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports} {
-    continue
-  }
-  if {[note_registers $name [get_fanout -from $port -endpoints_only -flat] input] == 0} {
-    lappend unregistered $name
-  }
-}
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  if {[note_registers $name [get_fanin -to $port -startpoints_only -flat] output] == 0} {
-    lappend unregistered $name
+  foreach name $registers {
+    dict lappend served $name $port
   }
 }
 puts "port_register_clock: mode $mode, [dict size $served] port registers"

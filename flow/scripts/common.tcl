@@ -70,6 +70,62 @@ proc check_constraints {} {
   }
 }
 
+# port registers
+# an input's are the registers whose data pins its timing paths reach first, and
+# an output's the registers that start its paths, through port buffers or logic
+# alike. A port that case analysis holds constant reaches none, and neither does
+# a reset that reaches only asynchronous pins. The macros sit on an early clock
+# branch by design and are no port registers. Every port but the clock sources
+# is a key, with the names of its registers.
+proc port_registers {} {
+  set registers [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  set data_pins [dict create]
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+  }
+  foreach pin [all_registers -edge_triggered -async_pins] {
+    dict unset data_pins [get_full_name $pin]
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+
+  set found [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    dict set found $name {}
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set register [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $data_pins [get_full_name $pin]] && [dict exists $registers $register]} {
+        dict lappend found $name $register
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    dict set found $name {}
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set register [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $registers $register]} {
+        dict lappend found $name $register
+      }
+    }
+  }
+  return [dict map {port names} $found {lsort -unique $names}]
+}
+
 # routing layers and parasitics
 # signals stay on Metal2 to Metal5, because TopMetal1 carries the grid and
 # TopMetal2 belongs to the chip

@@ -1,6 +1,19 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $flow_dir/3_place.odb
+
+# port registers of every sign-off mode
+# read_sdc only adds to the constraints in force, so each mode's are dropped
+# with sta::clear_sta before the next mode and the stage's own are read
+set port_registers [dict create]
+foreach mode {func shift bist} {
+  read_constraints constraints/shadbush_voq_$mode.sdc
+  foreach name [concat {*}[dict values [port_registers]]] {
+    dict set port_registers $name 1
+  }
+  sta::clear_sta
+}
+puts "cts: [dict size $port_registers] port registers over the modes func, shift and bist"
 read_constraints $flow_sdc
 set_routing_rules
 set block [ord::get_db_block]
@@ -287,59 +300,45 @@ for {set round 1} {$round <= 3} {incr round} {
 # port registers
 # the leaf trees spread the registers behind the inputs and ahead of the
 # outputs over more than the specification's 150 ps, so each early one gets
-# buffers ahead of its clock pin until it is within 150 ps of the latest
-set register_data_pins [dict create]
-foreach pin [all_registers -edge_triggered -data_pins] {
-  dict set register_data_pins [get_full_name $pin] 1
-}
-set port_registers [dict create]
-foreach port [all_inputs] {
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    if {[dict exists $register_data_pins [get_full_name $pin]]} {
-      dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
-    }
-  }
-}
-foreach port [all_outputs] {
-  foreach pin [get_fanin -to $port -startpoints_only -flat] {
-    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
-      set inst [sta::sta_to_db_inst $cell]
-      if {![[$inst getMaster] isBlock]} {
-        dict set port_registers $inst 1
+# buffers ahead of its clock pin until it is within 150 ps of the latest of its
+# clock
+set skew_target 0.15
+proc balance_port_registers {first last} {
+  for {set round $first} {$round <= $last} {incr round} {
+    set added 0
+    dict for {clock latencies} [::clock_arrival::latencies] {
+      set arrivals {}
+      dict for {pin corners} $latencies {
+        if {[dict exists $::port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+          lappend arrivals [list [expr {[dict get $corners slow] * 1e9}] [[sta::sta_to_db_pin $pin] getInst]]
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      set arrivals [lsort -real -index 0 $arrivals]
+      set earliest [lindex $arrivals 0 0]
+      set latest [lindex $arrivals end 0]
+      puts [format "cts: port register round %d, %s, %d registers from %.3f to %.3f ns" \
+        $round $clock [llength $arrivals] $earliest $latest]
+      foreach entry $arrivals {
+        lassign $entry arrival inst
+        if {$arrival >= $latest - $::skew_target + 0.02} {
+          break
+        }
+        set count [expr {int(ceil(($latest - $::skew_target + 0.03 - $arrival) / $::step))}]
+        delay_pin [$inst findITerm CLK] $count clk_port_[$inst getId]_$round
+        incr added $count
       }
     }
-  }
-}
-set skew_target 0.15
-for {set round 1} {$round <= 3} {incr round} {
-  set latencies [dict get [::clock_arrival::latencies] clk]
-  set arrivals {}
-  foreach pin [dict keys $latencies] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[dict exists $port_registers $inst]} {
-      lappend arrivals [list [expr {[dict get $latencies $pin slow] * 1e9}] $inst]
-    }
-  }
-  set arrivals [lsort -real -index 0 $arrivals]
-  set earliest [lindex $arrivals 0 0]
-  set latest [lindex $arrivals end 0]
-  puts [format "cts: port register round %d, %d registers from %.3f to %.3f ns" \
-    $round [llength $arrivals] $earliest $latest]
-  set added 0
-  foreach entry $arrivals {
-    lassign $entry arrival inst
-    if {$arrival >= $latest - $skew_target + 0.02} {
+    if {$added == 0} {
       break
     }
-    set count [expr {int(ceil(($latest - $skew_target + 0.03 - $arrival) / $step))}]
-    delay_pin [$inst findITerm CLK] $count clk_port_[$inst getId]_$round
-    incr added $count
+    update_tree
   }
-  if {$added == 0} {
-    break
-  }
-  update_tree
 }
+
+balance_port_registers 1 3
 
 # macro branch
 # each slot's four macro clock pins hang on one buffer beside them, fed from
@@ -434,6 +433,12 @@ for {set round 1} {$round <= 3} {incr round} {
   delay_pin [lindex [$lite_net getITerms] 0] $count lite_clk_delay_$round
   update_tree
 }
+
+# port registers, last trim
+# the macro branches move the port registers by some 20 ps after the first
+# balance, as much as its margin, so the early ones are brought up again once
+# the trees are finished
+balance_port_registers 4 6
 
 # constraints on the built tree
 # port budgets now count from the tree's mean arrival; the march test and
