@@ -60,8 +60,8 @@ the logs of the run, slow corner and mode ``func`` unless stated:
      - 0 violations after 32 minutes on 8 threads; setup WNS -2.814 ns (TNS -1,179), hold WNS
        -0.470 ns at both corners (global-route parasitics); 3.025 mm2 with macros, 58%
    * - ECO, extracted parasitics before repair
-     - setup WNS -2.975 ns slow (TNS -1,140), hold WNS -0.026 ns slow and -0.046 ns fast; the
-       repair was running when this record was written
+     - setup WNS -2.975 ns slow (TNS -1,140, 1,524 endpoints), hold WNS -0.026 ns slow and
+       -0.046 ns fast
 
 .. image:: first-pass-congestion.png
 
@@ -77,9 +77,174 @@ graph, where the registers that end the scan chains reach no timed output, so th
 out. The fast corner reads 135 ps. Utilization after the tree is 41.2% of the core less the
 macros and 58.0% with them.
 
-Not reached
-===========
+ECO and final stages
+====================
 
-The ECO stage's repair, the final stage (GDS, netlist, extraction), the hand-off views, the
-whole sign-off run and the own checks on the final layout had not finished when this record was
-written. The antenna report after detailed routing was written and not yet read. Every check that needs them stands open in ``signoff/pending``.
+The ECO stage stopped three times on the routed database, each fixed in a commit of its own
+and rerun with ``make`` from the same build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - commit
+     - stop and fix
+   * - c45eee1, b2a1d59
+     - ``repair_timing`` takes detailed routing as its parasitics' source on a routed database and
+       rebuilds buffer trees from the global routes that it restores from the stored guides. One
+       of them misses a load (RSZ-0074 at ``_151483_/Y``), and an estimate on the placement
+       source beforehand is overridden by the command and then stops it (EST-0104). The setup
+       repair now sizes, swaps pins and clones, with neither rebuffering nor buffer removal
+   * - a0cbc73
+     - buffer removal built the same tree; it is left out too
+   * - b5e4e33
+     - after the repair, the router refused the wires that it had itself written on untouched
+       nets (DRT-1010, a non-orthogonal wire, on 66 nets at off-grid macro and port pins, and
+       DRT-1231 at four cell pins); every signal wire is now removed and the layout is routed
+       again from its guides
+
+The last run of the stage, from the extracted parasitics of the routed layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - result
+   * - setup repair (10% of the failing endpoints)
+     - 323 cells sized up and 65 pin swaps; setup WNS -2.975 to -1.703 ns, TNS -1,140 to -12.6 ns
+       on the resizer's figures; RSZ-0062, not every violation repaired
+   * - hold repair (margin 0.03 ns)
+     - 45 buffers; hold WNS -0.046 to +0.033 ns
+   * - antennas on the global routes
+     - 400, then 389 and 7 violations, then 0 (887 diodes)
+   * - detailed route of the whole layout
+     - 0 violations after 42 minutes on 8 threads; 98 nets still break the flow's antenna check
+       (``check_antennas``)
+   * - final stage, flow's extraction
+     - setup WNS -1.895 ns slow (TNS -25.4 ns), hold WNS +0.037 ns slow and -0.029 ns fast;
+       ``lite_clk`` setup -0.241 ns at ``u_csr.axil_rdata[2]``; the reset recovery paths, -0.199
+       ns before the ECO, meet by +0.347 ns; 3.032 mm2 with macros, 58%
+
+.. image:: first-pass-routed.png
+
+The routed layout of the final stage (supply grid shown): the macro columns stand against the
+north edge, and the south band under them carries the crossbar in Metal3 and Metal5.
+
+Worst paths after the ECO
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - endpoint
+     - slack (ns)
+     - cause
+   * - ``g_input[4].u_buffer.u_bank1.u_macro/A_ADDR[2]``
+     - -1.895
+     - ``_147915_`` (sg13g2_nand4_1, no larger size in the library) drives 0.312 pF, slew 5.5 ns
+   * - ``g_input[3].u_buffer.u_bank1.u_macro/A_ADDR[7]``
+     - -1.671
+     - ``_183665_`` (sg13g2_nand4_1) drives a net of 692 um half-perimeter routed over 1,343 um
+   * - ``g_output[2].u_egress.out_eoc`` (D)
+     - -0.953
+     - crossbar word to the output register
+   * - ``u_mbist_ctrl.bist_fail[14]`` (D)
+     - -0.557
+     - BIST status across the block to the west control column
+   * - ``u_csr.axil_rdata[2]`` (D, ``lite_clk``)
+     - -0.241
+     - register file read mux
+
+Each of the worst nets is driven by a single weak gate and routed 1.9 to 3.8 times its
+half-perimeter: on the routed database, ``_105746_`` 692 to 1,343 um, ``_072728_`` 646 to
+1,547 um, ``_019074_`` 489 to 1,862 um (across the slot 6/7 macro pair), ``net42115`` 907 to
+1,755 um. Placement saw them at their half-perimeter and met timing, so the detours of the
+congested band are the cause, and only buffering (left out of the ECO, above) or a placement
+that keeps each slot's logic off the far side of a macro pair can mend them.
+
+Sign-off of the final layout
+============================
+
+``make signoff`` then ran the whole sign-off on the final layout (commit b5e4e33, 8 jobs): the
+GDS, the final netlist and the database of the final stage, all three modes and every corner,
+with the command's own extraction. Checks that pass there: design, size, structure (apart from
+the 31 unread AXI4-Lite inputs, listed since under ``[[allow]]``), equivalence and ``rtl``,
+crossings, bench, coverage, mutants, gate-level simulation on the final netlist, placement,
+macros, grid, routing, power, IR drop, corners, parasitics, ``sdc``, ``constrained``,
+``exceptions`` and LVS (the macros as black boxes). The checks that fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - check
+     - result
+   * - slack
+     - setup -2.637 ns in ``func`` (1,334 of 24,426 endpoints, 263.7 ns in all) and -1.639 ns
+       in ``bist`` (at ``u_csr.axil_rdata[2]``); recovery -0.063 ns (7 endpoints of
+       ``g_input[0]``); hold -0.010 ns at one register of ``g_input[4]`` at every corner, and
+       -0.243 ns from ``rst_n`` to the core reset synchronizer in ``shift``
+   * - electrical
+     - slow corner: slew over the limit at 130 pins (worst 6.16 ns at ``place40937/A``), load
+       over 300 fF at 63 pins (worst 581 fF at ``_190060_/Y``), fanout 16 against 8 at 7 leaf
+       clock buffers (``clkbuf_0_g_input[0].u_read.bus_clk`` and others)
+   * - clocks
+     - clock slew 273 ps against 150 ps at 19 clock pins of the register file, typical corner
+   * - antenna
+     - 98 nets, worst cumulative ratio 745 on Metal4 at ``net42739`` (limit 200)
+   * - drc
+     - the rule decks were still running when this record was written
+
+Violations by class
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - class
+     - count
+     - worst
+   * - setup (sign-off, ``func``)
+     - 1,334 endpoints
+     - -2.637 ns
+   * - setup (sign-off, ``bist``)
+     - 1,350 endpoints
+     - -1.639 ns
+   * - hold
+     - 1 endpoint, and 3 from ``rst_n`` in ``shift``
+     - -0.010 ns; -0.243 ns in ``shift``
+   * - recovery
+     - 7 endpoints
+     - -0.063 ns
+   * - slew
+     - 130 pins
+     - 6.16 ns against 2.51 ns
+   * - load
+     - 63 pins
+     - 581 fF against 300 fF
+   * - fanout
+     - 7 clock buffers
+     - 16 against 8
+   * - clock slew
+     - 19 pins
+     - 273 ps against 150 ps
+   * - antenna
+     - 98 nets
+     - ratio 745 against 200
+   * - global-route overflow
+     - 680 gcells
+     - 773 overflows, 402 over the slot 3/4 macro pair
+   * - port-register skew (own check, after the tree)
+     - 938 registers
+     - 153 ps against 150 ps
+   * - DRC
+     - not finished
+     - not finished
+
+A first sign-off of the routed layout before the ECO (``5_route.odb`` taken as the final
+database, in a scratch folder, on 4 jobs) was stopped once this run had passed it. Up to then
+it had shown the same classes: 120 antenna nets, and structure, equivalence, crossings, grid and
+placement passing.

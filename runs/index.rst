@@ -84,10 +84,10 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 3.020 mm2 placed area with macros, 58%
    * - :doc:`first-pass`
      - 3ef3979
-     - detailed route (ECO running)
-     - -2.975 extracted
-     - -1,140
-     - -0.026 (fast -0.046)
+     - whole sign-off of the final layout
+     - -2.637 sign-off (flow -1.895)
+     - -263.7
+     - -0.010 (shift -0.243)
      - 773 in 680 gcells
-     - 0 (router)
-     - 3.020 mm2 placed area with macros, 58%
+     - running
+     - 3.032 mm2 with macros, 58%
