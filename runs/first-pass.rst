@@ -195,7 +195,8 @@ macros, grid, routing, power, IR drop, corners, parasitics, ``sdc``, ``constrain
    * - antenna
      - 98 nets, worst cumulative ratio 745 on Metal4 at ``net42739`` (limit 200)
    * - drc
-     - the rule decks were still running when this record was written
+     - the well deck had finished with 3,612 NW.b1 markers (n-well spacing); the other decks were
+       still running when this record was written
 
 Violations by class
 ===================
@@ -240,9 +241,9 @@ Violations by class
    * - port-register skew (own check, after the tree)
      - 938 registers
      - 153 ps against 150 ps
-   * - DRC
-     - not finished
-     - not finished
+   * - DRC (well deck only)
+     - 3,612 markers
+     - NW.b1; the other decks not finished
 
 A first sign-off of the routed layout before the ECO (``5_route.odb`` taken as the final
 database, in a scratch folder, on 4 jobs) was stopped once this run had passed it. Up to then

@@ -89,5 +89,5 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - -263.7
      - -0.010 (shift -0.243)
      - 773 in 680 gcells
-     - running
+     - NW.b1 3,612 (well deck; rest running)
      - 3.032 mm2 with macros, 58%

@@ -38,7 +38,7 @@ not signed off: the open checks stand in `signoff/pending`.
 | detailed route | clean | 0 router violations, after the routing stage (32 minutes) and after the ECO (42 minutes) | first-pass |
 | antennas | clean | 98 nets, worst cumulative ratio 745 on Metal4 (limit 200) | sign-off `antenna` |
 | slew, load, fanout | Liberty limits | slew over at 130 pins, load over at 63, fanout 16 against 8 at 7 leaf clock buffers (slow corner) | sign-off `electrical` |
-| DRC | clean | running when these figures were taken | sign-off `drc` |
+| DRC | clean | the well deck: 3,612 NW.b1 markers (n-well spacing); the other decks were running when these figures were taken | sign-off `drc` |
 | LVS | clean | clean (the macros as black boxes) | sign-off `lvs` |
 | static IR drop | 2% per rail at 1.25 x peak power | passes | sign-off `ir` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` (CI) |
