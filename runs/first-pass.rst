@@ -173,7 +173,10 @@ with the command's own extraction. Checks that pass there: design, size, structu
 the 31 unread AXI4-Lite inputs, listed since under ``[[allow]]``), equivalence and ``rtl``,
 crossings, bench, coverage, mutants, gate-level simulation on the final netlist, placement,
 macros, grid, routing, power, IR drop, corners, parasitics, ``sdc``, ``constrained``,
-``exceptions`` and LVS (the macros as black boxes). The checks that fail:
+``exceptions``, DRC and LVS (the macros as black boxes; the run does not check density). From
+the ECO stage through the sign-off, ``make`` took 134 minutes, and the run wrote
+``runs/signoff.csv``. The checks
+that fail:
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +197,6 @@ macros, grid, routing, power, IR drop, corners, parasitics, ``sdc``, ``constrain
      - clock slew 273 ps against 150 ps at 19 clock pins of the register file, typical corner
    * - antenna
      - 98 nets, worst cumulative ratio 745 on Metal4 at ``net42739`` (limit 200)
-   * - drc
-     - the well deck had finished with 3,612 NW.b1 markers (n-well spacing); the other decks were
-       still running when this record was written
 
 Violations by class
 ===================
@@ -238,14 +238,31 @@ Violations by class
    * - global-route overflow
      - 680 gcells
      - 773 overflows, 402 over the slot 3/4 macro pair
-   * - port-register skew (own check, after the tree)
-     - 938 registers
-     - 153 ps against 150 ps
-   * - DRC (well deck only)
-     - 3,612 markers
-     - NW.b1; the other decks not finished
+   * - port-register skew (own check, final layout)
+     - ``clk`` port registers
+     - 242 ps against 150 ps (153 ps after the tree)
+
+Own checks on the final layout
+------------------------------
+
+``make signoff`` ran the project's checks after the sign-off, each with its bad case failing as
+expected:
+
+.. code-block:: text
+
+   scan_shift: 3 passed, 0 failed
+   reset_four_state: 3 passed, 0 failed
+   port_register_clock: design FAIL, slow-corner port-register skew 242 ps, over 150 ps
+   port_register_clock: utilization 41.5% of the core less macros ..., 58.2% with macros
+   VDD: worst IR drop 3.77 mV ... in the run, 4.72 mV at 1.25 times the workload's power
+   VSS: worst IR drop 4.37 mV ... in the run, 5.47 mV at 1.25 times the workload's power
+   worst strap: Metal1 at (2343.70, 272.16) on VDD, 26.2% of the LEF limit
+   worst via: TopVia1 at (4014.21, 576.24) on VDD, 8.6% of the LEF limit
+   check_floorplan: .../6_final.odb: pass
+
+The port-register spread grew from 153 ps after the tree to 242 ps on the routed layout
+(earliest ``g_input[0].u_ingress.beat_valid``, latest ``g_output[4].u_egress.out_data[26]``).
 
 A first sign-off of the routed layout before the ECO (``5_route.odb`` taken as the final
-database, in a scratch folder, on 4 jobs) was stopped once this run had passed it. Up to then
-it had shown the same classes: 120 antenna nets, and structure, equivalence, crossings, grid and
-placement passing.
+database, in a scratch folder, on 4 jobs) was stopped once the run above had passed it. Up to
+then it had shown the same classes, with 120 antenna nets.

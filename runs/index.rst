@@ -89,5 +89,14 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - -263.7
      - -0.010 (shift -0.243)
      - 773 in 680 gcells
-     - NW.b1 3,612 (well deck; rest running)
+     - 0 (sign-off; density not checked)
      - 3.032 mm2 with macros, 58%
+   * - :doc:`groute-slots` (scripts unchanged; core at 42%)
+     - 3ef3979
+     - global route (experiments)
+     - -2.311; -3.691
+     - -979.9; -315.1
+     - not judged (no tree)
+     - 378 in 367 gcells; 19
+     - not run
+     - core 4,560.96 x 1,141.56 um; 4,888.32 x 1,217.16 um

@@ -31,25 +31,25 @@ not signed off: the open checks stand in `signoff/pending`.
 | clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV | placed setup WNS +0.008 ns; sign-off after the ECO -2.637 ns in `func` (1,334 endpoints) and -1.639 ns in `bist`; the flow's extraction reads -1.895 ns | first-pass, sign-off `slack` |
 | hold, every corner | 50 ps uncertainty | -0.010 ns at one register in `func` and `bist`; -0.243 ns from `rst_n` in `shift` | first-pass, sign-off `slack` |
 | reset recovery | met | -0.063 ns, 7 endpoints of `g_input[0]` | first-pass, sign-off `slack` |
-| clock skew at the port registers | under 150 ps, slow corner | 153 ps after the tree of the first pass (placement parasitics); the balance on the finished trees (commit 8cdfe3f) gives 134 ps on the same placement, not yet routed | first-pass, `scripts/port_register_clock.sh` |
+| clock skew at the port registers | under 150 ps, slow corner | 242 ps for `clk` (166 ps for `lite_clk`) on the final layout with sign-off parasitics; 153 ps after the tree; the balance on the finished trees (commit 8cdfe3f) gives 134 ps on the same placement, not yet routed | first-pass, `scripts/port_register_clock.sh` |
 | clock slew | 150 ps | 273 ps at 19 register-file clock pins, typical corner | sign-off `clocks` |
 | macro input hold without delay cells (review R6) | no delay cells at the macro pins | 0 delay cells; macro clock lead 0.76 to 0.84 ns; macro pins hold +0.105 ns slow, +0.060 ns fast after the tree | first-pass |
 | global route | no overflow | 773 overflows in 680 gcells, 402 of them over the slot 3/4 macro pair | first-pass, groute-layers |
 | detailed route | clean | 0 router violations, after the routing stage (32 minutes) and after the ECO (42 minutes) | first-pass |
 | antennas | clean | 98 nets, worst cumulative ratio 745 on Metal4 (limit 200) | sign-off `antenna` |
 | slew, load, fanout | Liberty limits | slew over at 130 pins, load over at 63, fanout 16 against 8 at 7 leaf clock buffers (slow corner) | sign-off `electrical` |
-| DRC | clean | the well deck: 3,612 NW.b1 markers (n-well spacing); the other decks were running when these figures were taken | sign-off `drc` |
+| DRC | clean | clean, macros as black boxes; the sign-off run does not check density | sign-off `drc` |
 | LVS | clean | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | passes | sign-off `ir` |
+| static IR drop | 2% per rail at 1.25 x peak power | 4.72 mV on VDD and 5.47 mV on VSS at 1.25 times the workload's 169.4 mW (0.39% and 0.46% of 1.2 V) | sign-off `ir`, `scripts/current_density.py` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` (CI) |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` (CI) |
 | gate-level simulation | every run on the synthesized and final netlists | passes on both | sign-off `gatesim` |
 | equivalence, RTL to final netlist | equivalent | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
-| scan shift through every chain | 16 chains | all 16 flush at 20 MHz on the placed netlist; not yet run on the final netlist | `make scan-check` (CI), `make signoff` |
-| no control output unknown after reset | four-state simulation | none on the RTL and the placed netlist; not yet run on the final netlist | `make reset-check` (CI), `make signoff` |
+| scan shift through every chain | 16 chains | all 16 flush at 20 MHz on the placed and final netlists | `make scan-check` (CI), `make signoff` |
+| no control output unknown after reset | four-state simulation | none on the RTL, the placed and the final netlists | `make reset-check` (CI), `make signoff` |
 | size | planned about 32,000 cells | 62,370 cells, 1.008 mm2, at `CELLS_PER_INPUT` = 40 | synth-c64, place-c40 |
 | utilization | 48% at the floorplan, 4:1 | 48.0% at the floorplan (core 4,560.96 x 1,141.56 um); 58% with macros after the ECO | place-c40, first-pass |
-| current density | under 70% of the LEF limit | estimate 32% (worst Metal5 strap) at the floorplan; the own check from the sign-off IR run had not run when these figures were taken | `make signoff` |
+| current density | under 70% of the LEF limit | 26.2% (Metal1 rail at 2,343.70, 272.16 um), worst via 8.6% (TopVia1), at 1.25 times the workload's power | `make signoff` (`scripts/current_density.py`) |
 | march test on all 16 macros | passes on the final netlist | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
 ## What is closed and what is open
@@ -62,15 +62,18 @@ stages in `make`: synthesis, floorplan, scan, grid, placement, the clock tree, r
 final (GDS, netlist, SPEF) and hand-off views (LEF, Liberty per corner, SDC). `make signoff`
 runs the whole sign-off and the own checks on the final layout. On the first full pass the
 sign-off checks of structure, equivalence, crossings, gate-level simulation, placement, macros,
-grid, routing, power, IR drop, corners, parasitics, the constraints and LVS pass.
+grid, routing, power, IR drop, corners, parasitics, the constraints, DRC (without density, which
+the sign-off run does not check) and LVS pass, and so do the own checks of scan shift, four-state
+reset, current density and the floorplan and pin rules on the final layout. The run wrote
+`runs/signoff.csv`.
 
 Open: the routed design misses setup by 2.6 ns at sign-off. The worst nets are driven by single
 small gates and routed 1.9 to 3.8 times their half-perimeter round the congested south band and
 the macro pairs, so they also break the slew and load limits. The ECO stage sizes cells but
 cannot buffer on this router's restored global routes, and the antenna repair runs only before
 detailed routing, which leaves 98 antenna violations. Global routing still overflows in 680
-gcells. The register-file clock slew, the reset recovery of input 0, and hold from `rst_n` in
-`shift` are open as well. Each open item stands in `signoff/pending`. The locked size limit
+gcells. The register-file clock slew, the reset recovery of input 0, hold from `rst_n` in `shift`, and
+the port-register skew (242 ps on the final layout) are open as well. Each open item stands in `signoff/pending`. The locked size limit
 (`cells = 64000`) is twice the requirements' estimate of 32,000; the design comes to 62,370
 cells at the smallest legal `CELLS_PER_INPUT`, which the size check allows.
 
