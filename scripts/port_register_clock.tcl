@@ -39,6 +39,9 @@ set clock_pin [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
 }
+if {[dict size $clock_pin] == 0} {
+  error "no edge-triggered register found"
+}
 set served [dict create]
 set unregistered {}
 dict for {port registers} [port_registers] {
