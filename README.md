@@ -104,8 +104,9 @@ The test command is `bash .ci/run`, which runs `make ci`: the reference model's 
 sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through placement
 with the flow's own checks (no untimed endpoint, no constraint that matches nothing, macros
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
-rule check, and the scan and reset checks, each own check with its bad cases. It took 15 minutes
-on 8 threads at commit a20b7c4.
+rule check, and the scan and reset checks, each own check with its bad cases. It passed
+from a clean clone with an empty HOME at commit 9df9cc7 in 20 minutes on 8 threads, while
+another run shared the machine.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. `make
