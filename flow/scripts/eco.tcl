@@ -81,7 +81,7 @@ repair_timing -setup -repair_tns 10 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 
-# the wires of every net on a new, changed or moved cell are redone
+# nets on a new, changed or moved cell
 set touched {}
 dict for {inst state} [cell_states] {
   if {![dict exists $before $inst] || [dict get $before $inst] ne $state} {
@@ -93,26 +93,26 @@ dict for {inst state} [cell_states] {
     }
   }
 }
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+puts "eco: [dict size $touched] nets changed"
 
-# detailed route
+# wires
 # the router stopped reading the wires that it had itself written on nets
 # untouched by the repair (DRT-1010, a non-orthogonal wire, on 66 nets at
-# off-grid macro and port pins, and DRT-1231 at four cell pins), so every
-# signal wire is removed and the whole layout is routed again from its guides;
-# the antenna repair then runs on the global routes as in the routing stage
+# off-grid macro and port pins, and DRT-1231 at four cell pins), so after any
+# change every signal wire is removed and the whole layout is routed again from
+# its guides; the antenna repair then runs on the global routes as in the
+# routing stage
 if {[dict size $touched] > 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+global_route -end_incremental
+
+# detailed route
+if {[dict size $touched] > 0} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_route -droute_end_iter 30 \
     -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
