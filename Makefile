@@ -39,7 +39,7 @@ $(eval $(call stamp,scan,$(COMMON) flow/scripts/scan.tcl,$(BUILD_DIR)/2_1_floorp
 $(eval $(call stamp,pdn,$(COMMON) flow/scripts/pdn.tcl,$(BUILD_DIR)/2_2_scan.odb))
 $(eval $(call stamp,place,$(COMMON) $(FLOW_SDC) flow/scripts/place.tcl,$(BUILD_DIR)/2_3_pdn.odb))
 $(eval $(call stamp,report,$(COMMON) $(SDC) flow/scripts/report.tcl,$(BUILD_DIR)/3_place.odb))
-$(eval $(call stamp,cts,$(COMMON) $(SDC) flow/scripts/cts.tcl,$(BUILD_DIR)/3_place.odb))
+$(eval $(call stamp,cts,$(COMMON) $(SDC) flow/scripts/cts.tcl flow/scripts/cts_shift.tcl,$(BUILD_DIR)/3_place.odb))
 $(eval $(call stamp,route,$(COMMON) $(FLOW_SDC) flow/scripts/route.tcl,$(BUILD_DIR)/4_cts.odb))
 $(eval $(call stamp,eco,$(COMMON) $(FLOW_SDC) flow/scripts/eco.tcl,$(BUILD_DIR)/5_route.odb))
 $(eval $(call stamp,final,$(COMMON) $(FLOW_SDC) flow/scripts/final.tcl,$(BUILD_DIR)/5_eco.odb))
@@ -76,6 +76,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha256
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log; exit $${PIPESTATUS[0]}
+	$(OPENROAD) flow/scripts/cts_shift.tcl 2>&1 | tee $(LOG_DIR)/4_cts_shift.log; exit $${PIPESTATUS[0]}
 
 # routing, antennas and fill
 route: $(BUILD_DIR)/5_route.odb

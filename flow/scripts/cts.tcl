@@ -192,6 +192,105 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
   -apply_ndr none
+
+# leaf splits
+# the tree builder left nets of up to 16 sinks behind some clock gates, over
+# the kit's fanout limit of 8, and lite_clk leaves spread over up to 840 um,
+# whose slew broke the 150 ps clock limit on the first full pass. The sinks of
+# each leaf net that it built are cut in two at the median of their longer
+# side until every group has at most 8 sinks within 300 um of half-perimeter,
+# and those of any other net that it built until every group has at most 8;
+# the driver moves to the first group and a copy of it, fed from the same net,
+# drives each other group, so that the depth of the tree stays the same. The
+# copies add loads to the nets above, so passes repeat until none splits. A
+# root fed from its port is left whole, and any net still over 8 is reported
+set split_size 8
+set split_span 300.0
+proc split_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $::split_size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_groups [lrange $sorted $half end] $span]]
+}
+proc group_centre {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+  return [list $x $y]
+}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set split_nets 0
+  set copies 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    # a root fed straight from its port stays whole: the lite_clk balance
+    # delays the port's first load alone
+    if {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0} {
+      continue
+    }
+    set sinks {}
+    set span $split_span
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      if {[string match clkbuf_* [[$pin getInst] getName]]} {
+        set span 1e9
+      }
+      set box [[$pin getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pin]
+    }
+    set groups [split_groups $sinks $span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split_nets
+    lassign [group_centre [lindex $groups 0]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set input_net [[$inst findITerm A] getNet]
+    set k 0
+    foreach part [lrange $groups 1 end] {
+      incr k
+      set name [$inst getName]_split_${pass}_$k
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set output_net [odb::dbNet_create $block ${name}_net]
+      $output_net setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm X] connect $output_net
+      foreach sink $part {
+        set pin [lindex $sink 2]
+        $pin disconnect
+        $pin connect $output_net
+      }
+      lassign [group_centre $part] x y
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "cts: leaf split pass $pass, $split_nets nets, $copies driver copies"
+  if {$split_nets == 0} {
+    break
+  }
+}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]] && [llength [$net getITerms]] > 9} {
+    puts "cts: clock net [$net getName] keeps a fanout of [expr {[llength [$net getITerms]] - 1}]"
+  }
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
