@@ -116,6 +116,23 @@ if {[dict size $touched] > 0} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_route -droute_end_iter 30 \
     -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+
+  # antennas on the detailed routes
+  # the repair on the global routes ends clean, but the detailed router's
+  # detours broke the rule again at 98 nets on the first full pass; on its
+  # routed database one round here took them to 3 and the router ended clean,
+  # so up to three rounds of repair on the detailed routes follow, each
+  # routed again
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "eco: antenna round $round, $violations nets over the limit on the detailed routes"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    detailed_route -droute_end_iter 30 \
+      -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+  }
 }
 
 # fill
