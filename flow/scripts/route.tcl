@@ -45,6 +45,44 @@ save_image -resolution 2 {*}$no_grid -display_option {{Heat Maps/Routing Congest
 estimate_parasitics -global_routing
 report_slack global_route
 
+# repair on the global routes
+# the first full pass lost its slack between the tree (-0.005 ns) and global
+# route (-2.841 ns) on nets that the router detoured round the congestion,
+# each still on the single small driver that placement had given it, and the
+# routed layout broke the slew and load limits at the same drivers; buffers
+# and sizes are chosen here from the global routes' parasitics, where the
+# buffer trees follow the routes, and the routes of the changed nets are
+# redone. The march test paths and the test inputs are repaired with the
+# functional ones, as in placement. The margins keep the repair clear of the
+# limits that extraction of the detailed routes then reads
+unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_name"] \
+  -filter "lib_pin_name == A_BIST_MEN"]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay -clock clk 0.0 [get_ports {scan_en test_mode}]
+# the router's incremental mode searched the congested gcells again at every
+# repeater, and repair_design did not end its first thousand nets in 35
+# minutes; without it the repair took under 3 minutes. Both repairs therefore
+# work on the first global route, with the nets that they change estimated
+# from placement, and one global route of the whole layout follows
+set start [clock seconds]
+repair_design -slew_margin 20 -cap_margin 20
+puts "route: repair_design took [expr {[clock seconds] - $start}] s"
+report_slack repair_design
+set start [clock seconds]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+puts "route: repair_timing took [expr {[clock seconds] - $start}] s"
+
+file delete -force $report_dir/5_1_congestion.rpt
+set start [clock seconds]
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $report_dir/5_1_congestion.rpt
+puts "route: second global route took [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_slack repaired
+write_db $flow_dir/5_1_repaired.odb
+
 # global route verdict
 # detailed routing should start only from a global route without overflow and
 # with setup close to met, because it repairs neither; setup reads about 0.6 ns
