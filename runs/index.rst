@@ -91,6 +91,15 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 773 in 680 gcells
      - 0 (sign-off; density not checked)
      - 3.032 mm2 with macros, 58%
+   * - :doc:`second-pass` (flow at bf0753e)
+     - 3ef3979
+     - whole sign-off of the final layout
+     - -4.574 sign-off (flow -3.633)
+     - -153.6
+     - -0.048 fast (scan_in[4])
+     - 910 in 811 gcells
+     - running at this record
+     - 3.069 mm2 with macros, 59%
    * - :doc:`groute-slots` (scripts unchanged; core at 42%)
      - 3ef3979
      - global route (experiments)
