@@ -98,7 +98,7 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - -153.6
      - -0.048 fast (scan_in[4])
      - 910 in 811 gcells
-     - running at this record
+     - 0 (sign-off; density not checked)
      - 3.069 mm2 with macros, 59%
    * - :doc:`groute-slots` (scripts unchanged; core at 42%)
      - 3ef3979

@@ -135,7 +135,7 @@ Sign-off of the final layout
 extraction, all three modes and every corner). Checks that pass: design, size, structure,
 placement, grid, antenna, macros, equivalence and ``rtl``, crossings, parasitics, corners,
 bench, coverage, mutants, gate-level simulation on the final netlist, power, exceptions,
-``constrained``, ``sdc``, routing, IR drop, LVS (the macros as black boxes). DRC was still running when this record was written. The checks that fail:
+``constrained``, ``sdc``, routing, IR drop, LVS and DRC (the macros as black boxes; the run does not check density); DRC took 4,021 s. The verdict line reads SIGNOFF FAIL: open slack, clocks and electrical, and antenna failed only because its pending row had nothing left to fail under it (the row is gone). The checks that fail:
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ bench, coverage, mutants, gate-level simulation on the final netlist, power, exc
    * - electrical
      - slow corner: slew over the limit at 161 pins (worst 7.80 ns at
        ``g_output[2].u_egress.out_data[49]/D``), load over 300 fF at 54 pins (worst 771 fF at
-       ``_124387_/Y``); no fanout miss is listed
+       ``_124387_/Y``); fanout passes in every mode and corner
    * - clocks
      - port skew 0.540 ns against 0.5 ns for ``clk`` in ``func`` and ``bist`` (64 of 937 port
        registers, latest ``g_output[4].u_egress.out_data[9]`` at 4.255 ns against a mean of
@@ -162,8 +162,10 @@ bench, coverage, mutants, gate-level simulation on the final netlist, power, exc
 The project's own checks on the same layout: scan shift through all 16 chains at 20 MHz
 passes, the four-state reset passes, the floorplan and pin rules pass, and the port-register
 clock check fails at 534 ps for ``clk`` (207 ps for ``lite_clk``), each run by hand with the
-same arguments as ``scripts/signoff_checks.sh`` while DRC ran. The current-density check needs
-the finished run's report and had not run when this record was written.
+same arguments as ``scripts/signoff_checks.sh`` while DRC ran. The current-density check, run
+by hand after the sign-off run, passes: worst strap 31.1% of the LEF limit (Metal1 rail on VSS
+at 1,999.72, 34.02 um), worst via 8.9% (TopVia1 on VDD), IR drop 4.86 mV on VDD and 5.87 mV
+on VSS at 1.25 times the workload's 179.1 mW.
 
 Cause of the port-register skew
 -------------------------------
@@ -202,7 +204,7 @@ Violations by class against the first pass
      - 161 pins, worst 7.80 ns / 54 pins, worst 771 fF
    * - clock fanout
      - 16 against 8 at 7 buffers
-     - none listed
+     - none (passes in every mode and corner)
    * - clock slew (typical)
      - 273 ps at 19 pins
      - 177 ps at 6 pins

@@ -22,7 +22,7 @@ HOME); the second full pass's sign-off run passed the same checks. Layout figure
 (clock-leaf splits, hold repair under `shift`, repair on the global routes, antenna repair on
 the detailed routes) from the first pass's placement through the final stage on 8 threads, and
 `make signoff SIGNOFF_ARGS=--record` on its final layout (GDS, final netlist, the command's own
-extraction). At this commit that run had finished every check but DRC, which was still running; the own checks ran by hand on the same layout, all but current density, which needs the finished run's report. The design is not signed off: the open checks stand in
+extraction). Its verdict is SIGNOFF FAIL: open slack, clocks and electrical, and antenna only because its pending row, since removed, had nothing left to fail under it. The own checks ran by hand on the same layout while DRC ran, current density after the run. The design is not signed off: the open checks stand in
 `signoff/pending`. Figures of the first full pass (commit b5e4e33 flow) are in
 [first-pass](runs/first-pass.rst).
 
@@ -41,9 +41,9 @@ extraction). At this commit that run had finished every check but DRC, which was
 | detailed route | clean | 0 router violations after the routing stage (34 minutes) and after the ECO (39 minutes and two antenna rounds) | second-pass |
 | antennas | clean | clean (the ECO's repair on the detailed routes took 124 nets to 0 in two rounds); 98 nets on the first pass | sign-off `antenna` |
 | slew, load | Liberty limits | slew over at 161 pins (worst 7.80 ns), load over 300 fF at 54 pins (worst 771 fF), slow corner | sign-off `electrical` |
-| DRC | clean | not finished at this commit; the first pass's final layout was clean, macros as black boxes, without density | sign-off `drc` |
+| DRC | clean | clean, macros as black boxes; the sign-off run does not check density | sign-off `drc` |
 | LVS | clean | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | sign-off `ir` passes; the scaled figure of the own check waits for the finished run (first pass: 4.72 mV on VDD and 5.47 mV on VSS at 1.25 times the workload's 169.4 mW) | sign-off `ir`, `scripts/current_density.py` |
+| static IR drop | 2% per rail at 1.25 x peak power | 4.86 mV on VDD and 5.87 mV on VSS at 1.25 times the workload's 179.1 mW (0.41% and 0.49% of 1.2 V) | sign-off `ir`, `scripts/current_density.py` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` (CI) |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` (CI) |
 | gate-level simulation | every run on the synthesized and final netlists | passes on both | sign-off `gatesim` |
@@ -52,7 +52,7 @@ extraction). At this commit that run had finished every check but DRC, which was
 | no control output unknown after reset | four-state simulation | none on the RTL, the placed and the final netlists | `make reset-check` (CI), `make signoff` |
 | size | planned about 32,000 cells | 62,370 cells, 1.008 mm2, at `CELLS_PER_INPUT` = 40 | synth-c64, place-c40 |
 | utilization | 48% at the floorplan, 4:1 | 48.0% at the floorplan (core 4,560.96 x 1,141.56 um); 42.5% of the core less the macros and 58.9% with them on the final layout | place-c40, second-pass |
-| current density | under 70% of the LEF limit | not yet run on this layout, which needs the finished sign-off run; first pass 26.2% (Metal1 rail), worst via 8.6% (TopVia1) | `make signoff` (`scripts/current_density.py`) |
+| current density | under 70% of the LEF limit | 31.1% (Metal1 rail on VSS at 1,999.72, 34.02 um), worst via 8.9% (TopVia1 on VDD at 4,014.21, 576.24 um), at 1.25 times the workload's power | `make signoff` (`scripts/current_density.py`) |
 | march test on all 16 macros | passes on the final netlist | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
 ## What is closed and what is open
@@ -66,9 +66,9 @@ final (GDS, netlist, SPEF) and hand-off views (LEF, Liberty per corner, each fro
 its own, and SDC). `make signoff` runs the whole sign-off and the own checks on the final layout.
 On the second full pass the sign-off checks of design, size, structure, placement, grid,
 antennas, macros, equivalence, crossings, parasitics, corners, coverage, gate-level simulation,
-power, exceptions, the constraints, routing, IR drop, `rtl`, mutants and LVS (the macros as black boxes) pass, and so do the own checks of
-scan shift, four-state reset and the floorplan and pin rules on the final layout. `runs/signoff.csv`
-is still the first pass's record; the second pass's run renews it when it ends.
+power, exceptions, the constraints, routing, IR drop, `rtl`, mutants, LVS and DRC (the macros as black boxes; DRC without density, which the run does not check) pass, and so do the own checks of
+scan shift, four-state reset, current density and the floorplan and pin rules on the final layout. The run wrote
+`runs/signoff.csv`.
 
 Open: the routed design misses setup by 4.6 ns at sign-off, on 867 endpoints. The worst nets
 are single small gates driving crossbar and macro-control nets that the congested south band
