@@ -82,6 +82,13 @@ saturated from slot 1 to slot 6 and worst under the slot 3/4 macro pair.
 ECO
 ===
 
+Before the ECO change, one probe on the first pass's ECO database (4 threads, a scratch
+session): ``remove_fillers``, ``check_antennas`` (98 nets, as sign-off found), one
+``repair_antennas`` round on the detailed routes (146 diodes, 43 s) and ``detailed_route``
+(0 violations, 878 s with the repair) left 3 nets, with no DRT-1010 or DRT-1231. That decided the
+ECO's rounds of repair on the detailed routes.
+
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70

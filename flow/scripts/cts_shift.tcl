@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 # shift-mode hold
 # in shift the tester drives rst_n and the scan inputs against the clock's
-# mean arrival, and the first stage of the core reset synchronizer samples
-# rst_n on every shift cycle (test_mode bypasses it only for the registers'
-# resets); func leaves rst_n without a hold check, so the tree stage's own
+# mean arrival, and sign-off checks hold at the data pin of the core reset
+# synchronizer's first stage, which rst_n drives, though scan_en selects the
+# scan input there; func leaves rst_n without a hold check, so the tree stage's own
 # repair did not see that path, which missed hold by 0.243 ns at sign-off in
 # the first full pass. The repair runs here under the shift constraints, in a
 # session of its own, because an input delay taken from a reference pin

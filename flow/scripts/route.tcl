@@ -51,8 +51,8 @@ report_slack global_route
 # each still on the single small driver that placement had given it, and the
 # routed layout broke the slew and load limits at the same drivers; buffers
 # and sizes are chosen here from the global routes' parasitics, where the
-# buffer trees follow the routes, and the routes of the changed nets are
-# redone. The march test paths and the test inputs are repaired with the
+# buffer trees follow the routes, and the layout is routed again after the
+# repair. The march test paths and the test inputs are repaired with the
 # functional ones, as in placement. The margins keep the repair clear of the
 # limits that extraction of the detailed routes then reads
 unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_name"] \
@@ -60,7 +60,7 @@ unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay -clock clk 0.0 [get_ports {scan_en test_mode}]
 # the router's incremental mode searched the congested gcells again at every
-# repeater, and repair_design did not end its first thousand nets in 35
+# repeater, and repair_design stood at its first progress line for 35
 # minutes; without it the repair took under 3 minutes. Both repairs therefore
 # work on the first global route, with the nets that they change estimated
 # from placement, and one global route of the whole layout follows
