@@ -20,7 +20,8 @@ columns between them, and the south band that carries the crossbar.
 Bench, coverage and mutant figures come from the CI run of commit bf0753e (a clean clone, empty
 HOME); the second full pass's sign-off run passed the same checks. Layout figures come from the second full pass: the flow of commit bf0753e
 (clock-leaf splits, hold repair under `shift`, repair on the global routes, antenna repair on
-the detailed routes) from the first pass's placement through the final stage on 8 threads, and
+the detailed routes; its scripts changed since only in comments, at d48cb58), started in a
+build folder copied from the first pass's, from placement through the final stage on 8 threads, and
 `make signoff SIGNOFF_ARGS=--record` on its final layout (GDS, final netlist, the command's own
 extraction). Its verdict is SIGNOFF FAIL: open slack, clocks and electrical, and antenna only because its pending row, since removed, had nothing left to fail under it. The own checks ran by hand on the same layout while DRC ran, current density after the run. The design is not signed off: the open checks stand in
 `signoff/pending`. Figures of the first full pass (commit b5e4e33 flow) are in
@@ -76,7 +77,8 @@ and the macro pairs make long, so they also break the slew and load limits. The 
 now buffers and sizes on the global routes (setup there from -3.213 to -1.247 ns), but the ECO
 stage repairs on the routing stage's wires and then routes the whole layout again, and it can
 only size. Global routing still overflows in 811 gcells. Port-register skew grew from 130 ps
-after the tree to 534 ps on the routed layout, the register-file clock slew is 177 ps at 6
+after the tree to 534 ps on the routed layout (sign-off's port skew 0.540 ns against 0.5 ns),
+behind a clock gate that the leaf split left driving two buffers far apart, the register-file clock slew is 177 ps at 6
 pins, and three scan-input hold paths miss by up to 48 ps at the fast corner. Each open item
 stands in `signoff/pending`. The locked size limit (`cells = 64000`) is twice the requirements'
 estimate of 32,000; the design comes to 62,370 cells at the smallest legal `CELLS_PER_INPUT`,
