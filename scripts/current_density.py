@@ -4,6 +4,7 @@ import glob
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -100,7 +101,60 @@ def ir_run(run_dir, net):
     supply = re.findall(r"^Supply voltage\s*:\s*(\S+) V", text, re.M)
     if not power or not supply:
         raise CannotRun(f"{path} has no IR report with total power and supply voltage")
-    return 1e3 * number(power[-1], path), number(supply[-1], path)
+    power, supply = 1e3 * number(power[-1], path), number(supply[-1], path)
+
+    # the solver turns each instance's power into current at the voltage that
+    # the IR script gives the power nets, for the ground net too, whose own
+    # report reads 0 V
+    script = os.path.join(run_dir, "ir", f"{net}.tcl")
+    if not os.path.isfile(script):
+        raise CannotRun(f"{script} is missing")
+    with open(script) as stream:
+        volts = re.findall(r"^set ::so::volts \"([^\"]*)\"", stream.read(), re.M)
+    if len(volts) != 1:
+        raise CannotRun(f"{script} sets no single supply voltage (::so::volts)")
+    volts = number(volts[0], script)
+    if volts <= 0:
+        raise CannotRun(f"{script} gives the power nets {volts:g} V")
+    if supply != 0 and abs(supply - volts) > 1e-3 * volts:
+        raise CannotRun(f"{path} reports {supply:g} V, but {script} gives the power nets {volts:g} V")
+    return power, supply, volts
+
+
+# basis voltage
+# the specification states the limit at the slow corner's supply, so the
+# currents are taken at the lowest supply of the slow corners that sign-off
+# timed, from the nom_voltage of every Liberty file that each of them read
+def liberty_voltage(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"{path} is missing")
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            found = re.match(r"\s*nom_voltage\s*:\s*([^;\s]+)\s*;", line)
+            if found:
+                return number(found.group(1), path)
+    raise CannotRun(f"{path} gives no nom_voltage")
+
+
+def slow_corner_voltage(run_dir):
+    scripts = sorted(glob.glob(os.path.join(run_dir, "timing", "*", "slow*", "sta.tcl")))
+    if not scripts:
+        raise CannotRun(f"{run_dir}/timing holds no slow corner's timing script")
+    corners = []
+    for script in scripts:
+        with open(script) as stream:
+            found = re.findall(r"^set ::so::libs \[list (.*)\]\s*$", stream.read(), re.M)
+        libraries = re.findall(r"\"([^\"]+)\"", found[0]) if len(found) == 1 else []
+        if not libraries:
+            raise CannotRun(f"{script} names no Liberty files (::so::libs)")
+        volts = {liberty_voltage(library) for library in libraries}
+        if len(volts) != 1:
+            raise CannotRun(f"the Liberty files of {script} disagree on nom_voltage: {sorted(volts)}")
+        corners.append((volts.pop(), os.path.basename(os.path.dirname(script))))
+    volts, corner = min(corners)
+    if volts <= 0:
+        raise CannotRun(f"the slow corner {corner} gives {volts:g} V")
+    return volts, corner
 
 
 # grid geometry from the database, in um
@@ -272,6 +326,8 @@ def check(database, run_dir, lef):
                   for path in glob.glob(os.path.join(run_dir, "ir", "*.current.csv")))
     if not nets:
         raise CannotRun(f"{run_dir}/ir has no current files")
+    basis, corner = slow_corner_voltage(run_dir)
+    runs = {net: ir_run(run_dir, net) for net in nets}
     if not os.path.isfile(database):
         raise CannotRun(f"{database} is missing")
     db = odb.dbDatabase.create()
@@ -282,16 +338,18 @@ def check(database, run_dir, lef):
     failed = []
     rows = []
     for net in nets:
-        run_power, supply = ir_run(run_dir, net)
-        factor = LOAD_FACTOR * power / run_power
-        lines.append(f"{net}: the IR run drew {run_power:.1f} mW at {supply:g} V against the workload's {power:.1f} mW, "
-                     f"so its currents are scaled by {factor:.3f} to {LOAD_FACTOR} times the workload's power")
+        run_power, supply, run_volts = runs[net]
+        factor = LOAD_FACTOR * power / run_power * run_volts / basis
+        lines.append(f"{net}: the IR run drew {run_power:.1f} mW at {run_volts:g} V, so its currents are scaled by "
+                     f"{factor:.3f} to {LOAD_FACTOR} times the workload's {power:.1f} mW at {basis:g} V "
+                     f"(slow corner {corner})")
         wires, vias = grid_shapes(block, net)
         straps, cuts = net_densities(run_dir, net, wires, vias, limits, order, factor)
         rows += [(net, entry) for entry in list(straps.values()) + list(cuts.values())]
         drop, instance, x, y = worst_drop(run_dir, net, supply)
         lines.append(f"{net}: worst IR drop {1e3 * drop:.2f} mV at {instance} ({x:.2f}, {y:.2f}) in the run, "
-                     f"{1e3 * drop * factor:.2f} mV at {LOAD_FACTOR} times the workload's power")
+                     f"{1e3 * drop * factor:.2f} mV ({100 * drop * factor / basis:.2f}% of {basis:g} V) "
+                     f"at {LOAD_FACTOR} times the workload's power")
 
     # table and verdict
     # the supply pins of cells and macros are shown and not judged
@@ -328,8 +386,24 @@ def run(database, run_dir, lef):
     return lines, failed
 
 
-# edited databases
+# edited databases and run folders
 # each case must fail with the line that it expects
+def scratch_run(run_dir, work):
+    # the current and voltage files are linked, not copied, because of their
+    # size, so a case must replace them and never write into them
+    scratch = os.path.join(work, "run")
+    for path in [os.path.join(run_dir, "report.json")] \
+            + glob.glob(os.path.join(run_dir, "ir", "*")) \
+            + glob.glob(os.path.join(run_dir, "timing", "*", "slow*", "sta.tcl")):
+        target = os.path.join(scratch, os.path.relpath(path, run_dir))
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        if path.endswith(".csv"):
+            os.symlink(os.path.abspath(path), target)
+        else:
+            shutil.copyfile(path, target)
+    return scratch
+
+
 def self_test(database, run_dir, lef):
     status = 0
     cases = sorted(glob.glob(os.path.join("tests", "cases", f"{CHECK}_*.tcl")))
@@ -342,16 +416,20 @@ def self_test(database, run_dir, lef):
             expected = [line[len("# expect: "):].strip() for line in stream if line.startswith("# expect: ")]
         with tempfile.TemporaryDirectory() as work:
             edited = os.path.join(work, "case.odb")
-            environment = dict(os.environ, CASE_INPUT=database, CASE_OUTPUT=edited)
+            scratch = scratch_run(run_dir, work)
+            environment = dict(os.environ, CASE_INPUT=database, CASE_OUTPUT=edited, CASE_RUN=scratch)
             edit = subprocess.run(["openroad", "-exit", "-no_splash", "-no_init", "-threads", "4", case],
                                   env=environment, capture_output=True, text=True)
-            if edit.returncode != 0 or not os.path.isfile(edited):
+            if edit.returncode != 0:
                 print(f"{name}: the edit did not run")
                 status = 1
                 continue
-            lines, failed = run(edited, run_dir, lef)
+
+            # a case that edits only the run folder writes no database, and a
+            # database case that failed to write one is caught when the check passes
+            lines, failed = run(edited if os.path.isfile(edited) else database, scratch, lef)
         if not failed:
-            print(f"{name}: the check passed the edited database")
+            print(f"{name}: the check passed the edited inputs")
             status = 1
         elif not expected or not any(expected[0] in line for line in lines):
             print("\n".join(lines))
