@@ -1258,7 +1258,13 @@ tap share the current that leaves it east and west. The tap straps are 20 um wid
 grid analysis of 10 um straps put the Metal5 strap beside a pad at 1.4 mA per um, the whole 70%
 of its limit. The wider strap spreads the current north and south before it enters Metal5. The
 power estimate is replaced by the power of the workload run's activity on the routed design, and
-the IR and electromigration reports give the worst strap and via.
+the IR and electromigration reports give the worst strap and via. The sign-off IR run feeds the
+grid at the typical corner's supply (1.2 V) with the workload's power as measured there. The
+current density check scales every current of that run by 1.25 times the workload's power over
+the run's power, and by the run's supply over the slow corner's (1.08 V), because the limits are
+stated at the slow corner. It reads the first supply from the IR run and the second from the
+slow corner's Liberty files, and it fails when either cannot be read. The workload's power is not
+reduced for the lower supply, which overstates the current at 1.08 V.
 
 Budgets
 =======
