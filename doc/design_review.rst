@@ -343,6 +343,11 @@ argument were recomputed, without fault.
        estimates read 50.9% (Metal1), 46.1% (Via4) and 18.8 mV (1.74%) in place of 45.8%,
        41.5% and 16.91 mV.
      - minor
-     - Still within the limits. The check is not changed yet, and the README lists the
-       difference with the measured figures.
-     - open
+     - The check scales the sign-off IR run's currents by 1.25 times the workload's power over
+       the run's power, and by the run's supply (1.2 V) over the slow corner's (1.08 V). It reads
+       both from the sign-off run, the first from the IR run and the second from the slow
+       corner's Liberty files, and fails when either is missing. On the second pass's sign-off
+       results the worst strap reads 34.5% (VSS Metal1) and the worst via 9.9% (VDD TopVia1),
+       against 31.1% and 8.9% before.
+     - ``scripts/current_density.py`` at commit cdba40e on the second pass's sign-off results,
+       cases ``current_density_supply_missing`` and ``current_density_corner_voltage_missing``
