@@ -1112,8 +1112,9 @@ wider than its track pitch. With Metal5 as its top layer both rules took Metal5 
 macro columns, the only east-west way across a macro pair, and left 43 tracks across each pair
 where 1,290 fit. The global router therefore holds TopMetal1 in its range with no capacity, and
 its default vias are Via1 to Via4, which leaves Metal5 without one. In the grid's dense windows
-beside the taps (see Power grid) the straps leave no Metal5 track between them, so the global
-router gives Metal5 no capacity there. Detailed routing uses Metal2 to Metal5.
+beside the taps (see Power grid) each 1.38 um gap between straps holds one Metal5 track, and over
+a macro, where Metal5 is the only layer, a route can't leave its gap, so the global router gives
+Metal5 no capacity there. Detailed routing uses Metal2 to Metal5.
 
 Clock tree
 ==========

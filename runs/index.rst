@@ -145,3 +145,12 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 0
      - 3 router violations (Metal5 shorts) after 30 iterations; 90 antenna pins
      - as third pass
+   * - :doc:`dense-window-edge` (global route only, 4 threads, on the windows run's repair)
+     - fa96445
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0 (with the window's north edge one gcell higher)
+     - not run
+     - as third pass

@@ -138,7 +138,9 @@ settings. Of its 1,045 remaining violations 1,016 stand over the macro columns, 
 40 um of a supply tap, between 520 and 640 um from the south edge: in the grid's dense windows,
 where a Metal5 strap 2.4 um wide stands over every row within 16 rows of the centreline and out to
 one strap pitch past each tap's half-width. A row there leaves 1.38 um between straps, which holds
-no Metal5 track at the straps' spacing, while the global router counts the tracks between them.
+exactly one Metal5 track (an earlier version of this record said none, see
+:doc:`dense-window-edge`), and over a macro a route can't leave that track, while the global
+router counts the tracks of the gcell as if they joined.
 The taps beside which most of them cluster (x = 190.9, 572.6, 1,336.2 and 2,863.2 um)
 stand over macro columns, so the crossings that the router now sends over the macros meet
 these windows.
