@@ -167,7 +167,8 @@ $(BUILD_DIR)/pictures/3_place.png: $(BUILD_DIR)/3_place.odb flow/scripts/picture
 
 # continuous integration
 # the model tests, the bench with coverage and mutants, the flow through placement with its own checks, the
-# early sign-off of the constraints on the placed database, the floorplan rules, and the reset and scan checks
+# early sign-off of the constraints on the placed database, the floorplan rules, the reset and scan checks,
+# and the bad RTL copies that the assertions must stop
 ci:
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/shadbush_voq.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench -j $(NUM_CORES)
@@ -175,10 +176,16 @@ ci:
 	signoff run signoff/shadbush_voq.toml --early $(BUILD_DIR)/3_place.odb --out $(BUILD_DIR)/signoff/early -j $(NUM_CORES)
 	bash scripts/check_floorplan_cases.sh $(BUILD_DIR)/3_place.odb
 	$(MAKE) reset-check scan-check
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) assertion-cases
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# bad RTL copies that named assertions must stop
+.PHONY: assertion-cases
+assertion-cases:
+	CHECK_DIR=$(BUILD_DIR)/checks bash scripts/assertion_cases.sh
 
 # own checks on the placed netlist
 .PHONY: reset-check scan-check

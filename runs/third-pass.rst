@@ -229,7 +229,15 @@ sequencer's flag) has passed in every bench run, and has not yet been seen to fa
 RTL whose sequencer accepted a start on a busy block ran the bench's BIST run: the bench stopped
 at the start that it expects to be refused (``BENCH FAIL at edge 151: register 010 reads
 00000001, expected 00000000``) and then at the read port's header check, without an access in the
-lag cycle. A case that puts one there is still to be written.
+lag cycle. Since then ``make assertion-cases`` (commit 5febe03) builds the bench's BIST run with
+Verilator on a copy of the RTL whose flag copy loads only while the sequencer's flag is high, so
+that it stays set after a test. That run stops at the first word written after the first test
+(``[45512000] %Error: cell_buffer.sv:334: Assertion failed in
+shadbush_voq_tb.dut.g_input[1].u_buffer.no_lagged_access``) with no earlier bench failure, and
+the unmodified RTL passes the same run. A copy registered one cycle later passes the bench, since
+the block is idle when a test starts and the first access after a test comes at least three
+cycles after the flag falls (read in the ingress RTL, not simulated), so the bench can't show a
+lag that short.
 
 What was not run
 ================
