@@ -74,9 +74,14 @@ proc pin_nets {} {
 # that it wrote itself to an off-track pin (DRT-1010), naming some of them in
 # each attempt (70, 58 and 51 on the second pass's layout). After the first
 # such stop every net at a macro pin or a port, where it writes them, loses
-# its wires, after a later one the nets that it names, and the route is repeated
+# its wires, after a later one the nets that it names, and the route is repeated.
+# It also stops at a pin that has no access point (DRT-1231, on the fourth
+# pass at an unchanged a22oi_1 whose net the repair had changed): the nets of
+# that cell and of the cells within 5 um then lose their wires as well
 proc route_changed {} {
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+  set block [ord::get_db_block]
+  set pin_nets_removed 0
+  for {set attempt 1} {$attempt <= 16} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -droute_end_iter 30 -output_drc $::report_dir/5_3_eco_drc.rpt -verbose 1
@@ -85,31 +90,68 @@ proc route_changed {} {
     if {!$failed} {
       return
     }
-    set nets [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {set name}]]
-    if {[llength $nets] == 0} {
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {set name}]]
+    set pins [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set name}]]
+    if {[llength $names] == 0 && [llength $pins] == 0} {
       error "eco: detailed route failed: $message"
     }
-    # the message gives bus bits without the database's escapes
-    set nets [lmap name $nets {
-      set net [[ord::get_db_block] findNet $name]
+
+    # the messages give bus bits without the database's escapes
+    set nets {}
+    foreach name $names {
+      set net [$block findNet $name]
       if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
       }
-      set net
-    }]
-    if {$attempt == 1} {
+      lappend nets $net
+    }
+    foreach name $pins {
+      set pin [$block findITerm $name]
+      if {$pin eq "NULL"} {
+        set pin [$block findITerm [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$pin eq "NULL"} {
+        error "eco: detailed route stopped at pin $name, which the database does not hold"
+      }
+      set box [[$pin getInst] getBBox]
+      set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+      set xmin [expr {[$box xMin] - $reach}]
+      set ymin [expr {[$box yMin] - $reach}]
+      set xmax [expr {[$box xMax] + $reach}]
+      set ymax [expr {[$box yMax] + $reach}]
+      foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $xmin || [$other xMin] > $xmax || [$other yMax] < $ymin || [$other yMin] > $ymax} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+          }
+        }
+      }
+    }
+    if {[llength $names] > 0 && !$pin_nets_removed} {
       set nets [concat $nets [pin_nets]]
+      set pin_nets_removed 1
     }
     set removed 0
-    foreach net $nets {
+    foreach net [lsort -unique $nets] {
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr removed
       }
     }
-    puts "eco: route attempt $attempt stopped at unreadable wires, $removed nets are routed again"
+    if {$removed == 0} {
+      error "eco: detailed route failed again with no stored wires left to remove: $message"
+    }
+    puts "eco: route attempt $attempt stopped at [llength $names] unreadable wires and [llength $pins] pins without access, $removed nets are routed again"
   }
-  error "eco: detailed route still fails after eight attempts"
+  error "eco: detailed route still fails after 16 attempts"
 }
 
 # repair rounds
