@@ -47,111 +47,39 @@ proc cell_states {} {
   return $states
 }
 
-# nets at macro pins and ports
-proc pin_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets $net 1
-        }
-      }
-    }
-  }
-  foreach port [[ord::get_db_block] getBTerms] {
-    set net [$port getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets $net 1
-    }
-  }
-  return [dict keys $nets]
-}
-
-# detailed route that keeps the stored wires
-# the router reads every stored wire back and stops at a diagonal access wire
-# that it wrote itself to an off-track pin (DRT-1010), naming some of them in
-# each attempt (70, 58 and 51 on the second pass's layout). After the first
-# such stop every net at a macro pin or a port, where it writes them, loses
-# its wires, after a later one the nets that it names, and the route is repeated.
-# It also stops at a pin that has no access point (DRT-1231, on the fourth
-# pass at an unchanged a22oi_1 whose net the repair had changed): the nets of
-# that cell and of the cells within 5 um then lose their wires as well
+# detailed route
+# a router that starts in this session reads the stored wires back, and on the
+# fourth pass it stopped at 106 diagonal access wires that it had written
+# itself to macro and port pins off the tracks (DRT-1010), and after those
+# nets were cleared at pins without access points (DRT-1231, a new pin each
+# attempt). The first route of the session therefore starts from the guides
+# alone, with every signal wire removed, as on the second pass. Later routes
+# in the session work on the router's own state and keep the wires
+set ::router_started 0
 proc route_changed {} {
   set block [ord::get_db_block]
-  set pin_nets_removed 0
-  for {set attempt 1} {$attempt <= 16} {incr attempt} {
-    utl::teeStringBegin
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    if {!$::router_started} {
+      set removed 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+      puts "eco: route attempt $attempt starts from the guides, $removed nets lose their wires"
+    }
     set failed [catch {
       detailed_route -droute_end_iter 30 -output_drc $::report_dir/5_3_eco_drc.rpt -verbose 1
     } message]
-    set log [utl::teeStringEnd]
     if {!$failed} {
+      set ::router_started 1
       return
     }
-    set names [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {set name}]]
-    set pins [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set name}]]
-    if {[llength $names] == 0 && [llength $pins] == 0} {
-      error "eco: detailed route failed: $message"
-    }
-
-    # the messages give bus bits without the database's escapes
-    set nets {}
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-      }
-      lappend nets $net
-    }
-    foreach name $pins {
-      set pin [$block findITerm $name]
-      if {$pin eq "NULL"} {
-        set pin [$block findITerm [string map {[ \\[ ] \\]} $name]]
-      }
-      if {$pin eq "NULL"} {
-        error "eco: detailed route stopped at pin $name, which the database does not hold"
-      }
-      set box [[$pin getInst] getBBox]
-      set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-      set xmin [expr {[$box xMin] - $reach}]
-      set ymin [expr {[$box yMin] - $reach}]
-      set xmax [expr {[$box xMax] + $reach}]
-      set ymax [expr {[$box yMax] + $reach}]
-      foreach inst [$block getInsts] {
-        set other [$inst getBBox]
-        if {[$other xMax] < $xmin || [$other xMin] > $xmax || [$other yMax] < $ymin || [$other yMin] > $ymax} {
-          continue
-        }
-        if {[[$inst getMaster] isBlock]} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets $net
-          }
-        }
-      }
-    }
-    if {[llength $names] > 0 && !$pin_nets_removed} {
-      set nets [concat $nets [pin_nets]]
-      set pin_nets_removed 1
-    }
-    set removed 0
-    foreach net [lsort -unique $nets] {
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-      }
-    }
-    if {$removed == 0} {
-      error "eco: detailed route failed again with no stored wires left to remove: $message"
-    }
-    puts "eco: route attempt $attempt stopped at [llength $names] unreadable wires and [llength $pins] pins without access, $removed nets are routed again"
+    set ::router_started 0
+    puts "eco: route attempt $attempt stopped: $message"
   }
-  error "eco: detailed route still fails after 16 attempts"
+  error "eco: detailed route failed twice from the guides"
 }
 
 # repair rounds
@@ -161,8 +89,9 @@ proc route_changed {} {
 # net from those routes read the second pass's routed layout 1.5 ns better than
 # its extraction, on nets in the crowded band. Cells that the
 # repair leaves alone are locked while the new and resized ones are legalized,
-# only the nets on changed cells lose their wires, and the router routes those
-# alone. The extraction after each round decides whether another one follows
+# only the nets on changed cells lose their wires, and after the session's
+# first route the router routes those alone. The extraction after each round
+# decides whether another one follows
 remove_fillers
 extract_corners 5_eco_round_0
 set figures [report_slack "round 0 extracted"]
