@@ -75,7 +75,47 @@ the region. The south edge stays, since gcell row 72 holds nine tracks open to t
      - 10,025,676
      - 10,027,461
 
-Across the core, row 89 falls from 1,983 guide-gcells to 9 with the north edge raised. The change
-is in the routing rules that every stage reads, so it would rebuild the whole flow. The full pass
-of commit 8d0f691 was started without it and is the one recorded for sign-off, so it stays a
-proposal for the next pass. Timing was not read on these global routes.
+Across the core, row 89 falls from 1,983 guide-gcells to 9 with the north edge raised. Timing
+was not read on these global routes.
+
+Detailed routing with the north edge raised
+===========================================
+
+The routing stage then ran with the north edge 7.2 um higher (a scratch clone of commit
+bacbe27, whose routing rules and routing stage are those of the fourth pass) on the fourth
+pass's clock-tree database, on 4 threads against the fourth pass's 8, so the two are not
+bit-identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass (8 threads)
+     - north edge + 7.2 um (4 threads)
+   * - setup after the repair on the global routes (ns)
+     - -0.181 (TNS -2.03)
+     - -0.150 (TNS -0.99)
+   * - hold, fast corner (ns)
+     - -0.070
+     - -0.049
+   * - overflow
+     - 0
+     - 0
+   * - violations after iterations 10, 16 and 30
+     - 119, 7, 5
+     - 118, 1, 1
+   * - violations left
+     - 3 Metal5 shorts, 2 Metal5 spacing, gcell row 89
+     - 1 Metal5 short at (1,716.0, 649.3) um, gcell row 90
+   * - antenna nets after detailed routing
+     - 72
+     - 67
+
+The old edge row is clean, but the one short left lies in gcell row 90, which the raised window
+now covers only from 648.0 to 650.30 um, between the VDD strap at 643.29 to 645.69 um and the VSS
+strap at 658.41 to 660.81 um over ``g_input[2].u_buffer.u_bank1``. Its two nets each took one
+Metal5 guide in that row across three windows. The change moves the partly covered row rather
+than removing it, so it is not adopted. A window edge that falls on a gcell boundary, or a first
+northern strap one row later in the grid, would remove the partly covered row itself, and neither
+was run. The fourth pass's ECO, which routes the whole layout again from its guides, ended with
+no violation at this place (run record *Fourth pass*).
