@@ -97,7 +97,15 @@ extract_corners 5_eco_round_0
 set figures [report_slack "round 0 extracted"]
 report_limits "round 0 extracted"
 set worst [lindex $figures 0]
-for {set round 1} {$round <= 3} {incr round} {
+
+# one round
+# on the fourth pass a second round's route on the router's own state stopped
+# at its connectivity check (DRT-0206) and had to start again from the guides,
+# and its repair_design on Steiner estimates read -0.801 ns where the first
+# round's extraction had -0.183 ns; with no way back to a better round, the
+# repair stops after one
+set rounds 1
+for {set round 1} {$round <= $rounds} {incr round} {
   set before [cell_states]
   set_global_routing_rules
   global_route -start_incremental
