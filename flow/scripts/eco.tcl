@@ -106,6 +106,7 @@ set worst [lindex $figures 0]
 # repair stops after one
 set rounds 1
 for {set round 1} {$round <= $rounds} {incr round} {
+  remove_fillers
   set before [cell_states]
   set_global_routing_rules
   global_route -start_incremental
@@ -158,10 +159,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   global_route -end_incremental
-  if {[dict size $touched] == 0} {
-    set_routing_rules
-    break
-  }
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
   set_routing_rules
   route_changed
@@ -179,6 +176,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     route_changed
   }
 
+  # fill and write
+  # the database is written ahead of the extraction, which drops the router's
+  # patches: the fourth pass's first ECO lost them and sign-off found 19,607
+  # Metal2 to Metal4 minimum-area violations
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  write_db $flow_dir/5_eco.odb
+
   # a round that gains under 50 ps of setup ends the repair
   extract_corners 5_eco_round_$round
   set figures [report_slack "round $round extracted"]
@@ -192,11 +197,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set worst [lindex $figures 0]
 }
 
-# fill
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# checks of the written database
 check_placement
 check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 report_design_area
-
-write_db $flow_dir/5_eco.odb
