@@ -3,7 +3,7 @@
 # cell of its own, and with BREADY low nothing else defines it
 set block [ord::get_db_block]
 
-# register behind the port, past any port buffer
+# register behind the port, past any buffer or hold delay cell
 set net [[$block findBTerm axil_bvalid] getNet]
 while {1} {
   foreach pin [$net getITerms] {
@@ -11,7 +11,8 @@ while {1} {
       set register [$pin getInst]
     }
   }
-  if {![string match sg13g2_buf_* [[$register getMaster] getName]]} {
+  set master [[$register getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
     break
   }
   set net [[$register findITerm A] getNet]
