@@ -187,7 +187,8 @@ service limit, and the changed rule has not yet had a review of its own.
 Closure of the routed layout
 ============================
 
-The second full pass missed setup by 4.6 ns at sign-off. Reading its layout gave the cases below.
+The second full pass missed setup by 4.6 ns at sign-off. Reading its layout gave the cases C1 to
+C9 below, and the fourth pass's sign-off gave C10 to C12.
 Changes of floorplan, grid and clock structure among the fixes were reviewed as the plan was, and
 those findings follow in the next table.
 
@@ -221,20 +222,24 @@ those findings follow in the next table.
        default vias; detailed routing keeps Metal2 to Metal5. The grid's Metal5 straps are dense
        only within 40.5 um of each tap.
      - run records *Metal5 over the macro columns* (overflow 388 to 0 on the second pass's
-       placement) and *Third full pass* (no overflow; detailed routing stood at 944 violations
-       until Metal5 lost its global-routing capacity in the grid's dense windows beside the taps,
-       then 3 Metal5 shorts at the dense strip's edge after 30 iterations; not yet closed)
+       placement), *Third full pass* (944 violations until Metal5 lost its global-routing
+       capacity in the grid's dense windows beside the taps) and *Fourth pass* (no overflow; the
+       routing stage leaves 5 Metal5 violations at a window's north edge, see C12, and the ECO's
+       route of the whole layout ends with none)
    * - C3
      - The router wrote diagonal access wires to macro pins off the Metal2 tracks and to some
        ports, and could not read them back (DRT-1010 on 66 nets), so the ECO removed every
        signal wire and routed the whole layout again.
      - serious
      - Each macro column stands less than a track inside its slot edge with its pin centres on
-       the Metal2 tracks, held by the floorplan check and its off-track case. A net whose
-       stored wire still can't be read loses its wires and the ECO's route is repeated.
-     - floorplan check and its off-track case (CI); the ECO's first rule for unreadable wires
-       on the second pass's routed database (70, 58 and 51 nets in three attempts), the present
-       rule not yet run (run record *Third full pass*)
+       the Metal2 tracks, held by the floorplan check and its off-track case. On the fourth pass
+       the router still read 111 stored wires as diagonal on 106 nets, although the stored
+       wires are orthogonal (a pin stub joined to the far end of the segment that turns at it),
+       and after those nets were cleared it stopped at pins without access points (DRT-1231).
+       Not fixed: the ECO's first route of a session now starts from the guides with every
+       signal wire removed, so the ECO keeps no stored wire.
+     - floorplan check and its off-track case (CI); the fourth pass's ECO attempts (run record
+       *Fourth pass*)
    * - C4
      - The ECO repaired on the routing stage's wires, then routed the whole layout again, so
        ``g_output[2].u_egress.out_data[49]`` ended behind a nand2_1 driving 0.77 pF at 7.8 ns of
@@ -244,10 +249,11 @@ those findings follow in the next table.
        Steiner trees, and routes only the nets that it changed, in rounds until one gains under
        50 ps. The flow's extraction takes sign-off's corner scale of capacitance (1.12 slow,
        0.88 fast), with which it read the second pass exactly as sign-off did (-4.574 ns).
-     - the ECO on the second pass's routed database: extracted -3.164 ns with 79 slew and
-       48 load misses, -1.880 ns reported after ``repair_design`` (whether the unchanged nets
-       kept their extraction there was not checked); not yet on a completed route (run
-       record *Third full pass*)
+     - the fourth pass's ECO: extracted -0.531 ns with 8 slew and 2 load misses before, -0.183
+       ns with 0 and 1 after one round; ``repair_design`` left the worst slack at the
+       extraction's -0.531 ns. The whole layout is routed again from the guides (C3), so the
+       repair does not see the final wires, and a second round stopped at DRT-0206; the ECO
+       makes one round (run record *Fourth pass*)
    * - C5
      - The leaf split left the egress data clock gate of output 4 (slgcp_1) driving two buffer
        copies 250 um apart at 0.65 ns of slew, and the port registers spread over 534 ps. The
@@ -260,14 +266,16 @@ those findings follow in the next table.
        (capture) apart, where the derate takes about 0.12 ns; a trunk on Metal5 and TopMetal1
        fed at the middle would change the clock structure and is left for its own review.
      - clock-tree stage on the second pass's placement (129 ps at the port registers, see
-       V1); third pass's tree 130 ps; not yet through routing
+       V1); fourth pass's tree 130 ps, and sign-off's port skew and clock slew pass on its
+       final layout (run record *Fourth pass*)
    * - C6
      - ``scan_in[4]`` to the SCD pin of ``g_input[2].u_queues.next_slot[29]`` missed hold by
        48 ps at the fast corner in every mode.
      - minor
      - The ECO repairs hold at both corners on the extraction of the final wires with a margin
        of 60 ps, with the test inputs free as in placement.
-     - not yet run on a routed layout
+     - fourth pass: hold met at every corner in every mode at sign-off (run record *Fourth
+       pass*)
    * - C7
      - A_MEN and A_WEN of ``g_input[3]`` bank 0 missed setup by 2.39 and 2.31 ns (sign-off's
        extraction of the second pass). Both came from ``u_mbist_ctrl.bist_active`` at the west
@@ -277,16 +285,16 @@ those findings follow in the next table.
      - Each cell buffer takes its own registered copy of the BIST busy flag (see the
        specification's memory test section), with an assertion that no access is present in the
        cycle where the two differ.
-     - bench (16 runs pass, the BIST run included), the third pass did not reach a routed layout, so the new A_MEN and A_WEN slack is not
-       yet measured
+     - bench (16 runs pass, the BIST run included); ``make assertion-cases`` (a flag copy that
+       stays set fires the assertion); fourth pass: no macro input among the five worst
+       endpoints that sign-off reports, whose worst miss (-0.183 ns) ends in the BIST sequencer
    * - C8
      - Latency is 9 cycles against the bound of 11, so a crossbar register would fit if routed
        crossbar paths still missed.
      - minor
-     - No register yet. The third pass's global route misses setup by 0.143 ns after repair,
-       so the crossbar paths are not yet shown to need one; it is decided again on the first
-       converged route.
-     - run record *Third full pass*
+     - No register. On the fourth pass's final layout the worst misses end in the BIST
+       sequencer, not on crossbar paths, so none is needed.
+     - run record *Fourth pass*
    * - C9
      - 10,577 tie cells, one per flip-flop without a reset, take about 77,000 um\ :sup:`2` and
        17% of the cells.
@@ -295,6 +303,31 @@ those findings follow in the next table.
        the fenced runs, but in the timing-driven placement it stopped ``repair_design``
        (ORD-2018), and ``repair_tie_fanout -max_fanout 8`` still gave one tie per load.
      - run record *Floorplan budget and input fences*
+   * - C10
+     - The fourth pass's ECO wrote its database after the round's extraction, which drops the
+       detailed router's patches, and sign-off's routing check found 16,464 Metal2, 2,234
+       Metal3 and 909 Metal4 minimum-area violations and 3 Metal2 spacing violations.
+     - serious
+     - The ECO fills and writes its database before it extracts (commit 5c03e4c), as the final
+       stage already did.
+     - the ECO of commit 5c03e4c on the fourth pass's routed database, with sign-off's
+       ``routing`` check on its result (run record *Fourth pass*)
+   * - C11
+     - 325 ports meet logic with no buffer between, which sign-off's electrical rule wants at
+       each switching port. The flow inserts no port buffers, and the second pass's 299 were held
+       under the open electrical row without being named.
+     - serious
+     - Not attempted. Input and output buffers at the ports would come in placement, ahead of
+       the port budgets and the clock tree's port-register balance.
+     - open
+   * - C12
+     - The routing stage leaves Metal5 shorts at the north edge of a dense grid window, in the
+       gcell row that the window covers only in part and that the global router keeps at full
+       capacity.
+     - minor
+     - Not fixed. A window raised by one gcell moved the one short left into the next row. The
+       ECO routes the whole layout again and ended without violations.
+     - run record *Metal5 shorts at a window's edge*
 
 Review of the closure changes
 =============================

@@ -154,3 +154,12 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 0 (with the window's north edge one gcell higher)
      - not run
      - as third pass
+   * - :doc:`fourth-pass` (8 threads, sign-off recorded at a89ceb6)
+     - fa96445
+     - sign-off
+     - -0.1825 (sign-off)
+     - -1.248
+     - +0.058
+     - 0
+     - routing and DRC fail on lost router patches (minimum area); the ECO's route 0 violations
+     - 62,876 cells; 59% of the core with macros

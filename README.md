@@ -9,51 +9,53 @@ neighbour. The block is one flat level, `shadbush_voq`, in IHP SG13G2 at 140 MHz
 RM_IHPSG13_1P_256x64_c2_bm_bist macros, an AXI4-Lite register file on a 70 MHz clock, memory
 BIST and full scan.
 
-![Routed layout of the second full pass, supply grid shown](runs/second-pass-routed.png)
+![Routed layout of the fourth pass, supply grid hidden](runs/fourth-pass-routed.png)
 
-The picture is the routed layout of the second full pass after its ECO stage
-([second-pass](runs/second-pass.rst)): the 16 macro columns against the north edge, the logic
-columns between them, and the south band that carries the crossbar.
+The picture is the final layout of the fourth pass ([fourth-pass](runs/fourth-pass.rst)): the
+16 macro columns against the north edge, the logic columns between them, the south band that
+carries the crossbar, and the Metal5 crossings over the macros.
 
 ## Targets and results
 
-The design is not signed off. The latest whole sign-off is that of the second full pass
-([second-pass](runs/second-pass.rst)): its flow at commit bf0753e, its `make signoff
-SIGNOFF_ARGS=--record` recorded at commit 81bb2d4, verdict SIGNOFF FAIL with slack, clocks and
-electrical open. The layout figures in the table come from that run unless the row names the
-third pass. The third pass ([third-pass](runs/third-pass.rst), flow at commit be99640, 8
-threads) took the closure changes from synthesis to global routing, without overflow and with
-setup 0.143 ns short there, but its detailed routing did not converge, so it has no final layout
-and no sign-off. Bench, coverage and mutant figures come from the CI run of commit 7622bdf (a
-clean clone, empty HOME), which holds the present RTL.
+The design is not signed off. The latest whole sign-off is that of the fourth pass: its flow
+stages at commit a89ceb6 (synthesis to detailed route with the content of commit 8d0f691), its
+`make signoff SIGNOFF_ARGS=--record` run from a clean clone of commit a89ceb6, verdict
+SIGNOFF FAIL (failed: routing, drc and clocks; open: slack and electrical), where clocks fails only because its pending row was no longer needed. Setup misses by 0.183 ns at 27 endpoints, one output pin drives 303.8 fF against
+300 fF, 325 ports have no buffer, and the ECO's final database had lost the detailed router's
+patches (19,607 minimum-area violations). The ECO now writes its database before it extracts
+(commit 5c03e4c); that ECO ran again on the same routed database, and its result has no whole sign-off yet (run record). The table's layout figures come from the fourth pass's sign-off
+unless a row names another run. Bench, coverage and mutant figures come from the same sign-off
+run and from CI.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, peak workload | at least 95% | 100.0% | bench `+test=workload` |
-| uncontended latency | at most 11 cycles | 9 cycles | bench `+test=latency` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV | sign-off after the ECO -4.574 ns in `func` (867 endpoints, TNS -153.6 ns) and `bist` (941, TNS -192.1 ns); the flow's extraction reads -3.633 ns (TNS -25.5 ns); first pass -2.637 ns (1,334 endpoints, TNS -263.7 ns) | second-pass, sign-off `slack` |
-| hold, every corner | 50 ps uncertainty | -0.048 ns from `scan_in[4]` at the fast corner (3 endpoints) in every mode; the `shift` hold from `rst_n` meets | second-pass, sign-off `slack` |
-| reset recovery | met | met (+1.029 ns on the flow's extraction) | second-pass, sign-off `slack` |
-| clock skew at the port registers | under 150 ps, slow corner | 534 ps for `clk` (207 ps for `lite_clk`) on the final layout with sign-off parasitics; 130 ps after the tree with placement parasitics; sign-off's port skew 0.540 ns against its 0.5 ns | second-pass, `scripts/port_register_clock.sh`, sign-off `clocks` |
-| clock slew | 150 ps | 177 ps at 6 register-file clock pins, typical corner (273 ps at 19 on the first pass) | sign-off `clocks` |
-| clock fanout | Liberty's 8 | no clock buffer over 8 after the leaf splits (16 at 7 buffers on the first pass) | second-pass, sign-off `electrical` |
-| macro input hold without delay cells (review R6) | no delay cells at the macro pins | 0 delay cells; macro clock lead 0.76 to 0.83 ns; macro pins hold +0.074 ns slow, +0.078 ns fast after the tree | second-pass |
-| global route | no overflow | third pass: no overflow, setup -0.143 ns (TNS -1.36 ns) after the repair on the global routes; second pass 910 overflows in 811 gcells at -1.247 ns | third-pass, second-pass |
-| detailed route | clean | third pass: not converged, 944 violations on Metal4, Via4 and Metal5 after 11 iterations, most in the grid's dense Metal5 windows over the macros (stopped); 3 Metal5 shorts after 30 iterations with Metal5 closed to the global router there (commit b53d9e6); second pass 0 | third-pass, second-pass |
-| antennas | clean | clean (the ECO's repair on the detailed routes took 124 nets to 0 in two rounds); 98 nets on the first pass | sign-off `antenna` |
-| slew, load | Liberty limits | slew over at 161 pins (worst 7.80 ns), load over 300 fF at 54 pins (worst 771 fF), slow corner | sign-off `electrical` |
-| DRC | clean | clean, macros as black boxes; the sign-off run does not check density | sign-off `drc` |
+| throughput, peak workload | at least 95% | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
+| uncontended latency | at most 11 cycles | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV | -0.183 ns in `func` and `bist`, 27 of 24,443 endpoints, TNS -1.25 ns, worst from `g_input[6].u_read.bus_destination[7]` to `u_mbist_ctrl.wait_count[3]`; second pass -4.574 ns (867 endpoints) | fourth-pass, sign-off `slack` |
+| hold, every corner | 50 ps uncertainty | met in every mode and corner (worst +0.058 ns); second pass -0.048 ns | fourth-pass, sign-off `slack` |
+| reset recovery | met | met (+1.521 ns on the flow's extraction) | fourth-pass, sign-off `slack` |
+| clock skew at the port registers | under 150 ps, slow corner | 389 ps for `clk` on the final layout with sign-off parasitics (own check, fails); 130 ps after the tree; sign-off's port skew passes (second pass 0.540 ns against 0.5) | fourth-pass, `scripts/port_register_clock.sh`, sign-off `clocks` |
+| clock slew | 150 ps | passes (second pass 177 ps at 6 register-file clock pins) | sign-off `clocks` |
+| clock fanout | Liberty's 8 | no clock buffer over 8 | sign-off `electrical` |
+| macro input hold without delay cells (review R6) | no delay cells at the macro pins | 0 delay cells; macro clock lead 0.76 to 0.84 ns; macro pins hold +0.187 ns slow, +0.086 ns fast after the tree | fourth-pass |
+| global route | no overflow | no overflow, setup -0.181 ns (TNS -2.03 ns) after the repair on the global routes | fourth-pass |
+| detailed route | clean | the ECO's route of the whole layout from its guides: 0 violations at its end, 43,887 after the first iteration (routing stage: 5 Metal5 violations at a dense grid window's edge) | fourth-pass |
+| routing rules on the final database | clean | 16,464 Metal2, 2,234 Metal3 and 909 Metal4 minimum-area violations and 3 Metal2 spacing violations, since the ECO wrote its database after an extraction that drops the router's patches; the ECO now writes its database before it extracts (commit 5c03e4c) | fourth-pass, sign-off `routing` |
+| antennas | clean | clean (the ECO's repair on the detailed routes took 50 nets to 0 in two rounds) | sign-off `antenna` |
+| slew, load | Liberty limits | slew met; load over 300 fF at 1 pin (303.8 fF at `g_output[2].u_egress.out_data[4]`), slow corner | sign-off `electrical` |
+| a buffer at each switching port | sign-off's rule | 325 ports meet logic with no buffer (299 on the second pass): the flow inserts no port buffers | sign-off `electrical` |
+| DRC | clean | fails: Metal2, Metal3 and Metal4 minimum area at 70,885, 8,095 and 3,178 places (the lost patches), Metal2 width at 3 and spacing at 2 places; macros as black boxes, density not checked | sign-off `drc` |
 | LVS | clean | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | 4.86 mV on VDD and 5.87 mV on VSS at 1.25 times the workload's 179.1 mW (0.41% and 0.49% of 1.2 V) | sign-off `ir`, `scripts/current_density.py` |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` (CI) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` (CI) |
-| gate-level simulation | every run on the synthesized and final netlists | passes on both | sign-off `gatesim` |
+| static IR drop | 2% per rail at 1.25 x peak power | 4.47 mV on VDD and 5.24 mV on VSS (0.37% and 0.44% of 1.2 V) at 1.25 times the workload's 173.7 mW | sign-off `ir` |
+| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` |
+| gate-level simulation | every run on the synthesized and final netlists | passes on both (24 of 24 items) | sign-off `gatesim` |
 | equivalence, RTL to final netlist | equivalent | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 16 chains | all 16 flush at 20 MHz on the placed and final netlists | `make scan-check` (CI), `make signoff` |
-| no control output unknown after reset | four-state simulation | none on the RTL, the placed and the final netlists | `make reset-check` (CI), `make signoff` |
-| size | planned about 32,000 cells | 62,876 cells, 1.013 mm2, at `CELLS_PER_INPUT` = 40 (62,370 and 1.008 mm2 at freeze, before each cell buffer took its own copy of the BIST flag) | third-pass, place-c40 |
-| utilization | 48% at the floorplan, 4:1 | 48.1% at the floorplan of the frozen outline (core 4,560.96 x 1,141.56 um, die 4,581.12 x 1,164.24 um, inside the locked die-area goal); 42.5% of the core less the macros and 58.9% with them on the second pass's final layout | third-pass, second-pass |
-| current density | under 70% of the LEF limit | 31.1% (Metal1 rail on VSS at 1,999.72, 34.02 um), worst via 8.9% (TopVia1 on VDD at 4,014.21, 576.24 um), at 1.25 times the workload's power, from the IR run's currents at 1.2 V; at 1.08 V they would read about 11% higher. The thinner Metal5 grid since has estimates only (45.8% and 41.5%, run record metal5-macros) | `make signoff` (`scripts/current_density.py`) |
+| no control output unknown after reset | four-state simulation | none on the RTL, the placed and the final netlists; in the sign-off run the check failed because its bad case could not be applied on the final layout (a hold delay cell behind `axil_bvalid`), mended in commit 3b13917, after which it passes 3 of 3 on that layout | `make reset-check` (CI), `make signoff` |
+| size | planned about 32,000 cells | 62,876 cells, 1.013 mm2, at `CELLS_PER_INPUT` = 40 (62,370 and 1.008 mm2 at freeze, before each cell buffer took its own copy of the BIST flag) | third-pass, fourth-pass |
+| utilization | 48% at the floorplan, 4:1 | 48.1% at the floorplan of the frozen outline (core 4,560.96 x 1,141.56 um, die 4,581.12 x 1,164.24 um, inside the locked die-area goal); 59% of the core with the macros on the final layout | fourth-pass |
+| current density | under 70% of the LEF limit | 38.3% (Metal1 rail on VSS at 4,322.57, 593.46 um), worst via 10.6% (Via4 on VSS at 2,901.55, 571.83 um); IR drop at that basis 6.20 mV on VDD and 7.27 mV on VSS (0.57% and 0.67% of 1.08 V) at 1.25 times the workload's power and the slow corner's 1.08 V | `make signoff` (`scripts/current_density.py`) |
 | march test on all 16 macros | passes on the final netlist | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
 ## What is closed and what is open
@@ -63,39 +65,49 @@ reference model, the full RTL at full size, the self-checking testbench (all twe
 the RTL and on the synthesized and final netlists, with coverage and both mutant bars met), the
 constraints of the `func`, `shift` and `bist` modes, and the flow as scripted stages in `make`:
 synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, final (GDS, netlist, SPEF
-per corner), hand-off views and `make handoff`. `make signoff` runs the whole sign-off and the own
-checks on the final layout. On the second full pass every sign-off check but slack, clocks and
-electrical passed, DRC and LVS with the macros as black boxes and DRC without density, which the
-run does not check. The global router's lost capacity over the macro columns is found and removed
-(runs/metal5-macros.rst), and the floorplan budget is written into the specification.
+per corner), hand-off views and `make handoff`. On the fourth pass's final layout sign-off passes
+hold in every mode and corner, the clock checks (port skew and clock slew, open since the first
+pass), slew, antennas, LVS with the macros as black boxes, IR drop, gate-level simulation,
+equivalence, crossings and every check of the RTL and the constraints. Global routing has no
+overflow, and the ECO's detailed route ends without violations.
 
-Open, each with its row in `signoff/pending` and its figure from the second pass's sign-off:
-setup (-4.574 ns), the scan-input hold (-48 ps), port-register skew (534 ps, sign-off's port
-skew 0.540 ns), the register-file clock slew (177 ps) and the slew and load limits (161 and 54
-pins). The fixes made for them since (the ECO that repairs on the extraction of the wires that
-stay, gate-side clock buffers, the BIST flag copied beside the macros, sign-off's corner scale of
-capacitance in the flow) have not yet run through a routed layout. The third pass's detailed
-routing does not converge over the macro columns since the global router was given their Metal5:
-867 of the 1,045 violations that remained lay in the grid's dense Metal5 windows beside the
-supply taps over the macro columns, where no track fits between the straps. The global router now
-gives Metal5 no capacity there (commit b53d9e6), and with that rule the routing stage's detailed
-routing ended with 3 Metal5 shorts at the dense strip's edge after 30 iterations, against 944 after 11
-without it, and setup -0.164 ns on global-route parasitics. The ECO, final stage and sign-off
-have not run on that route. The ECO's
-rule for unreadable stored wires has not run on a layout with the macros on the tracks. Weaknesses
-known and not yet mended: the current density check scales the IR run's currents at 1.2 V to
-power alone (about 11% low at 1.08 V), clock insertion at the port registers is about 4.2 ns at
-the slow corner, and slot 6's queue manager spreads into slot 7's column (-0.99 ns after the
-third pass's tree). The locked size limit (`cells = 64000`) is twice the requirements' estimate
-of 32,000; the design comes to 62,876 cells at the smallest legal `CELLS_PER_INPUT`, which the
-size check allows.
+Open, each with its row in `signoff/pending` and its figure from the fourth pass's sign-off:
+
+- Setup misses by 0.183 ns at 27 endpoints in `func` and `bist` (TNS -1.25 ns). The five worst
+  end in the BIST sequencer's wait counter and fail flags. The worst path runs from slot 6's read port to the BIST sequencer's wait counter at the west end, through a
+  buf_1 and an inv_1 each driving 0.11 to 0.14 pF, and its capture clock arrives 0.39 ns before
+  its launch clock. The ECO repaired on the routing stage's extraction and then routed the whole
+  layout from its guides, so the repair did not see these wires.
+- One output pin drives 303.8 fF against 300 fF (`g_output[2].u_egress.out_data[4]`).
+- 325 ports meet logic with no buffer between (299 on the second pass, where the open electrical
+  row held it without naming it). The flow inserts no port buffers; this is not yet attempted.
+- The final database of this pass had lost the detailed router's patches, because the ECO wrote
+  it after extracting: 19,607 minimum-area and 3 spacing violations on Metal2 to Metal4.
+  The ECO of commit 5c03e4c writes its database before it extracts; its run on the same routed database is in the fourth pass's record.
+- Own check: port-register skew 389 ps for `clk` against 150 ps on the final layout (130 ps after
+  the tree), earliest at `in3_tdest[1]`, latest at `out1_data[56]`. Sign-off's own port-skew bar
+  (500 ps) passes.
+
+The ECO keeps no stored wires: the router reads 111 of the routing stage's wires back as
+diagonal (DRT-1010) and, with those nets cleared, stops at pins without access points
+(DRT-1231), so the ECO's first route starts from its guides. Weaknesses known and not yet
+mended: clock insertion at the port registers is about 4.3 ns at the slow corner; detailed
+routing in the routing stage leaves Metal5 violations at the north edge of the dense grid
+windows (run record *Metal5 shorts at a window's edge*); the `bist_mode` assertion is shown to
+fire only on a flag copy that stays set, since a lag of one or two cycles passes the bench. The
+locked size limit (`cells = 64000`) is twice the requirements' estimate of 32,000; the design
+comes to 62,876 cells at the smallest legal `CELLS_PER_INPUT`, which the size check allows.
 
 The outline is frozen as the locked die-area goal holds it: a core of 4,560.96 x 1,141.56 um in a
-die of 4,581.12 x 1,164.24 um, which the floorplan stage now keeps for any netlist. The RTL
-changed once since the freeze, with its reason from the second pass's sign-off extraction: A_MEN
-of `g_input[3]` bank 0 missed setup by 2.39 ns on a path from the BIST sequencer at the west end
+die of 4,581.12 x 1,164.24 um, which the floorplan stage keeps for any netlist. The RTL changed
+once since the freeze, with its reason from the second pass's sign-off extraction: A_MEN of
+`g_input[3]` bank 0 missed setup by 2.39 ns on a path from the BIST sequencer at the west end
 through 17 cells, so each cell buffer blocks its bank accesses by its own registered copy of the
 BIST flag (specification, Memory test).
+
+Release 1.0 has not been made. Its sign-off run was started beside the fourth pass's record run and stopped once the lost
+patches were found, so it has no verdict. The hand-off scripts and integration notes are in place
+(`make handoff`, doc/integration.rst), and the notes' figures are still the second pass's.
 
 ## Layout of the repository
 
@@ -107,7 +119,7 @@ BIST flag (specification, Memory test).
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
 | `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, clock tree, routing, ECO, final, views, reports, picture) |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, current density, each with bad cases in `tests/cases/`, and `signoff_checks.sh`, which `make signoff` runs |
+| `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, current density and the assertions' bad RTL copies, each with bad cases in `tests/cases/`, and `signoff_checks.sh`, which `make signoff` runs |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -117,9 +129,9 @@ The test command is `bash .ci/run`, which runs `make ci`: the reference model's 
 sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through placement
 with the flow's own checks (no untimed endpoint, no constraint that matches nothing, macros
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
-rule check, and the scan and reset checks, each own check with its bad cases. It passed
-from a clean clone with an empty HOME at commit b53d9e6 in 16 minutes on 8 threads, while
-another run shared the machine.
+rule check, the scan and reset checks, each own check with its bad cases, and the bad RTL copies
+that named assertions must stop (`make assertion-cases`). It passed from a clean clone with an
+empty HOME at commit 1b9d5c9 in 16 minutes on 8 threads, while another run shared the machine.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. `make
