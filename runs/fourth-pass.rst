@@ -195,11 +195,23 @@ The ECO again
 The ECO of commit 5c03e4c, which writes its database before it extracts, ran again on the same
 routed database in a second clone (8 threads), followed by the final stage.
 
-Its run was still in progress at this commit.
+Its figures are those of the first ECO, as the thread count and inputs are the same: setup
+-0.183 ns extracted (TNS -1.25 ns), hold +0.140 ns slow and +0.058 ns fast, 0 slew and 1 load
+miss, and the final stage read -0.182 ns and +0.058 ns. The stages took 77 minutes (12:25 to
+13:42 on the machine's clock, beside the sign-off run). Sign-off's ``routing`` and ``antenna``
+checks alone on its final layout (``--only routing,antenna``, own output folder, 4 jobs)::
+
+   PASS  antenna      1 of 1 items passed, 71 s
+   PASS  routing      6 of 6 items passed, 242 s
+   SIGNOFF PARTIAL shadbush_voq (not signed off): 2 passed; not run: ...
+
+The minimum-area and Metal2 spacing violations of the routing check are gone. Sign-off's DRC
+was started on this layout at the end of the session and had not reported at this commit, so
+whether the Metal2 width and spacing places near the first macro column remain is not known.
 
 What was not run
 ================
 
 No ECO on the wires that stay (the router cannot read them back), no second repair round, and no
-port buffers. The ECO of commit 5c03e4c has no whole sign-off run of its own. The release run has
-no verdict.
+port buffers. The ECO of commit 5c03e4c has only the routing and antenna checks of sign-off, not a
+whole run. The release run has no verdict.

@@ -23,7 +23,7 @@ stages at commit a89ceb6 (synthesis to detailed route with the content of commit
 SIGNOFF FAIL (failed: routing, drc and clocks; open: slack and electrical), where clocks fails only because its pending row was no longer needed. Setup misses by 0.183 ns at 27 endpoints, one output pin drives 303.8 fF against
 300 fF, 325 ports have no buffer, and the ECO's final database had lost the detailed router's
 patches (19,607 minimum-area violations). The ECO now writes its database before it extracts
-(commit 5c03e4c); that ECO ran again on the same routed database, and its result has no whole sign-off yet (run record). The table's layout figures come from the fourth pass's sign-off
+(commit 5c03e4c); that ECO ran again on the same routed database, and sign-off's routing and antenna checks pass on its final layout, which has no whole sign-off yet (run record). The table's layout figures come from the fourth pass's sign-off
 unless a row names another run. Bench, coverage and mutant figures come from the same sign-off
 run and from CI.
 
@@ -40,7 +40,7 @@ run and from CI.
 | macro input hold without delay cells (review R6) | no delay cells at the macro pins | 0 delay cells; macro clock lead 0.76 to 0.84 ns; macro pins hold +0.187 ns slow, +0.086 ns fast after the tree | fourth-pass |
 | global route | no overflow | no overflow, setup -0.181 ns (TNS -2.03 ns) after the repair on the global routes | fourth-pass |
 | detailed route | clean | the ECO's route of the whole layout from its guides: 0 violations at its end, 43,887 after the first iteration (routing stage: 5 Metal5 violations at a dense grid window's edge) | fourth-pass |
-| routing rules on the final database | clean | 16,464 Metal2, 2,234 Metal3 and 909 Metal4 minimum-area violations and 3 Metal2 spacing violations, since the ECO wrote its database after an extraction that drops the router's patches; the ECO now writes its database before it extracts (commit 5c03e4c) | fourth-pass, sign-off `routing` |
+| routing rules on the final database | clean | 16,464 Metal2, 2,234 Metal3 and 909 Metal4 minimum-area violations and 3 Metal2 spacing violations, since the ECO wrote its database after an extraction that drops the router's patches; the ECO now writes its database before it extracts (commit 5c03e4c), and on its rerun the routing check passes (6 of 6) | fourth-pass, sign-off `routing` |
 | antennas | clean | clean (the ECO's repair on the detailed routes took 50 nets to 0 in two rounds) | sign-off `antenna` |
 | slew, load | Liberty limits | slew met; load over 300 fF at 1 pin (303.8 fF at `g_output[2].u_egress.out_data[4]`), slow corner | sign-off `electrical` |
 | a buffer at each switching port | sign-off's rule | 325 ports meet logic with no buffer (299 on the second pass): the flow inserts no port buffers | sign-off `electrical` |
@@ -83,7 +83,9 @@ Open, each with its row in `signoff/pending` and its figure from the fourth pass
   row held it without naming it). The flow inserts no port buffers; this is not yet attempted.
 - The final database of this pass had lost the detailed router's patches, because the ECO wrote
   it after extracting: 19,607 minimum-area and 3 spacing violations on Metal2 to Metal4.
-  The ECO of commit 5c03e4c writes its database before it extracts; its run on the same routed database is in the fourth pass's record.
+  The ECO of commit 5c03e4c writes its database before it extracts, and on the same routed
+  database its layout passes sign-off's routing and antenna checks; DRC and the rest of sign-off
+  have not run on it.
 - Own check: port-register skew 389 ps for `clk` against 150 ps on the final layout (130 ps after
   the tree), earliest at `in3_tdest[1]`, latest at `out1_data[56]`. Sign-off's own port-skew bar
   (500 ps) passes.
@@ -131,7 +133,7 @@ with the flow's own checks (no untimed endpoint, no constraint that matches noth
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
 rule check, the scan and reset checks, each own check with its bad cases, and the bad RTL copies
 that named assertions must stop (`make assertion-cases`). It passed from a clean clone with an
-empty HOME at commit 1b9d5c9 in 16 minutes on 8 threads, while another run shared the machine.
+empty HOME at commit 953194b in 18 minutes on 8 threads, while an ECO run shared the machine.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. `make
