@@ -19,11 +19,14 @@ carries the crossbar, and the Metal5 crossings over the macros.
 
 The design is not signed off. The latest whole sign-off is that of the fourth pass: its flow
 stages at commit a89ceb6 (synthesis to detailed route with the content of commit 8d0f691), its
-`make signoff SIGNOFF_ARGS=--record` run from a clean clone of commit a89ceb6, verdict
-SIGNOFF FAIL (failed: routing, drc and clocks; open: slack and electrical), where clocks fails only because its pending row was no longer needed. Setup misses by 0.183 ns at 27 endpoints, one output pin drives 303.8 fF against
-300 fF, 325 ports have no buffer, and the ECO's final database had lost the detailed router's
-patches (19,607 minimum-area violations). The ECO now writes its database before it extracts
-(commit 5c03e4c); that ECO ran again on the same routed database, and sign-off's routing and antenna checks pass on its final layout, which has no whole sign-off yet (run record). The table's layout figures come from the fourth pass's sign-off
+`make signoff SIGNOFF_ARGS=--record` run from a clean clone of commit a89ceb6, verdict SIGNOFF
+FAIL (failed: routing, drc and clocks; open: slack and electrical), where clocks fails only
+because its pending row was no longer needed. Setup misses by 0.183 ns at 27 endpoints, one
+output pin drives 303.8 fF against 300 fF, 325 ports have no buffer, and the ECO's final
+database had lost the detailed router's patches (19,607 minimum-area violations). The ECO now
+writes its database before it extracts (commit 5c03e4c); that ECO ran again on the same routed
+database, and sign-off's routing and antenna checks pass on its final layout, which has no whole
+sign-off yet (run record). The table's layout figures come from the fourth pass's sign-off
 unless a row names another run. Bench, coverage and mutant figures come from the same sign-off
 run and from CI.
 
