@@ -311,7 +311,7 @@ those findings follow in the next table.
      - The ECO fills and writes its database before it extracts (commit 5c03e4c), as the final
        stage already did.
      - the ECO of commit 5c03e4c on the fourth pass's routed database: sign-off's ``routing``
-       check passes 6 of 6 on its result; DRC not yet run on it (run record *Fourth pass*)
+       check passes 6 of 6 on its result, and DRC alone passes (run record *Fourth pass*)
    * - C11
      - 325 ports meet logic with no buffer between, which sign-off's electrical rule wants at
        each switching port. The flow inserts no port buffers, and the second pass's 299 were held

@@ -206,12 +206,14 @@ checks alone on its final layout (``--only routing,antenna``, own output folder,
    SIGNOFF PARTIAL shadbush_voq (not signed off): 2 passed; not run: ...
 
 The minimum-area and Metal2 spacing violations of the routing check are gone. Sign-off's DRC
-was started on this layout at the end of the session and had not reported at this commit, so
-whether the Metal2 width and spacing places near the first macro column remain is not known.
+alone on the same layout (``--only drc``, own output folder, 12 jobs, 58 minutes) passes, with
+the macros as black boxes and density not checked::
+
+   PASS  drc          3 of 3 items passed, 3487 s
 
 What was not run
 ================
 
 No ECO on the wires that stay (the router cannot read them back), no second repair round, and no
-port buffers. The ECO of commit 5c03e4c has only the routing and antenna checks of sign-off, not a
+port buffers. The ECO of commit 5c03e4c has only the routing, antenna and DRC checks of sign-off, not a
 whole run. The release run has no verdict.

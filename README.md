@@ -25,8 +25,8 @@ because its pending row was no longer needed. Setup misses by 0.183 ns at 27 end
 output pin drives 303.8 fF against 300 fF, 325 ports have no buffer, and the ECO's final
 database had lost the detailed router's patches (19,607 minimum-area violations). The ECO now
 writes its database before it extracts (commit 5c03e4c); that ECO ran again on the same routed
-database, and sign-off's routing and antenna checks pass on its final layout, which has no whole
-sign-off yet (run record). The table's layout figures come from the fourth pass's sign-off
+database, and sign-off's routing, antenna and DRC checks pass on its final layout, which has no
+whole sign-off yet (run record). The table's layout figures come from the fourth pass's sign-off
 unless a row names another run. Bench, coverage and mutant figures come from the same sign-off
 run and from CI.
 
@@ -47,7 +47,7 @@ run and from CI.
 | antennas | clean | clean (the ECO's repair on the detailed routes took 50 nets to 0 in two rounds) | sign-off `antenna` |
 | slew, load | Liberty limits | slew met; load over 300 fF at 1 pin (303.8 fF at `g_output[2].u_egress.out_data[4]`), slow corner | sign-off `electrical` |
 | a buffer at each switching port | sign-off's rule | 325 ports meet logic with no buffer (299 on the second pass): the flow inserts no port buffers | sign-off `electrical` |
-| DRC | clean | fails: Metal2, Metal3 and Metal4 minimum area at 70,885, 8,095 and 3,178 places (the lost patches), Metal2 width at 3 and spacing at 2 places; macros as black boxes, density not checked | sign-off `drc` |
+| DRC | clean | fails: Metal2, Metal3 and Metal4 minimum area at 70,885, 8,095 and 3,178 places (the lost patches), Metal2 width at 3 and spacing at 2 places; macros as black boxes, density not checked; on the rerun of the ECO of commit 5c03e4c, DRC alone passes | sign-off `drc` |
 | LVS | clean | clean (the macros as black boxes) | sign-off `lvs` |
 | static IR drop | 2% per rail at 1.25 x peak power | 4.47 mV on VDD and 5.24 mV on VSS (0.37% and 0.44% of 1.2 V) at 1.25 times the workload's 173.7 mW | sign-off `ir` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
@@ -87,8 +87,8 @@ Open, each with its row in `signoff/pending` and its figure from the fourth pass
 - The final database of this pass had lost the detailed router's patches, because the ECO wrote
   it after extracting: 19,607 minimum-area and 3 spacing violations on Metal2 to Metal4.
   The ECO of commit 5c03e4c writes its database before it extracts, and on the same routed
-  database its layout passes sign-off's routing and antenna checks; DRC and the rest of sign-off
-  have not run on it.
+  database its layout passes sign-off's routing, antenna and DRC checks; the rest of sign-off
+  has not run on it.
 - Own check: port-register skew 389 ps for `clk` against 150 ps on the final layout (130 ps after
   the tree), earliest at `in3_tdest[1]`, latest at `out1_data[56]`. Sign-off's own port-skew bar
   (500 ps) passes.
