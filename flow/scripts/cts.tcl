@@ -587,7 +587,7 @@ foreach corner {slow fast} {
 }
 
 # timing repair
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 optimize_mirroring

@@ -48,13 +48,14 @@ proc cell_states {} {
 }
 
 # detailed route
-# a router that starts in this session reads the stored wires back, and on the
-# fourth pass it stopped at 106 diagonal access wires that it had written
-# itself to macro and port pins off the tracks (DRT-1010), and after those
-# nets were cleared at pins without access points (DRT-1231, a new pin each
-# attempt). The first route of the session therefore starts from the guides
-# alone, with every signal wire removed, as on the second pass. Later routes
-# in the session work on the router's own state and keep the wires
+# a router that starts in this session reads the stored wires back; on the
+# fourth pass it stopped at 111 stored wires that it read as diagonal
+# (DRT-1010), although a reading of the stored wires found them orthogonal,
+# and after those nets were cleared at pins without access points (DRT-1231,
+# a new pin each attempt). The first route of the session therefore starts
+# from the guides alone, with every signal wire removed, as on the second
+# pass. Later routes in the session work on the router's own state and keep
+# the wires
 set ::router_started 0
 proc route_changed {} {
   set block [ord::get_db_block]
@@ -120,9 +121,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # from a stored route that missed a load), and this stage's first test at a
   # net missing from the router's incremental state (GRT-0013); the repair
   # then goes on by sizing
-  if {[catch {repair_timing -setup -repair_tns 100} message]} {
+  # the margin covers the route from the guides that follows: on the fourth
+  # pass the repair reached +0.003 ns on the routing stage's extraction and
+  # the extraction of the new route read -0.183 ns at the same endpoint; the
+  # port buffers stay (see placement)
+  if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal} message]} {
     puts "eco: round $round, setup repair with buffering stopped: $message"
-    repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 0.06
 
@@ -141,6 +146,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # nets on a new, changed or moved cell
+  # while the session's first route starts from the guides, removing these
+  # nets' wires changes nothing; the count goes to the log
   set touched {}
   dict for {inst state} [cell_states] {
     if {![dict exists $before $inst] || [dict get $before $inst] ne $state} {

@@ -44,9 +44,11 @@ set slot_x0 [expr {$core_x1 - 8 * $slot_width}]
 # the macro's pins are 0.26 um squares on its pin edge, so each column is
 # shifted by under a track towards its logic column until the pins' centres lie
 # on the Metal2 tracks (0.48 um from the die's edge), which keeps the back-to-back
-# gap at least 2.88 um; the router wrote diagonal access wires to
-# off-track pins, could not read them back (DRT-1010) and made an ECO route
-# the whole layout again
+# gap at least 2.88 um; on the second pass the router could not read back its
+# wires to off-track pins (DRT-1010) and an ECO routed the whole layout again.
+# On the fourth pass, with the pins on the tracks, it still read 111 stored
+# wires as diagonal, which a reading of those wires found orthogonal, so the
+# ECO routes from the guides (see the ECO stage)
 set back_gap 2.88
 set track 0.48
 set pin_depth 0.13

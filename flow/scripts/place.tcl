@@ -174,6 +174,29 @@ for {set strip 0} {$strip < $strips} {incr strip} {
   stitch_chain [expr {$strip + 1}] [chain_order [lrange $core_flops $first $last]]
 }
 
+# port buffers
+# sign-off wants a buffer at every port that switches; the fourth pass left 325
+# ports on logic or flip-flops, among them an egress register whose pin drove
+# 303.8 fF. Each data and scan port gets a buffer set at its pin, after the
+# chains are stitched so that scan_in and scan_out are among them; the clock
+# ports feed their trees' roots. The repairs that follow keep them: every
+# repair_timing of the flow runs with -skip_buffer_removal
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk lite_clk}} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+      lappend unbuffered [$bterm getName]
+      break
+    }
+  }
+}
+puts "place: [llength $unbuffered] ports without a buffer: [lrange $unbuffered 0 9]"
+
 # electrical repair
 # a margin on slew and load leaves room for the clock tree and routing
 estimate_parasitics -placement
@@ -223,7 +246,7 @@ detailed_placement
 
 # timing repair
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement

@@ -92,7 +92,7 @@ repair_design -slew_margin 20 -cap_margin 20
 puts "route: repair_design took [expr {[clock seconds] - $start}] s"
 report_slack repair_design
 set start [clock seconds]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 puts "route: repair_timing took [expr {[clock seconds] - $start}] s"
