@@ -106,11 +106,90 @@ set worst [lindex $figures 0]
 # round's extraction had -0.183 ns; with no way back to a better round, the
 # repair stops after one
 set rounds 1
+
+# rebuffer chains
+# setup repair can string dozens of buffers in series on a side path: on the
+# fifth pass the tree stage's repair left about 50 between
+# g_input[6].u_queues.count[1] and head[2] (4.5 ns, the worst path at -0.187
+# ns), which no later repair removed. Every run of four or more rebuffer cells,
+# each driving only the next, is removed before the repair, which buffers the
+# merged nets again where they need it
+proc rebuffer_chains {minimum} {
+  set block [ord::get_db_block]
+  set next {}
+  set has_previous {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach pin [[$output getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads [$pin getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [llength [[$output getNet] getBTerms]] == 0 &&
+        [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next $inst [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set names {}
+  dict for {first unused} $next {
+    if {[dict exists $has_previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    set inst $first
+    while {[dict exists $next $inst]} {
+      set inst [dict get $next $inst]
+      lappend chain $inst
+    }
+    if {[llength $chain] >= $minimum} {
+      foreach inst $chain {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return $names
+}
+
+# port buffers
+# sign-off wants a buffer at every port that switches, and placement puts one
+# there, which a hold delay cell may stand ahead of; the buffer or delay cell on
+# each port's net is kept from the repair's buffer removal by dont_touch, so
+# that the repair may remove other buffers
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set master [[[$pin getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      [$pin getInst] setDoNotTouch 1
+      lappend port_buffers [$pin getInst]
+    }
+  }
+}
+puts "eco: [llength $port_buffers] port buffers kept"
+
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [cell_states]
   set_global_routing_rules
   global_route -start_incremental
+  set chain_buffers [rebuffer_chains 4]
+  puts "eco: round $round, [llength $chain_buffers] buffers in rebuffer chains removed"
+  # remove_buffers with no name strips every buffer, so it runs only with names
+  if {[llength $chain_buffers] > 0} {
+    remove_buffers {*}$chain_buffers
+  }
   # repair_design buffers along Steiner trees, because a tree built from a
   # stored route stopped it at a net whose route missed a load (RSZ-0074);
   # repair_timing takes the stored routes itself on a routed layout
@@ -124,8 +203,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # the margin covers the route from the guides that follows: on the fourth
   # pass the repair reached +0.003 ns on the routing stage's extraction and
   # the extraction of the new route read -0.183 ns at the same endpoint; the
-  # port buffers stay (see placement)
-  if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal} message]} {
+  # port buffers stay (dont_touch above)
+  if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100} message]} {
     puts "eco: round $round, setup repair with buffering stopped: $message"
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_buffer_removal
   }
