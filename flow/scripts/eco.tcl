@@ -184,16 +184,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [cell_states]
   set_global_routing_rules
   global_route -start_incremental
+  # repair_design buffers along Steiner trees, because a tree built from a
+  # stored route stopped it at a net whose route missed a load (RSZ-0074);
+  # repair_timing takes the stored routes itself on a routed layout. The
+  # chains go after the switch: with the global routes as the source, the
+  # merged net's route reached none of its new loads (GRT-0703)
+  est::set_parasitics_src placement
   set chain_buffers [rebuffer_chains 4]
   puts "eco: round $round, [llength $chain_buffers] buffers in rebuffer chains removed"
   # remove_buffers with no name strips every buffer, so it runs only with names
   if {[llength $chain_buffers] > 0} {
     remove_buffers {*}$chain_buffers
   }
-  # repair_design buffers along Steiner trees, because a tree built from a
-  # stored route stopped it at a net whose route missed a load (RSZ-0074);
-  # repair_timing takes the stored routes itself on a routed layout
-  est::set_parasitics_src placement
   repair_design -slew_margin 10 -cap_margin 10
   report_slack "round $round after repair_design"
   # the second pass's ECO stopped here at its first buffer (RSZ-0074, a tree
