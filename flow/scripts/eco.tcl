@@ -158,44 +158,28 @@ proc rebuffer_chains {minimum} {
   return $names
 }
 
-# port buffers
-# sign-off wants a buffer at every port that switches, and placement puts one
-# there, which a hold delay cell may stand ahead of; the buffer or delay cell on
-# each port's net is kept from the repair's buffer removal by dont_touch, so
-# that the repair may remove other buffers
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach pin [$net getITerms] {
-    set master [[[$pin getInst] getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-      [$pin getInst] setDoNotTouch 1
-      lappend port_buffers [$pin getInst]
-    }
-  }
-}
-puts "eco: [llength $port_buffers] port buffers kept"
 
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [cell_states]
-  set_global_routing_rules
-  global_route -start_incremental
-  # repair_design buffers along Steiner trees, because a tree built from a
-  # stored route stopped it at a net whose route missed a load (RSZ-0074);
-  # repair_timing takes the stored routes itself on a routed layout. The
-  # chains go after the switch: with the global routes as the source, the
-  # merged net's route reached none of its new loads (GRT-0703)
-  est::set_parasitics_src placement
+  # the chains go before the incremental global route: removed inside it, the
+  # router's own update of the merged net stopped at GRT-0703 (its route reached
+  # none of the new loads), whatever the parasitics' source. Every net then gets
+  # a new global route, which costs little since the first detailed route of
+  # the session starts from the guides in any case
   set chain_buffers [rebuffer_chains 4]
   puts "eco: round $round, [llength $chain_buffers] buffers in rebuffer chains removed"
+  set_global_routing_rules
   # remove_buffers with no name strips every buffer, so it runs only with names
   if {[llength $chain_buffers] > 0} {
     remove_buffers {*}$chain_buffers
+    global_route -congestion_iterations 30 -allow_congestion
   }
+  global_route -start_incremental
+  # repair_design buffers along Steiner trees, because a tree built from a
+  # stored route stopped it at a net whose route missed a load (RSZ-0074);
+  # repair_timing takes the stored routes itself on a routed layout
+  est::set_parasitics_src placement
   repair_design -slew_margin 10 -cap_margin 10
   report_slack "round $round after repair_design"
   # the second pass's ECO stopped here at its first buffer (RSZ-0074, a tree
@@ -205,8 +189,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # the margin covers the route from the guides that follows: on the fourth
   # pass the repair reached +0.003 ns on the routing stage's extraction and
   # the extraction of the new route read -0.183 ns at the same endpoint; the
-  # port buffers stay (dont_touch above)
-  if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100} message]} {
+  # port buffers stay: buffer removal is barred, as in placement, since
+  # dont_touch on them stopped repair_design, which would not buffer ahead of a
+  # dont_touch load (RSZ-3006); the rebuffer chains were removed above
+  if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal} message]} {
     puts "eco: round $round, setup repair with buffering stopped: $message"
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_buffer_removal
   }
