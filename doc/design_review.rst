@@ -188,7 +188,7 @@ Closure of the routed layout
 ============================
 
 The second full pass missed setup by 4.6 ns at sign-off. Reading its layout gave the cases C1 to
-C9 below, and the fourth pass's sign-off gave C10 to C12.
+C9 below, the fourth pass's sign-off gave C10 to C12, and the fifth pass gave C13 and C14.
 Changes of floorplan, grid and clock structure among the fixes were reviewed as the plan was, and
 those findings follow in the next table.
 
@@ -317,9 +317,13 @@ those findings follow in the next table.
        each switching port. The flow inserts no port buffers, and the second pass's 299 were held
        under the open electrical row without being named.
      - serious
-     - Not attempted. Input and output buffers at the ports would come in placement, ahead of
-       the port budgets and the clock tree's port-register balance.
-     - open
+     - Placement puts an ``sg13g2_buf_2`` at each data and scan port after the chains are
+       stitched (commit 13f27db), and every ``repair_timing`` of the flow keeps them with
+       ``-skip_buffer_removal``; dont_touch on them stopped the ECO's ``repair_design`` (RSZ-3006:
+       no buffer ahead of a dont_touch load). Placement's own count reads 0 ports without a
+       buffer.
+     - fifth pass: 1,026 port buffers, the flow reads no slew or load miss on the final layout,
+       and sign-off's electrical check (run record *Fifth pass*)
    * - C12
      - The routing stage leaves Metal5 shorts at the north edge of a dense grid window, in the
        gcell row that the window covers only in part and that the global router keeps at full
@@ -328,6 +332,29 @@ those findings follow in the next table.
      - Not fixed. A window raised by one gcell moved the one short left into the next row. The
        ECO routes the whole layout again and ended without violations.
      - run record *Metal5 shorts at a window's edge*
+   * - C13
+     - The tree stage's setup repair strings rebuffer cells in series on a side path: 82 cells
+       in runs of four or more on the fourth pass's tree database and 63 on its final layout,
+       and on the fifth pass a run of 40 (4.7 ns) from ``g_input[6].u_queues.count[1]`` to
+       ``head[2]`` that made the worst path (-0.187 ns), since no later repair removed it.
+     - serious
+     - The ECO removes every run of four or more rebuffer cells that each drive only the next
+       before its incremental global route and routes every net globally again (commit 18fa87d,
+       after two forms that stopped at GRT-0703 and RSZ-3006); ``remove_buffers`` runs only
+       with names, since with none it strips every buffer.
+     - the chain search on the fifth pass's ECO database (40 cells) and on the fourth pass's
+       databases; the ECO of commit 18fa87d on the fifth pass's routed database: the chain
+       removed and setup repaired to +0.216 ns on the routing stage's extraction (its route and
+       extraction had not ended when these figures were written; run record *Fifth pass*)
+   * - C14
+     - The fifth pass's ECO route from the guides ends with 6 violations on one net
+       (``net44196``, 432 um east-west across slot 5's macro column): Metal4 shorts with the
+       macro and VSS and Metal5 spacing to VSS near (2,930.8, 527) um, which 30 iterations and
+       three antenna rounds did not clear.
+     - serious
+     - Not fixed. A fresh router session on the stored wires stops at DRT-1010 (C3), so a repair
+       of this one net needs the ECO's own session.
+     - open; sign-off's routing and DRC checks on the fifth pass (run record *Fifth pass*)
 
 Review of the closure changes
 =============================

@@ -10,11 +10,11 @@ built, 4,581.12 um by 1,164.24 um with a slot pitch of 557.76 um (see *Shadbush-
 Specification*, section Floorplan). Ports, budgets and protocols are given in *Shadbush-VOQ
 Interface*.
 
-The figures below come from the final layout of the second full pass, whose sign-off is recorded
-at commit 81bb2d4 (run record *Second pass: split clock leaves, repair at global route*). That
-layout is not signed off. It misses setup by 4.574 ns inside the block, the slew and load limits
-on some long nets, the port-register skew target, the clock slew limit and the hold of one scan
-input, so the figures will change on the release run. The tables of outline, pins, layers,
+The figures below come from the final layout of release 1.0, the fifth pass, whose whole
+sign-off ran at commit 7aa15b1 with the flow of commit 13f27db (run records *Fifth pass: port
+buffers and an ECO margin* and *Release 1.0*). That layout is not signed off. It misses setup
+by 0.187 ns at 7 endpoints inside the block and the port-register skew target, so the figures
+will change on a later release. The tables of outline, pins, layers,
 supply pads, clock arrival and port timing are written by ``scripts/integration_tables.py``
 (with ``scripts/integration_tables.tcl`` for the timing) from the final database and the
 sign-off run of the same layout. ``make handoff`` writes them again for each run, and its
@@ -46,14 +46,14 @@ The LEF abstract gives every pin's shape.
    ========================== ===== ====== ==== ========== ========= ================
    interface                  edge  layer  pins first (um) last (um) usual pitch (um)
    ========================== ===== ====== ==== ========== ========= ================
-   ``in0_*``                  north Metal4 42   242.88     532.80    7.20
-   ``in1_*``                  north Metal4 42   800.64     1,090.56  7.20
-   ``in2_*``                  north Metal4 42   1,358.40   1,648.32  7.20
-   ``in3_*``                  north Metal4 42   1,916.16   2,206.08  7.20
-   ``in4_*``                  north Metal4 42   2,473.92   2,763.84  7.20
-   ``in5_*``                  north Metal4 42   3,031.68   3,321.60  7.20
-   ``in6_*``                  north Metal4 42   3,589.44   3,879.36  7.20
-   ``in7_*``                  north Metal4 42   4,147.20   4,437.12  7.20
+   ``in0_*``                  north Metal4 42   243.36     532.32    7.20
+   ``in1_*``                  north Metal4 42   801.12     1,090.08  7.20
+   ``in2_*``                  north Metal4 42   1,358.88   1,647.84  7.20
+   ``in3_*``                  north Metal4 42   1,916.64   2,205.60  7.20
+   ``in4_*``                  north Metal4 42   2,474.40   2,763.36  7.20
+   ``in5_*``                  north Metal4 42   3,032.16   3,321.12  7.20
+   ``in6_*``                  north Metal4 42   3,589.92   3,878.88  7.20
+   ``in7_*``                  north Metal4 42   4,147.68   4,436.64  7.20
    ``out0_*``                 south Metal4 73   122.88     652.80    7.20
    ``out1_*``                 south Metal4 73   680.64     1,210.56  7.20
    ``out2_*``                 south Metal4 73   1,238.40   1,768.32  7.20
@@ -88,10 +88,10 @@ straps and for any routing that crosses the block.
    layer     signal wire (mm) supply grid
    ========= ================ ===========
    Metal1    none             VDD, VSS
-   Metal2    1,889            none
-   Metal3    3,483            none
-   Metal4    1,744            none
-   Metal5    1,598            VDD, VSS
+   Metal2    1,862            none
+   Metal3    3,226            none
+   Metal4    1,447            none
+   Metal5    1,727            VDD, VSS
    TopMetal1 none             VDD, VSS
    TopMetal2 none             none
    ========= ================ ===========
@@ -106,41 +106,41 @@ apart, from *x* = 183.5 um to *x* = 4,220.5 um, and on the built outline they ar
 apart. The chip's TopMetal2 straps cross the block north-south, one over each pad, and drop onto
 it through TopVia2. Each pad must be fed by a strap of its own net.
 
-The peak workload draws 179.1 mW on the final netlist of the second full pass (sign-off power
-check, activity of the workload run, typical corner at 1.2 V). The pad currents below are at
-1.25 times that power, 223.9 mW, from the sign-off IR run's currents scaled by the ratio of the
-powers. In the IR run the six pads of each rail carry 149.3 mA, which is the run's 179.0 mW at
-1.2 V, and at 1.25 times the workload's power each rail carries 186.7 mA. The VSS pad at *k* = 1
-and the VDD pad at *k* = 4 carry the most, above the plan's estimate of 31.3 mA for the busiest
-pad, which assumed 130 mW for the workload.
+The peak workload draws 174.3 mW on the final netlist of release 1.0 (sign-off power check,
+activity of the workload run, typical corner at 1.2 V). The pad currents below are at 1.25 times
+that power, 217.8 mW, from the sign-off IR run's currents scaled by the ratio of the powers. In
+the IR run the six pads of each rail carry 145.2 mA, which is the run's 174.0 mW at 1.2 V, and at
+1.25 times the workload's power each rail carries 181.8 mA. The VDD pad at *k* = 6 and the VSS
+pad at *k* = 7 carry the most, above the plan's estimate of 31.3 mA for the busiest pad, which
+assumed 130 mW for the workload.
 
 .. table:: Supply pads
 
    === === ======== ======== ========= ========= ===============================================
    *k* net *x* (um) *y* (um) size (um) layer     current at 1.25 times the workload's power (mA)
    === === ======== ======== ========= ========= ===============================================
-   0   VDD 190.88   582.12   20 by 20  TopMetal1 21.2
-   1   VSS 572.64   582.12   20 by 20  TopMetal1 36.5
-   2   VDD 954.40   582.12   20 by 20  TopMetal1 32.4
-   3   VSS 1,336.16 582.12   20 by 20  TopMetal1 34.7
-   4   VDD 1,717.92 582.12   20 by 20  TopMetal1 35.0
-   5   VSS 2,099.68 582.12   20 by 20  TopMetal1 33.9
-   6   VDD 2,481.44 582.12   20 by 20  TopMetal1 33.7
-   7   VSS 2,863.20 582.12   20 by 20  TopMetal1 33.3
-   8   VDD 3,244.96 582.12   20 by 20  TopMetal1 30.6
-   9   VSS 3,626.72 582.12   20 by 20  TopMetal1 28.5
-   10  VDD 4,008.48 582.12   20 by 20  TopMetal1 33.8
-   11  VSS 4,390.24 582.12   20 by 20  TopMetal1 19.8
+   0   VDD 190.88   582.12   20 by 20  TopMetal1 19.8
+   1   VSS 572.64   582.12   20 by 20  TopMetal1 33.4
+   2   VDD 954.40   582.12   20 by 20  TopMetal1 29.0
+   3   VSS 1,336.16 582.12   20 by 20  TopMetal1 31.7
+   4   VDD 1,717.92 582.12   20 by 20  TopMetal1 32.3
+   5   VSS 2,099.68 582.12   20 by 20  TopMetal1 33.1
+   6   VDD 2,481.44 582.12   20 by 20  TopMetal1 36.0
+   7   VSS 2,863.20 582.12   20 by 20  TopMetal1 35.6
+   8   VDD 3,244.96 582.12   20 by 20  TopMetal1 31.0
+   9   VSS 3,626.72 582.12   20 by 20  TopMetal1 29.4
+   10  VDD 4,008.48 582.12   20 by 20  TopMetal1 33.7
+   11  VSS 4,390.24 582.12   20 by 20  TopMetal1 18.6
    === === ======== ======== ========= ========= ===============================================
 
 At the same 1.25 times the workload's power, as ``scripts/current_density.py`` scales the
-sign-off IR run, the static drop from the pads inward is 4.86 mV on VDD and 5.87 mV on VSS
-(0.41% and 0.49% of 1.2 V, against the specification's 2%). The worst points are
-``clkbuf_3_5__f_clk_leaf_7_south_net`` at (4,515.60, 203.61) um on VDD and the filler
-``FILLER_141_0`` at (11.04, 548.10) um on VSS, the block's east and west ends. The highest
-current density on a grid strap is 31.1% of the technology LEF's DC limit, on a VSS Metal1 rail
-at (1,999.72, 34.02) um, and on a via 8.9%, on a VDD TopVia1 at (4,014.21, 576.24) um, against
-the specification's 70%. The block's Metal5 straps reach 19.9% beside the VDD pad at *k* = 4.
+sign-off IR run to the slow corner's 1.08 V, the static drop from the pads inward is 6.25 mV on
+VDD and 7.31 mV on VSS (0.58% and 0.68% of 1.08 V, against the specification's 2%). The worst
+points are the filler ``FILLER_32_9207`` at (4,429.92, 136.08) um on VDD and the filler
+``FILLER_125_5`` at (14.40, 487.62) um on VSS, the block's east and west ends. The highest
+current density on a grid strap is 38.3% of the technology LEF's DC limit, on a VSS Metal1 rail
+at (4,322.57, 593.46) um, and on a via 10.6%, on a VSS Via4 at (2,901.55, 571.83) um, against
+the specification's 70%. The block's Metal5 straps reach 24.1% beside the VDD pad at *k* = 6.
 The drop along the chip's straps down to the pads adds to the block's own and must be budgeted
 at chip level.
 
@@ -156,9 +156,10 @@ and its ``lite_clk`` tree is balanced to the core tree at the registers where th
 A lag of ``lite_clk`` behind ``clk`` at the pins takes hold from the paths into the ``lite_clk``
 registers and setup from the paths into the ``clk`` registers, and a lead does the reverse. The
 last two rows of the port timing table therefore bound the skew that the chip may leave between
-the two pins. On this layout their hold at the fast corner allows ``lite_clk`` 98 ps of lag and
-427 ps of lead, and at the slow corner both directions already miss setup, so any skew adds to
-one of the misses. In shift mode the tester drives both clock pins in phase at 20 MHz.
+the two pins. On this layout they allow ``lite_clk`` 123 ps of lag (hold of the paths into the ``lite_clk``
+registers at the fast corner; setup of the paths into the ``clk`` registers leaves 384 ps at the
+slow corner) and 429 ps of lead (hold of the paths into the ``clk`` registers at the fast
+corner; setup the other way leaves 1,242 ps). In shift mode the tester drives both clock pins in phase at 20 MHz.
 
 The port budgets count from the mean clock arrival at the block's port registers, the first
 register behind each input and the last ahead of each output. The chip's clock tree must
@@ -172,17 +173,18 @@ and ``bist`` modes read the same arrivals.
    ============ ====== ========= ============= ========= =========== ===========
    clock        corner registers earliest (ns) mean (ns) latest (ns) spread (ps)
    ============ ====== ========= ============= ========= =========== ===========
-   ``clk``      slow   938       3.721         3.902     4.255       534
-   ``clk``      fast   938       1.651         1.719     1.871       220
-   ``lite_clk`` slow   77        3.840         3.929     4.047       207
-   ``lite_clk`` fast   77        1.642         1.688     1.749       107
+   ``clk``      slow   943       3.817         4.077     4.199       381
+   ``clk``      fast   943       1.706         1.791     1.861       156
+   ``lite_clk`` slow   77        4.149         4.214     4.267       118
+   ``lite_clk`` fast   77        1.787         1.816     1.840       53
    ============ ====== ========= ============= ========= =========== ===========
 
-The spread of ``clk`` is over the specification's 150 ps. It comes from the egress data clock
-gate of output 4, whose small cell drives two split copies of its first buffer far apart, and it
-makes the registers of ``out4_*`` later than the mean. The Liberty models carry the earliest and
-the latest arrival over every register of each clock (2.67 to 4.10 ns for ``clk`` at the slow
-corner), not the mean at the port registers, so the chip's tree is matched to the table above.
+The spread of ``clk`` is over the specification's 150 ps: 130 ps after the clock tree with
+placement parasitics and 381 ps with the sign-off extraction, earliest at ``in3_tdata[0]`` and
+latest at ``out1_data[61]``, so the routed clock wires add the spread and its cause has not been
+traced further. The Liberty models carry the earliest and the latest arrival over every register
+of each clock (3.10 to 4.37 ns for ``clk`` at the slow corner, rising edge), not the mean at the
+port registers, so the chip's tree is matched to the table above.
 
 Port budgets
 ============
@@ -194,27 +196,27 @@ constraints. Those constraints drive every input through a ``sg13g2_buf_4`` and 
 output with 10 fF. Hold is checked with minimum input and output delays of zero. At an input the
 neighbour's clock-to-output delay and wire add to the slack shown, and at an output the wire
 adds to it while the neighbour's hold time is taken from it. The egress row equals sign-off's
-own port item (+0.785 ns at ``out7_data[27]``). The scan rows hold the tester's strobe at 40% of
-the functional period, and ``scan_in[4]`` misses hold at the fast corner, as sign-off reports.
+own output item (+0.772 ns at ``out0_last``). The scan rows hold the tester's strobe at 40% of
+the functional period.
 
 .. table:: Port timing
 
-   ================================= ===== ================== ================ =============== =============== =============================== ===============================
-   interface                         ports budget (ns)        setup, slow (ns) hold, slow (ns) hold, fast (ns) worst setup at                  worst fast hold at
-   ================================= ===== ================== ================ =============== =============== =============================== ===============================
-   ingress data, ``in{i}_t*``        328   input delay 3.200  +0.645           +0.231          +0.009          ``in2_tvalid``                  ``in0_tvalid``
-   ``in{i}_tready``                  8     output delay 2.900 +2.792           +0.436          +0.158          ``in2_tready``                  ``in6_tready``
-   egress data, ``out{j}_*``         576   output delay 3.600 +0.785           +0.434          +0.142          ``out7_data[27]``               ``out2_data[47]``
-   ``out{j}_credit``                 8     input delay 2.900  +1.727           +0.295          +0.073          ``out7_credit``                 ``out5_credit``
-   AXI4-Lite inputs                  65    input delay 7.100  +4.052           +0.279          +0.076          ``axil_araddr[4]``              ``axil_wdata[3]``
-   AXI4-Lite outputs                 41    output delay 7.100 +4.132           +0.280          +0.078          ``axil_rdata[12]``              ``axil_arready``
-   ``rst_n``                         1     max delay 7.142    +6.137           not timed       not timed       ``rst_n``
-   ``lite_rst_n``                    1     max delay 14.284   +13.270          not timed       not timed       ``lite_rst_n``
-   ``scan_in``                       16    input delay 2.857  +1.796           +0.022          -0.048          ``scan_in[15]``                 ``scan_in[4]``
-   ``scan_out``                      16    output delay 2.857 +1.112           +0.841          +0.291          ``scan_out[15]``                ``scan_out[1]``
-   ``clk`` to ``lite_clk`` registers       next edge, 7.142   -0.674           +0.288          +0.098          ``u_csr.axil_rdata[2]``         ``u_csr.axil_rdata[16]``
-   ``lite_clk`` to ``clk`` registers       next edge, 7.142   -0.469           +1.330          +0.427          ``u_scheduler.credit_error[4]`` ``g_input[1].u_ingress.tready``
-   ================================= ===== ================== ================ =============== =============== =============================== ===============================
+   ================================= ===== ================== ================ =============== =============== ============================== ===============================
+   interface                         ports budget (ns)        setup, slow (ns) hold, slow (ns) hold, fast (ns) worst setup at                 worst fast hold at
+   ================================= ===== ================== ================ =============== =============== ============================== ===============================
+   ingress data, ``in{i}_t*``        328   input delay 3.200  +0.216           +0.519          +0.163          ``in0_tvalid``                 ``in1_tdata[9]``
+   ``in{i}_tready``                  8     output delay 2.900 +3.047           +0.444          +0.153          ``in6_tready``                 ``in3_tready``
+   egress data, ``out{j}_*``         576   output delay 3.600 +0.772           +0.434          +0.139          ``out0_last``                  ``out4_data[39]``
+   ``out{j}_credit``                 8     input delay 2.900  +1.418           +0.482          +0.165          ``out5_credit``                ``out1_credit``
+   AXI4-Lite inputs                  65    input delay 7.100  +4.814           +0.403          +0.130          ``axil_bready``                ``axil_awaddr[3]``
+   AXI4-Lite outputs                 41    output delay 7.100 +4.774           +0.469          +0.156          ``axil_rdata[0]``              ``axil_wready``
+   ``rst_n``                         1     max delay 7.142    +5.389           not timed       not timed       ``rst_n``
+   ``lite_rst_n``                    1     max delay 14.284   +13.170          not timed       not timed       ``lite_rst_n``
+   ``scan_in``                       16    input delay 2.857  +1.520           +0.432          +0.133          ``scan_in[14]``                ``scan_in[0]``
+   ``scan_out``                      16    output delay 2.857 +1.295           +1.001          +0.331          ``scan_out[15]``               ``scan_out[1]``
+   ``clk`` to ``lite_clk`` registers       next edge, 7.142   +1.242           +0.342          +0.123          ``u_csr.axil_rdata[19]``       ``u_csr.axil_rdata[16]``
+   ``lite_clk`` to ``clk`` registers       next edge, 7.142   +0.384           +1.326          +0.429          ``u_mbist_ctrl.wait_count[3]`` ``g_input[1].u_ingress.tready``
+   ================================= ===== ================== ================ =============== =============== ============================== ===============================
 
 Resets
 ======
@@ -258,7 +260,7 @@ of every flip-flop and opens every clock gate. Both clocks run in phase at 20 MH
 and output other than the clocks is constrained at 20 ns against the 50 ns cycle, and the tester
 strobes at 40% of the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains of the second full pass
+.. list-table:: Scan chains of release 1.0
    :header-rows: 1
    :widths: 25 25 50
 
@@ -270,10 +272,10 @@ strobes at 40% of the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out
      - 99
    * - 1 to 15
      - ``clk``
-     - 764 or 765 each
+     - 765 or 766 each
 
-A flush of all 16 chains, 2,327 shift cycles, passes on the final netlist of the second full
-pass (``scripts/scan_shift.sh``). Sign-off times the ``func``, ``shift`` and ``bist`` modes. A
+A flush of all 16 chains, 2,330 shift cycles, passes on the final netlist of release 1.0
+(``scripts/scan_shift.sh``). Sign-off times the ``func``, ``shift`` and ``bist`` modes. A
 capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a mode of its own, and
 no test patterns are delivered with the block.
 
@@ -284,8 +286,8 @@ OKAY when the test starts and with SLVERR, and no effect, while the block is not
 BIST_STATUS (0x010) reads busy for 2,577 ``clk`` cycles and then done, with pass set when no
 macro failed and bit 16 + 2\ *i* + *b* set for a fault in bank *b* of input *i*. The registers,
 the idle rule and the timing are given in *Shadbush-VOQ Interface*, section Memory test. The
-march over all 16 macros passes on the final netlist of the second full pass in the sign-off
-run's gate-level simulation.
+march over all 16 macros passes on the final netlist of release 1.0 in the sign-off run's
+gate-level simulation.
 
 Hand-off set
 ============
@@ -295,8 +297,8 @@ the sign-off run of the same layout, and runs the whole sign-off first when that
 or older than the database. It stops when the sign-off run read another database or when a file
 is missing or empty. Its ``manifest.txt`` lists every file with the commit and the run that made
 it, gives the sign-off verdict, and quotes the exit-criteria lines of the final netlist with
-their logs: the peak workload's throughput (100.0% on the second full pass), the uncontended
-latency (9 cycles), the march test and the scan flush.
+their logs: the peak workload's throughput (100.0% on release 1.0), the uncontended latency (9
+cycles), the march test and the scan flush.
 
 .. list-table::
    :header-rows: 1

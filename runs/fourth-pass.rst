@@ -211,9 +211,36 @@ the macros as black boxes and density not checked::
 
    PASS  drc          3 of 3 items passed, 3487 s
 
+Whole sign-off of the ECO of commit 5c03e4c
+===========================================
+
+``make signoff SIGNOFF_ARGS=--record`` then ran on that final layout from a clean clone of
+commit 1159459 beside the project's checkout (so that the lock check applies), with the build
+folder of the ECO's rerun copied in and every stage's content stamp unchanged; only the timing
+views were written again. 6 jobs, 15:08 to 16:31 on the machine's clock. The verdict, as
+printed::
+
+   SIGNOFF FAIL shadbush_voq (not signed off): 25 passed; failed: routing, drc;
+   open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Routing and DRC fail only on their pending rows, under which nothing fails any more (6 of 7 and 3
+of 4 items; every rule item passes). Slack (-0.1825 ns at 27 endpoints, hold +0.058 ns) and
+electrical (one pin at 303.8 fF, 325 ports without a buffer) are as in the record above; lock
+passes. The own checks: scan shift, four-state reset (3 of 3), current density (38.3% strap,
+10.6% via) and the floorplan rules pass; port-register skew fails as before. runs/signoff.csv, which the run wrote again, did
+not change.
+
+``signoff run signoff/shadbush_voq.toml --release`` ran on the same result beside it (own output
+folder, 3 jobs, 40 minutes) and printed::
+
+   SIGNOFF FAIL shadbush_voq (not signed off): 26 passed; failed: routing, drc, slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults
+
+with the same items; the release also notes that the kit's extra DRC rules were not run (a
+release of over 10,000 cells) and that density was not checked.
+
 What was not run
 ================
 
 No ECO on the wires that stay (the router cannot read them back), no second repair round, and no
-port buffers. The ECO of commit 5c03e4c has only the routing, antenna and DRC checks of sign-off, not a
-whole run. The release run has no verdict.
+port buffers (these came with the fifth pass).
