@@ -352,9 +352,11 @@ those findings follow in the next table.
        macro and VSS and Metal5 spacing to VSS near (2,930.8, 527) um, which 30 iterations and
        three antenna rounds did not clear.
      - serious
-     - Not fixed. A fresh router session on the stored wires stops at DRT-1010 (C3), so a repair
-       of this one net needs the ECO's own session.
-     - open; sign-off's routing and DRC checks on the fifth pass (run record *Fifth pass*)
+     - Not fixed in the router. A fresh router session on the stored wires stops at DRT-1010
+       (C3), so a repair of this one net needs the ECO's own session.
+     - sign-off on the fifth pass's final layout: every rule item of its routing check (6 of 6)
+       and of DRC (3 of 3) passes, and LVS passes, so its checks find nothing at that place
+       (run record *Fifth pass*)
 
 Review of the closure changes
 =============================

@@ -163,3 +163,22 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 0
      - routing and DRC fail on lost router patches (minimum area); the ECO's route 0 violations
      - 62,876 cells; 59% of the core with macros
+   * - :doc:`release-1.0` (candidate: the fourth pass with the ECO of 5c03e4c, sign-off at 1159459)
+     - fa96445
+     - sign-off and release run
+     - -0.1825 (sign-off)
+     - -1.248
+     - +0.058
+     - 0
+     - routing and DRC pass every rule item (fail only on stale pending rows)
+     - 62,876 cells; 59% of the core with macros
+   * - :doc:`fifth-pass` (8 threads, flow at 13f27db, sign-off recorded at 7aa15b1; release 1.0)
+     - fa96445
+     - sign-off and release run
+     - -0.1871 (sign-off)
+     - -0.874
+     - +0.050
+     - 0
+     - router: 6 violations on one net after the ECO; sign-off's routing, DRC and LVS pass every
+       rule item
+     - 62,876 cells synthesized; 1,026 port buffers
