@@ -344,8 +344,9 @@ those findings follow in the next table.
        with names, since with none it strips every buffer.
      - the chain search on the fifth pass's ECO database (40 cells) and on the fourth pass's
        databases; the ECO of commit 18fa87d on the fifth pass's routed database: the chain
-       removed and setup repaired to +0.216 ns on the routing stage's extraction (its route and
-       extraction had not ended when these figures were written; run record *Fifth pass*)
+       removed, setup repaired to +0.216 ns on the routing stage's extraction, route with 0
+       violations, final layout at +0.049 ns setup and +0.048 ns hold on the flow's extraction;
+       its sign-off had not ended when this was written (run record *Fifth pass*)
    * - C14
      - The fifth pass's ECO route from the guides ends with 6 violations on one net
        (``net44196``, 432 um east-west across slot 5's macro column): Metal4 shorts with the

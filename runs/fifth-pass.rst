@@ -123,10 +123,23 @@ removed the 40-cell chain and routed every net globally again. Its repair read:
      - slew and load: 13 buffers in 15 nets; setup: 316 endpoints under the margin, 28 buffers,
        52 cells sized, 23 pin swaps, ending at +0.216 ns with 1 endpoint under the 0.25 ns
        margin (``u_mbist_ctrl.wait_count[3]``); hold: 28 buffers; 1,435 nets changed
-   * - route from the guides and extraction
-     - still running when this record was written: 43,527 violations after the first
-       iteration and 102 after the twelfth (20:12 on the machine's clock); no extraction, final
-       stage or sign-off yet
+   * - route from the guides
+     - 43,527 violations after the first iteration, 102 after the twelfth, 4 after the
+       fifteenth, 1 for seven iterations, then 0
+   * - antennas on the detailed routes
+     - 59 nets, then 4, then 0, each routed again to 0 violations
+   * - extraction
+     - setup +0.049 ns (TNS 0), hold +0.140 ns slow and +0.048 ns fast; 0 slew and 0 load
+       misses
+   * - final
+     - setup +0.049 ns, hold +0.048 ns fast (the flow's extraction); ECO and final stage
+       19:05 to 20:41 on the machine's clock
+
+.. image:: eco-18fa87d-routed.png
+
+Its whole sign-off (``make signoff SIGNOFF_ARGS=--record`` from the same clone at commit
+f1c1b0e, whose pending list no longer holds the slack row) started at 20:43 and had not ended
+when this record was written, so this layout has no sign-off verdict yet.
 
 Sign-off
 ========
@@ -187,6 +200,6 @@ The release run on this result is recorded in run record *Release 1.0*.
 What was not run
 ================
 
-No ECO fixed the six router violations on ``net44196``; sign-off's checks do not see them. The
-ECO of commit 18fa87d had not finished when this record was written, so its final layout has no
-figures here and no sign-off.
+No ECO fixed the six router violations on ``net44196`` of the fifth pass's own ECO; sign-off's
+checks do not see them, and the ECO of commit 18fa87d routed without any. That ECO's final
+layout has flow figures only: its sign-off had not ended when this record was written.

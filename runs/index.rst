@@ -182,3 +182,12 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - router: 6 violations on one net after the ECO; sign-off's routing, DRC and LVS pass every
        rule item
      - 62,876 cells synthesized; 1,026 port buffers
+   * - :doc:`fifth-pass` (the ECO of 18fa87d on the fifth pass's routed database, 8 threads)
+     - fa96445
+     - final (sign-off started, not ended)
+     - +0.049 (the flow's extraction)
+     - 0
+     - +0.048
+     - 0
+     - the ECO's route 0 violations
+     - 40 rebuffer cells removed

@@ -32,7 +32,7 @@ coverage and mutant figures come from the same run and from CI.
 |---|---|---|---|
 | throughput, peak workload | at least 95% | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
 | uncontended latency | at most 11 cycles | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV | -0.187 ns in `func` and `bist`, 7 of 24,443 endpoints, TNS -0.874 ns, worst from `g_input[6].u_queues.count[1]` to `head[2]` through 40 rebuffer cells in series (4.7 ns); first release candidate (1159459) -0.1825 ns at 27 endpoints | fifth-pass, sign-off `slack` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV | release 1.0: -0.187 ns in `func` and `bist`, 7 of 24,443 endpoints, TNS -0.874 ns, worst from `g_input[6].u_queues.count[1]` to `head[2]` through 40 rebuffer cells in series (4.7 ns); first release candidate (1159459) -0.1825 ns at 27 endpoints; the ECO of 18fa87d on the same routed database +0.049 ns on the flow's extraction, not yet signed off | fifth-pass, sign-off `slack` |
 | hold, every corner | 50 ps uncertainty | met in every mode and corner (sign-off's worst +0.0499 ns, at a macro data pin at the fast corner) | fifth-pass, sign-off `slack` |
 | clock skew at the port registers | under 150 ps, slow corner | 381 ps for `clk` on the final layout with sign-off parasitics (own check, fails); 130 ps after the tree; sign-off's port skew passes (500 ps) | fifth-pass, `scripts/port_register_clock.sh`, sign-off `clocks` |
 | clock slew | 150 ps | passes | sign-off `clocks` |
@@ -70,7 +70,8 @@ layout sign-off passes hold in every mode and corner, the clock checks, the elec
 IR drop, gate-level simulation, equivalence, crossings and every check of the RTL and the
 constraints.
 
-Open (setup and the port-register skew each with its row in `signoff/pending`):
+Open (the port-register skew with its row in `signoff/pending`; the setup row was removed for
+the sign-off of the ECO below, which had not ended):
 
 - Setup misses by 0.187 ns at 7 endpoints in `func` and `bist` (TNS -0.874 ns), all in
   `g_input[6].u_queues`. The worst path runs through 40 rebuffer cells in series (4.7 ns) that
@@ -78,9 +79,12 @@ Open (setup and the port-register skew each with its row in `signoff/pending`):
   barred buffer removal to keep the port buffers (design review C13; the fourth pass's final
   layout also kept 63 such cells). The ECO of commit 18fa87d removes every such chain before its
   repair; on the fifth pass's routed database its repair reached +0.216 ns on the routing
-  stage's extraction (-0.095 ns without the removal). Its detailed route from the guides was
-  still running when this commit was made (102 violations after its twelfth iteration), so it
-  has no final figures and no sign-off yet.
+  stage's extraction (-0.095 ns without the removal), its route from the guides ended with 0
+  violations, and its final layout reads setup +0.049 ns (TNS 0) and hold +0.048 ns at the fast
+  corner, 0 slew and 0 load misses, on the flow's extraction (run record
+  [fifth-pass](runs/fifth-pass.rst), section The ECO of commit 18fa87d). Its whole sign-off
+  started at commit f1c1b0e, whose pending list drops the slack row on those figures, and had
+  not ended when this commit was made: that layout is not signed off and not released.
 - The ECO's route left 6 router violations on one net across slot 5's macro column (design
   review C14). Sign-off's routing rules, DRC and LVS find nothing there on the final layout.
 - Own check: port-register skew 381 ps for `clk` against 150 ps on the final layout (130 ps
