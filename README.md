@@ -73,7 +73,7 @@ constraints.
 Open (the port-register skew with its row in `signoff/pending`; the setup row was removed for
 the sign-off of the ECO below, which had not ended):
 
-- Setup misses by 0.187 ns at 7 endpoints in `func` and `bist` (TNS -0.874 ns), all in
+- On release 1.0 setup misses by 0.187 ns at 7 endpoints in `func` and `bist` (TNS -0.874 ns), all in
   `g_input[6].u_queues`. The worst path runs through 40 rebuffer cells in series (4.7 ns) that
   the clock tree stage's setup repair strung and that no later repair removed, since the flow
   barred buffer removal to keep the port buffers (design review C13; the fourth pass's final
