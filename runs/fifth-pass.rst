@@ -138,8 +138,16 @@ removed the 40-cell chain and routed every net globally again. Its repair read:
 .. image:: eco-18fa87d-routed.png
 
 Its whole sign-off (``make signoff SIGNOFF_ARGS=--record`` from the same clone at commit
-f1c1b0e, whose pending list no longer holds the slack row) started at 20:43 and had not ended
-when this record was written, so this layout has no sign-off verdict yet.
+f1c1b0e, whose pending list no longer holds the slack row) started at 20:43. At 21:00 every
+check but DRC had printed PASS, among them slack (63 of 63 items; worst setup +0.0492 ns in
+``func`` and ``bist`` and worst hold +0.0485 ns at the fast corner in its timing reports),
+electrical (28 of 28), routing (6 of 6), clocks and LVS; DRC and the own checks had not run to
+their end, so this layout has no sign-off verdict yet::
+
+   PASS  slack        63 of 63 items passed, 312 s
+   PASS  routing      6 of 6 items passed, 700 s
+   PASS  lvs          10 of 10 items passed, 836 s
+
 
 Sign-off
 ========

@@ -184,8 +184,8 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 62,876 cells synthesized; 1,026 port buffers
    * - :doc:`fifth-pass` (the ECO of 18fa87d on the fifth pass's routed database, 8 threads)
      - fa96445
-     - final (sign-off started, not ended)
-     - +0.049 (the flow's extraction)
+     - sign-off running: every check but DRC passed at 21:00
+     - +0.0492 (sign-off's slack check)
      - 0
      - +0.048
      - 0

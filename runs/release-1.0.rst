@@ -6,6 +6,8 @@ Release 1.0 is the final layout of the fifth pass, as built from a clean clone o
 7aa15b1, whose flow stages are those of commit 13f27db (run record *Fifth pass: port buffers and
 an ECO margin*). It is **not signed off**: the release run's verdict is SIGNOFF FAIL.
 
+.. image:: fifth-pass-routed.png
+
 Runs
 ====
 

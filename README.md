@@ -83,8 +83,10 @@ the sign-off of the ECO below, which had not ended):
   violations, and its final layout reads setup +0.049 ns (TNS 0) and hold +0.048 ns at the fast
   corner, 0 slew and 0 load misses, on the flow's extraction (run record
   [fifth-pass](runs/fifth-pass.rst), section The ECO of commit 18fa87d). Its whole sign-off
-  started at commit f1c1b0e, whose pending list drops the slack row on those figures, and had
-  not ended when this commit was made: that layout is not signed off and not released.
+  started at commit f1c1b0e, whose pending list drops the slack row on those figures. At 21:00
+  on the machine's clock every check of that run but DRC had passed, slack among them (worst
+  setup +0.0492 ns and hold +0.0485 ns in its timing reports), and DRC was still running: that
+  layout has no verdict yet and is not released.
 - The ECO's route left 6 router violations on one net across slot 5's macro column (design
   review C14). Sign-off's routing rules, DRC and LVS find nothing there on the final layout.
 - Own check: port-register skew 381 ps for `clk` against 150 ps on the final layout (130 ps
