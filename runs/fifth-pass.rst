@@ -137,17 +137,39 @@ removed the 40-cell chain and routed every net globally again. Its repair read:
 
 .. image:: eco-18fa87d-routed.png
 
-Its whole sign-off (``make signoff SIGNOFF_ARGS=--record`` from the same clone at commit
-f1c1b0e, whose pending list no longer holds the slack row) started at 20:43. At 21:00 every
-check but DRC had printed PASS, among them slack (63 of 63 items; worst setup +0.0492 ns in
-``func`` and ``bist`` and worst hold +0.0485 ns at the fast corner in its timing reports),
-electrical (28 of 28), routing (6 of 6), clocks and LVS; DRC and the own checks had not run to
-their end, so this layout has no sign-off verdict yet::
+A sign-off from the same clone at commit f1c1b0e started at 20:43 and was cut off by the end of
+its session after every check but DRC had printed PASS. ``make signoff SIGNOFF_ARGS=--record``
+then ran again on the same final layout from a clean clone of commit 56f76e9 beside the
+project's checkout, whose flow stages are those of commit 18fa87d (8 jobs, 21:19 to 22:22 on
+the machine's clock; the lock check ran there and passed). The verdict, as printed::
 
-   PASS  slack        63 of 63 items passed, 312 s
-   PASS  routing      6 of 6 items passed, 700 s
-   PASS  lvs          10 of 10 items passed, 836 s
+   SIGNOFF PASS shadbush_voq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - result
+   * - slack
+     - 63 of 63 items; worst setup +0.0492 ns, worst hold +0.0485 ns
+   * - electrical, clocks
+     - 28 of 28 and 24 of 24 items
+   * - routing, drc, lvs, antenna
+     - 6 of 6, 3 of 3 (3,268 s), 10 of 10 with the macros as black boxes, 1 of 1
+   * - power, ir
+     - 174.3 mW; IR drop passes
+   * - bench, coverage, mutants, gatesim, equiv, rtl and the rest
+     - pass; throughput 100.0% and latency 9 cycles on the final netlist
+
+runs/signoff.csv was renewed by that run (setup +0.049195 ns, hold +0.048455 ns, power 174.256
+mW, cell area 1,591,500 um\ :sup:`2`). Own checks on the same layout: scan shift passes (16
+chains), the four-state reset check passes (3 of 3), current density passes (38.4% on a VSS
+Metal1 rail; IR drop 6.24 mV on VDD and 7.31 mV on VSS at 1.25 times the workload's power and
+1.08 V), the floorplan rules pass, and the port-register skew fails: 399 ps for ``clk`` at the
+slow corner (3.790 to 4.189 ns, earliest ``in3_tdata[0]``), 168 ps at the fast corner, against
+150 ps at the slow corner. That miss stands in ``signoff/pending`` and is taken up in run record
+*Port-register clock balance in the ECO*.
 
 Sign-off
 ========
@@ -209,5 +231,4 @@ What was not run
 ================
 
 No ECO fixed the six router violations on ``net44196`` of the fifth pass's own ECO; sign-off's
-checks do not see them, and the ECO of commit 18fa87d routed without any. That ECO's final
-layout has flow figures only: its sign-off had not ended when this record was written.
+checks do not see them, and the ECO of commit 18fa87d routed without any.
