@@ -188,7 +188,8 @@ Closure of the routed layout
 ============================
 
 The second full pass missed setup by 4.6 ns at sign-off. Reading its layout gave the cases C1 to
-C9 below, the fourth pass's sign-off gave C10 to C12, and the fifth pass gave C13 and C14.
+C9 below, the fourth pass's sign-off gave C10 to C12, the fifth pass gave C13 and C14, and the
+sign-off of its ECO gave C15.
 Changes of floorplan, grid and clock structure among the fixes were reviewed as the plan was, and
 those findings follow in the next table.
 
@@ -358,6 +359,18 @@ those findings follow in the next table.
      - sign-off on the fifth pass's final layout: every rule item of its routing check (6 of 6)
        and of DRC (3 of 3) passes, and LVS passes, so its checks find nothing at that place
        (run record *Fifth pass*)
+   * - C15
+     - The tree stage balances the port registers on clock wires estimated from placement (130
+       ps for ``clk``), and sign-off's extraction of the routed layout spreads them over 381 ps
+       (fifth pass) and 399 ps (its ECO of commit 18fa87d) against 150 ps. Every leaf tap
+       arrives 0.2 to 0.3 ns earlier than estimated, and slot 3's north tap 0.42 ns earlier: the
+       wire from ``clk_slot_3`` to its first delay buffer was estimated at 0.39 ns and extracts
+       at 0.20 ns, so the 42 ingress registers of input 3 arrive at 3.79 ns against 4.19 ns at
+       the latest output register.
+     - serious
+     - The ECO balances the port registers again on the extraction of the routed wires (commit
+       9d6f9d5, see the specification's Clock tree section and V5 to V11).
+     - run record *Port-register clock balance in the ECO*
 
 Review of the closure changes
 =============================
@@ -368,6 +381,11 @@ and the BIST flag copied in each cell buffer) were reviewed from the requirement
 specification alone. The one-cycle lag of the BIST flag was worked through at start, end and
 both resets, and the outline, the macro shift, the band's tracks and the router's capacity
 argument were recomputed, without fault.
+
+The ECO's port-register clock balance (C15) was reviewed before its run from the requirements,
+the plan, the stage scripts, the SDCs and the own port-register check. That review read no
+database and timed nothing; its delays are interpolations of the kit's Liberty tables. Its
+findings are V5 to V11.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +432,60 @@ argument were recomputed, without fault.
        against 31.1% and 8.9% before.
      - ``scripts/current_density.py`` at commit cdba40e on the second pass's sign-off results,
        cases ``current_density_supply_missing`` and ``current_density_corner_voltage_missing``
+   * - V5
+     - The balance is computed on the routing stage's wires, and the ECO's route from the guides
+       replaces every clock wire, so the spread after it is not known in advance (the last two
+       routes of the same layout read 381 and 399 ps). The ECO makes one round and writes its
+       database whatever it reads.
+     - serious
+     - The aim is 100 ps under the 150 ps bar, the ECO prints the spread on its own extraction
+       after the route, and the own check judges it on sign-off's parasitics. A second balance
+       after the route is not possible in the ECO's session, since a second round's route
+       stopped at DRT-0206 (C4).
+     - run record *Port-register clock balance in the ECO*
+   * - V6
+     - A fixed step of 0.1 ns with buf_8 cells overshoots: the first buffer sees the leaf's slew
+       (about 0.14 ns of delay) and an 8 fF input in place of a 2.7 fF clock pin slows the leaf
+       for every sink on it. A register just over the aim lands after the latest one.
+     - serious
+     - buf_2 cells (2.45 fF input), with the count that keeps each register at or before the
+       latest, from stage delays timed on the routed layout after insertion (0.096 ns for the
+       first, 0.094 ns for each next).
+     - the ECO's timing of its chains on the fifth pass's routed database (commit 9d6f9d5's
+       trial session)
+   * - V7
+     - Slot 3's north tap is wrong as a whole, and buffers at the port registers alone put up
+       to 0.4 ns between the ingress registers of input 3 and the logic and scan flops on the
+       same leaf, where the plan balances taps first.
+     - serious
+     - Not adopted. Moving the tap would move every register on that leaf against the other
+       leaves, whose paths the layout already meets. The new skew at the delayed registers is
+       timed, and the ECO repairs setup and hold on it.
+     - sign-off's slack on the ECO's result (run record *Port-register clock balance in the
+       ECO*)
+   * - V8
+     - After the edit the repair times the changed clock nets on estimates, hold at the delayed
+       registers' scan inputs and at the ingress ports tightens, and the SDC's reference
+       register for the port budgets could itself be delayed.
+     - serious
+     - The register that the SDC takes for the mean arrival keeps its clock. Hold is repaired
+       with 60 ps of margin at both corners, with the test inputs free.
+     - sign-off's hold in every mode on the ECO's result
+   * - V9
+     - ``lite_clk`` port registers already meet 150 ps (120 ps routed), and buffers at some of
+       them would upset its balance to the core tree at the crossing registers.
+     - moderate
+     - Adopted: a clock is balanced only where its port registers spread over 150 ps, so
+       ``lite_clk`` is left alone.
+     - the ECO's log (``lite_clk`` at 120 ps before the balance, which then skips it)
+   * - V10
+     - Buffers placed on top of their register may push the register away during legalization.
+     - minor
+     - Adopted: the balanced registers stay locked while their buffers are legalized.
+     - the ECO's placement check
+   * - V11
+     - A port register on a clock gate's own output would add load to the gate (slgcp_1 meets
+       150 ps only up to about 20 fF).
+     - minor
+     - The buf_2 input loads the net as the clock pin did.
+     - sign-off's clock slew on the ECO's result
