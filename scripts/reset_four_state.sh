@@ -61,17 +61,18 @@ simulate rtl $rtl
 record $?
 echo "rtl: $((SECONDS - start)) s"
 
-# placed netlist
+# netlist of the layout, named after its database (3_place, 6_final)
+layout=$(basename "$database" .odb)
 start=$SECONDS
-if placed_netlist "$work/placed.v"; then
-  simulate placed "$work/placed.v"
+if placed_netlist "$work/$layout.v"; then
+  simulate "$layout" "$work/$layout.v"
   record $?
 else
-  tail -5 "$work/placed.v.log"
-  echo "placed: the netlist was not written"
+  tail -5 "$work/$layout.v.log"
+  echo "$layout: the netlist was not written"
   record 1
 fi
-echo "placed: $((SECONDS - start)) s"
+echo "$layout: $((SECONDS - start)) s"
 
 # edited netlists
 if [ "$self_test" -eq 1 ]; then

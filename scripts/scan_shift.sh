@@ -54,11 +54,12 @@ flush() {
   fi
 }
 
-# placed netlist
+# netlist of the layout, named after its database (3_place, 6_final)
+layout=$(basename "$database" .odb)
 start=$SECONDS
-flush placed
+flush "$layout"
 record $?
-echo "placed: $((SECONDS - start)) s"
+echo "$layout: $((SECONDS - start)) s"
 
 # edited netlists
 if [ "$self_test" -eq 1 ]; then
