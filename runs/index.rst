@@ -182,12 +182,13 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - router: 6 violations on one net after the ECO; sign-off's routing, DRC and LVS pass every
        rule item
      - 62,876 cells synthesized; 1,026 port buffers
-   * - :doc:`fifth-pass` (the ECO of 18fa87d on the fifth pass's routed database, 8 threads)
+   * - :doc:`fifth-pass` (the ECO of 18fa87d on the fifth pass's routed database, 8 threads,
+       sign-off recorded at 56f76e9); :doc:`release-1.1`
      - fa96445
-     - sign-off running: every check but DRC passed at 21:00
-     - +0.0492 (sign-off's slack check)
+     - sign-off and release run, both SIGNOFF PASS
+     - +0.0492 (sign-off)
      - 0
-     - +0.048
+     - +0.0485
      - 0
-     - the ECO's route 0 violations
-     - 40 rebuffer cells removed
+     - the ECO's route 0 violations; sign-off's routing, DRC and LVS pass
+     - 40 rebuffer cells removed; port-register skew 399 ps (own check, fails)
