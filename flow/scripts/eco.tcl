@@ -201,15 +201,17 @@ proc report_port_registers {stage} {
 # over 0.15 ns, each one more than 0.10 ns ahead of the latest gets buf_2
 # cells ahead of its clock pin, as many as keep it at or before the latest, so
 # that the route from the guides that follows has room. A buf_2 input loads the
-# leaf as a flop's clock pin does, and each one beside its load adds about
-# 0.094 ns at the slow corner (0.096 for the first, timed on the fifth pass's
-# routed layout). The register that the SDC takes for the mean arrival keeps
-# its clock, since the port budgets count from it
+# leaf as a flop's clock pin does. Each one adds about 0.101 ns at the slow
+# corner and each next one 0.103 ns, as sign-off's extraction read them once
+# legalized and routed (commit 9d6f9d5 counted 0.094 from the placement beside
+# the register, and its chains of four ended 0.05 ns past the latest). The
+# register that the SDC takes for the mean arrival keeps its clock, since the
+# port budgets count from it
 set skew_bar 0.15
 set skew_aim 0.10
 set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
-set first_delay 0.096
-set stage_delay 0.094
+set first_delay 0.101
+set stage_delay 0.103
 proc balance_port_registers {} {
   set block [ord::get_db_block]
   set reference [sta::sta_to_db_inst [get_cells -of_objects [lindex [at_mean_arrival clk] 3]]]
