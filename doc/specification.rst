@@ -1145,14 +1145,6 @@ Port budgets count from the mean clock arrival at the port registers, so inserti
 and only the skew among those registers counts. The target is a skew under 150 ps over the port
 registers at the slow corner.
 
-The tree stage balances the port registers with delay buffers ahead of the early ones, on wires
-estimated from placement. Those estimates read some clock wires up to 0.4 ns slower than their
-extraction after routing, so the ECO balances the port registers again on the extraction of the
-routed layout. Where a clock's port registers spread over 150 ps, each register more than 100 ps
-before the latest gets sg13g2_buf_2 cells ahead of its clock pin, about 94 ps each at the slow
-corner, as many as keep it at or before the latest. A buf_2 input loads the leaf as a flop's
-clock pin does. The register from which the SDC counts the port budgets keeps its clock.
-
 Power grid
 ==========
 

@@ -4,18 +4,6 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 read_db $flow_dir/5_route.odb
-
-# port registers of every sign-off mode
-# read before the clock counts as built, since a mode's input delays then take
-# reference pins that clearing the timer leaves behind for the next mode
-set port_registers [dict create]
-foreach mode {func shift bist} {
-  read_constraints constraints/shadbush_voq_$mode.sdc
-  foreach name [concat {*}[dict values [port_registers]]] {
-    dict set port_registers $name 1
-  }
-  sta::clear_sta
-}
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_rules
@@ -101,8 +89,10 @@ proc route_changed {} {
 # that it changes (not yet checked net by net after repair_design); estimates of every
 # net from those routes read the second pass's routed layout 1.5 ns better than
 # its extraction, on nets in the crowded band. Cells that the
-# repair leaves alone are locked while the new and resized ones are legalized.
-# The extraction after each round decides whether another one follows
+# repair leaves alone are locked while the new and resized ones are legalized,
+# only the nets on changed cells lose their wires, and after the session's
+# first route the router routes those alone. The extraction after each round
+# decides whether another one follows
 remove_fillers
 extract_corners 5_eco_round_0
 set figures [report_slack "round 0 extracted"]
@@ -119,8 +109,8 @@ set rounds 1
 
 # rebuffer chains
 # setup repair can string dozens of buffers in series on a side path: on the
-# fifth pass the tree stage's repair left 40 between
-# g_input[6].u_queues.count[1] and head[2] (4.7 ns, the worst path at -0.187
+# fifth pass the tree stage's repair left about 50 between
+# g_input[6].u_queues.count[1] and head[2] (4.5 ns, the worst path at -0.187
 # ns), which no later repair removed. Every run of four or more rebuffer cells,
 # each driving only the next, is removed before the repair, which buffers the
 # merged nets again where they need it
@@ -168,101 +158,10 @@ proc rebuffer_chains {minimum} {
   return $names
 }
 
-# port-register clock spread
-# slow-corner arrivals of the port registers of each clock, earliest first
-proc port_register_arrivals {} {
-  set found {}
-  dict for {clock latencies} [::clock_arrival::latencies] {
-    set arrivals {}
-    dict for {pin corners} $latencies {
-      if {[dict exists $::port_registers [get_full_name [get_cells -of_objects $pin]]]} {
-        lappend arrivals [list [expr {[dict get $corners slow] * 1e9}] [[sta::sta_to_db_pin $pin] getInst]]
-      }
-    }
-    if {[llength $arrivals] > 0} {
-      dict set found $clock [lsort -real -index 0 $arrivals]
-    }
-  }
-  return $found
-}
-
-proc report_port_registers {stage} {
-  dict for {clock arrivals} [port_register_arrivals] {
-    puts [format "eco: %s, %s port registers from %.3f to %.3f ns, spread %.0f ps" $stage $clock \
-      [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {1000 * ([lindex $arrivals end 0] - [lindex $arrivals 0 0])}]]
-  }
-}
-
-# port-register clock balance
-# the tree stage balanced the port registers on estimated clock wires, and the
-# extraction of the routed wires reads some taps up to 0.4 ns earlier than the
-# estimate (slot 3's north tap), which spread the clk port registers over 391
-# ps against the specification's 150. Where a clock's port registers spread
-# over 0.15 ns, each one more than 0.10 ns ahead of the latest gets buf_2
-# cells ahead of its clock pin, as many as keep it at or before the latest, so
-# that the route from the guides that follows has room. A buf_2 input loads the
-# leaf as a flop's clock pin does. Each one adds about 0.101 ns at the slow
-# corner and each next one 0.103 ns, as sign-off's extraction read them once
-# legalized and routed (commit 9d6f9d5 counted 0.094 from the placement beside
-# the register, and its chains of four ended 0.05 ns past the latest). The
-# register that the SDC takes for the mean arrival keeps its clock, since the
-# port budgets count from it
-set skew_bar 0.15
-set skew_aim 0.10
-set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
-set first_delay 0.101
-set stage_delay 0.103
-proc balance_port_registers {} {
-  set block [ord::get_db_block]
-  set reference [sta::sta_to_db_inst [get_cells -of_objects [lindex [at_mean_arrival clk] 3]]]
-  set ::balanced {}
-  set added 0
-  dict for {clock arrivals} [port_register_arrivals] {
-    set latest [lindex $arrivals end 0]
-    if {$latest - [lindex $arrivals 0 0] <= $::skew_bar} {
-      continue
-    }
-    foreach entry $arrivals {
-      lassign $entry arrival inst
-      if {$arrival >= $latest - $::skew_aim} {
-        break
-      }
-      if {$inst eq $reference} {
-        continue
-      }
-      set count 0
-      while {$arrival + $::first_delay + $count * $::stage_delay <= $latest + 0.01} {
-        incr count
-      }
-      set pin [$inst findITerm CLK]
-      lassign [$inst getLocation] x y
-      for {set k 1} {$k <= $count} {incr k} {
-        set name clk_eco_port_[$inst getId]_$k
-        set buffer [odb::dbInst_create $block $::delay_master $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$pin getNet]
-        [$buffer findITerm X] connect $net
-        $pin disconnect
-        $pin connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-      }
-      if {$count > 0} {
-        lappend ::balanced $inst
-      }
-      incr added $count
-    }
-  }
-  return $added
-}
-report_port_registers "round 0 extracted"
 
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [cell_states]
-  set clock_buffers [balance_port_registers]
-  puts "eco: round $round, $clock_buffers delay buffers ahead of port registers"
   # the chains go before the incremental global route: removed inside it, the
   # router's own update of the merged net stopped at GRT-0703 (its route reached
   # none of the new loads), whatever the parasitics' source. Every net then gets
@@ -274,8 +173,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # remove_buffers with no name strips every buffer, so it runs only with names
   if {[llength $chain_buffers] > 0} {
     remove_buffers {*}$chain_buffers
-  }
-  if {[llength $chain_buffers] > 0 || $clock_buffers > 0} {
     global_route -congestion_iterations 30 -allow_congestion
   }
   global_route -start_incremental
@@ -302,17 +199,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -hold -hold_margin 0.06
 
   # legalize the changed cells alone
-  # the balanced port registers stay where they are and their buffers move
   set unchanged {}
   set after [cell_states]
   dict for {inst state} $after {
     if {[dict exists $before $inst] && [dict get $before $inst] eq $state && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  foreach inst $::balanced {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $before $inst] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
     }
@@ -322,6 +212,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
 
+  # nets on a new, changed or moved cell
+  # while the session's first route starts from the guides, removing these
+  # nets' wires changes nothing; the count goes to the log
+  set touched {}
+  dict for {inst state} [cell_states] {
+    if {![dict exists $before $inst] || [dict get $before $inst] ne $state} {
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched $net 1
+        }
+      }
+    }
+  }
+  puts "eco: round $round, [dict size $touched] nets changed"
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
   set_routing_rules
@@ -352,7 +262,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   extract_corners 5_eco_round_$round
   set figures [report_slack "round $round extracted"]
   report_limits "round $round extracted"
-  report_port_registers "round $round extracted"
   if {[lindex $figures 0] >= 0.0 && [lindex $figures 6] >= 0.0} {
     break
   }
