@@ -368,8 +368,11 @@ those findings follow in the next table.
        at 0.20 ns, so the 42 ingress registers of input 3 arrive at 3.79 ns against 4.19 ns at
        the latest output register.
      - serious
-     - The ECO balances the port registers again on the extraction of the routed wires (commit
-       9d6f9d5, see the specification's Clock tree section and V5 to V11).
+     - Tried and not adopted. The ECO balanced the port registers again on the extraction of the
+       routed wires (commit 9d6f9d5, reviewed as V5 to V11), which took ``clk`` to 162 ps, but
+       that layout missed setup by 0.054 ns on a path that the balance does not touch, so the
+       flow stays release 1.1's and the miss stays open. A second run counts the buffers'
+       routed delays (commit 43751fa).
      - run record *Port-register clock balance in the ECO*
 
 Review of the closure changes
@@ -442,7 +445,9 @@ findings are V5 to V11.
        after the route, and the own check judges it on sign-off's parasitics. A second balance
        after the route is not possible in the ECO's session, since a second round's route
        stopped at DRT-0206 (C4).
-     - run record *Port-register clock balance in the ECO*
+     - first run (9d6f9d5): 162 ps on sign-off's extraction after the route, set by chains
+       that ended past the latest register (V6); registers left alone did not move (run record
+       *Port-register clock balance in the ECO*)
    * - V6
      - A fixed step of 0.1 ns with buf_8 cells overshoots: the first buffer sees the leaf's slew
        (about 0.14 ns of delay) and an 8 fF input in place of a 2.7 fF clock pin slows the leaf
@@ -451,8 +456,9 @@ findings are V5 to V11.
      - buf_2 cells (2.45 fF input), with the count that keeps each register at or before the
        latest, from stage delays timed on the routed layout after insertion (0.096 ns for the
        first, 0.094 ns for each next).
-     - the ECO's timing of its chains on the fifth pass's routed database (commit 9d6f9d5's
-       trial session)
+     - first run: one, two and four buffers moved registers by 0.101, 0.201 and 0.414 ns on
+       sign-off's extraction against 0.096, 0.190 and 0.378 ns counted; the second run
+       (43751fa) counts the routed delays
    * - V7
      - Slot 3's north tap is wrong as a whole, and buffers at the port registers alone put up
        to 0.4 ns between the ingress registers of input 3 and the logic and scan flops on the
@@ -461,8 +467,8 @@ findings are V5 to V11.
      - Not adopted. Moving the tap would move every register on that leaf against the other
        leaves, whose paths the layout already meets. The new skew at the delayed registers is
        timed, and the ECO repairs setup and hold on it.
-     - sign-off's slack on the ECO's result (run record *Port-register clock balance in the
-       ECO*)
+     - first run, sign-off's slack: 1 of 24,443 endpoints misses setup, on a path with no
+       delayed register, and hold is met
    * - V8
      - After the edit the repair times the changed clock nets on estimates, hold at the delayed
        registers' scan inputs and at the ingress ports tightens, and the SDC's reference
@@ -470,7 +476,8 @@ findings are V5 to V11.
      - serious
      - The register that the SDC takes for the mean arrival keeps its clock. Hold is repaired
        with 60 ps of margin at both corners, with the test inputs free.
-     - sign-off's hold in every mode on the ECO's result
+     - first run: sign-off's hold met in every mode at both corners; the ECO added 55 hold
+       buffers (28 on release 1.1)
    * - V9
      - ``lite_clk`` port registers already meet 150 ps (120 ps routed), and buffers at some of
        them would upset its balance to the core tree at the crossing registers.
@@ -482,10 +489,10 @@ findings are V5 to V11.
      - Buffers placed on top of their register may push the register away during legalization.
      - minor
      - Adopted: the balanced registers stay locked while their buffers are legalized.
-     - the ECO's placement check
+     - first run: the ECO's placement check and sign-off's placement check pass
    * - V11
      - A port register on a clock gate's own output would add load to the gate (slgcp_1 meets
        150 ps only up to about 20 fF).
      - minor
      - The buf_2 input loads the net as the clock pin did.
-     - sign-off's clock slew on the ECO's result
+     - first run: sign-off's clocks check (24 of 24) passes

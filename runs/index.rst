@@ -192,3 +192,12 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 0
      - the ECO's route 0 violations; sign-off's routing, DRC and LVS pass
      - 40 rebuffer cells removed; port-register skew 399 ps (own check, fails)
+   * - :doc:`eco-port-balance` (commit 9d6f9d5 on release 1.1's routed database, 8 threads)
+     - fa96445
+     - ECO and final; sign-off stopped during DRC, its slack check failed
+     - -0.0543 (sign-off)
+     - -0.054
+     - +0.047 (flow, fast)
+     - 0
+     - the ECO's route 0 violations
+     - 721 clock buffers at port registers; port-register skew 162 ps (own check)

@@ -72,9 +72,11 @@ Open (the row in `signoff/pending`):
   (130 ps after the tree), earliest at `in3_tdata[0]`, latest at `out1_data[61]`. The tree
   stage balances those registers on wires estimated from placement, and the extraction of the
   routed wires reads every leaf tap 0.2 to 0.3 ns earlier than estimated and slot 3's north
-  tap 0.42 ns earlier (design review C15). Commit 9d6f9d5 balances the port registers again in
-  the ECO on the routed extraction (specification, Clock tree); its run on the fifth pass's
-  routed database had not ended when this was written.
+  tap 0.42 ns earlier (design review C15). A balance of the port registers in the ECO, on the
+  routed extraction (commit 9d6f9d5), took the spread to 162 ps, but its layout missed setup
+  by 0.054 ns at one endpoint that it does not touch and was not released; a second run counts
+  the buffers' routed delays (commit 43751fa). The flow at the head of the repository is
+  release 1.1's ([eco-port-balance](runs/eco-port-balance.rst)).
 
 The ECO keeps no stored wires: the router reads some of the routing stage's wires back as
 diagonal (DRT-1010) and, with those nets cleared, stops at pins without access points
