@@ -78,7 +78,11 @@ manifest quotes from the sign-off run's gate-level simulation of the final netli
 throughput_pct 100.0``, ``FIGURE uncontended_latency_cycles 9`` and ``BENCH PASS`` of the march
 over all 16 macros, and from the scan check the flush of 16 chains with 0 failing. Its table
 comparison found the integration notes different from this layout in the supply pads, the clock
-arrival at the port registers, the port timing and the layers.
+arrival at the port registers, the port timing and the layers. The notes' tables were then
+written again from this layout by ``scripts/integration_tables.py --document`` (two timing
+sessions, one a corner, on the record run's extraction), and their prose brought to it. The
+manifest labels the scan flush ``placed:``, the scan check's name for the netlist that it writes
+from any database; the check now names it after the database.
 
 What is open
 ============

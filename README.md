@@ -81,9 +81,9 @@ Open (the row in `signoff/pending`):
 The ECO keeps no stored wires: the router reads some of the routing stage's wires back as
 diagonal (DRT-1010) and, with those nets cleared, stops at pins without access points
 (DRT-1231), so the ECO's first route starts from its guides. Weaknesses known and not yet
-mended: clock insertion at the port registers is about 4.1 ns at the slow corner (mean 4.073 ns); the `bist_mode`
-assertion is shown to fire only on a flag copy that stays set, since a lag of one or two cycles
-passes the bench; the rebuffer chains are removed in the ECO, while the tree stage's repair
+mended: clock insertion at the port registers is about 4.1 ns at the slow corner (mean 4.073
+ns); the `bist_mode` assertion is shown to fire only on a flag copy that stays set, since a
+lag of one or two cycles passes the bench; the rebuffer chains are removed in the ECO, while the tree stage's repair
 strings them. The locked size limit (`cells = 64000`) is twice the requirements' estimate
 of 32,000; the design comes to 62,876 cells at the smallest legal `CELLS_PER_INPUT`, which the
 size check allows. Sign-off does not run the kit's extra DRC rules or the density check at this
@@ -100,9 +100,8 @@ Release 1.1's exit criteria on the final netlist, from the record run at commit 
 quoted in the hand-off manifest: throughput 100.0% on the peak workload, uncontended latency 9
 cycles, the march over all 16 macros passing (BENCH PASS with BIST_STATUS done and pass), and
 all 16 scan chains flushing. The integration notes (doc/integration.rst) carry tables written
-by `scripts/integration_tables.py` from release 1.0's layout; the hand-off's comparison finds
-release 1.1 different in the supply pads, the clock arrival at the port registers, the port
-timing and the layers. Release 1.0 (the fifth pass's layout, SIGNOFF FAIL on setup -0.187 ns)
+by `scripts/integration_tables.py --document` from release 1.1's layout and its record run
+(commit de4e2da). Release 1.0 (the fifth pass's layout, SIGNOFF FAIL on setup -0.187 ns)
 and a first release candidate before it (commit 1159459) are superseded.
 
 ## Layout of the repository
