@@ -369,10 +369,11 @@ those findings follow in the next table.
        the latest output register.
      - serious
      - Tried and not adopted. The ECO balanced the port registers again on the extraction of the
-       routed wires (commit 9d6f9d5, reviewed as V5 to V11), which took ``clk`` to 162 ps, but
-       that layout missed setup by 0.054 ns on a path that the balance does not touch, so the
-       flow stays release 1.1's and the miss stays open. A second run counts the buffers'
-       routed delays (commit 43751fa).
+       routed wires (commit 9d6f9d5, reviewed as V5 to V11), which took ``clk`` to 162 ps, and
+       with the buffers' routed delays (commit 43751fa) to 122 ps, within the specification.
+       Both layouts missed setup by about 0.05 ns at ``u_mbist_ctrl.wait_count[3]``, a path
+       that the balance does not touch and that release 1.1 meets by 0.049 ns, so the flow
+       stays release 1.1's and the miss stays open until that path has margin of its own.
      - run record *Port-register clock balance in the ECO*
 
 Review of the closure changes
@@ -458,7 +459,7 @@ findings are V5 to V11.
        first, 0.094 ns for each next).
      - first run: one, two and four buffers moved registers by 0.101, 0.201 and 0.414 ns on
        sign-off's extraction against 0.096, 0.190 and 0.378 ns counted; the second run
-       (43751fa) counts the routed delays
+       (43751fa) counts the routed delays and reads 122 ps
    * - V7
      - Slot 3's north tap is wrong as a whole, and buffers at the port registers alone put up
        to 0.4 ns between the ingress registers of input 3 and the logic and scan flops on the

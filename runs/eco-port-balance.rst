@@ -3,7 +3,7 @@ Port-register clock balance in the ECO
 ======================================
 
 Release 1.1 meets every sign-off class but misses the specification's port-register skew:
-399 ps for ``clk`` at the slow corner against 150 ps. These runs balance the port registers
+399 ps for ``clk`` at the slow corner against 150 ps. Two runs balance the port registers
 again in the ECO, on the extraction of the routed wires. Both started from release 1.1's routed
 database (the routing stage of the fifth pass), each in a clean clone beside the project's
 checkout with its own build folder, 8 threads.
@@ -81,25 +81,29 @@ Runs
      - setup to +0.216 ns with one endpoint under the 0.25 ns margin
        (``u_mbist_ctrl.wait_count[3]``), as on release 1.1; hold 55 buffers (47 endpoints,
        release 1.1: 28 buffers)
-     - see below
+     - the same setup repair (+0.216 ns, the same endpoint under the margin); hold 40 buffers
    * - route from the guides
      - 0 violations; antennas 63, then 4, then 1 net, each routed again to 0 violations
-     - see below
+     - 0 violations after 25 iterations; antennas 65, then 6, then 0 nets
    * - ECO's extraction
      - setup -0.054 ns (1 endpoint), hold +0.147 ns slow and +0.047 ns fast, 0 slew and 0 load
        misses; ``clk`` port registers 4.079 to 4.241 ns (162 ps), ``lite_clk`` 121 ps
-     - see below
+     - setup -0.049 ns (1 endpoint), hold +0.152 ns slow and +0.053 ns fast, 0 slew and 0 load
+       misses; ``clk`` port registers 4.091 to 4.213 ns (122 ps), ``lite_clk`` 119 ps
    * - sign-off, stopped before routing, DRC, LVS and IR had ended
      - slack fails: setup -0.0543 ns in ``func`` and ``bist`` at ``u_mbist_ctrl.wait_count[3]``
        from ``g_input[5].u_read.bus_destination[5]``, the one endpoint of 24,443 that misses;
        the other 61 items pass, hold among them. Clocks (24 of 24, clock slew and port skew
        within sign-off's bars), electrical (28 of 28), placement, antenna, gatesim, equiv, power
        and the checks of RTL and constraints pass
-     - see below
+     - ``signoff run --only parasitics,slack,clocks,electrical``: slack fails, setup -0.0491 ns
+       at the same endpoint from the same register, the one of 24,443 that misses; hold
+       +0.0557 ns; clocks (24 of 24) and electrical (28 of 28) pass
    * - own port-register check, sign-off parasitics
      - 162 ps for ``clk`` at the slow corner, 98 ps at the fast corner; earliest
        ``out0_data[61]`` (4.079 ns), latest ``in3_tdata[6]`` (4.241 ns)
-     - see below
+     - passes: 122 ps for ``clk`` at the slow corner (4.091 to 4.213 ns), 71 ps at the fast
+       corner; ``lite_clk`` 119 ps
 
 .. image:: eco-balance-routed.png
 
@@ -108,23 +112,32 @@ on sign-off's extraction, against 0.096, 0.190 and 0.378 ns counted from the tri
 where each buffer stood on its register before legalization and had no wire. The 42 ingress
 registers of input 3, with four buffers each, ended up to 0.05 ns after the old latest register
 and set the new latest. The registers left alone did not move (4.079 to 4.189 ns before and
-after the route from the guides). The second run counts 0.101 and 0.103 ns.
+after the route from the guides). The second run counts 0.101 and 0.103 ns, and its spread
+(122 ps) meets the specification.
 
-The setup miss of the first run is on a path from slot 5's read port to the BIST sequencer at
+.. image:: eco-balance2-routed.png
+
+The setup miss of both runs is on a path from slot 5's read port to the BIST sequencer at
 the west end, through a ``nand4_1`` driving 59 fF at 1.09 ns of slew, which the repair leaves
 at +0.216 ns on the routing stage's extraction against its 0.25 ns margin. On release 1.1 the
-same endpoint routed at +0.049 ns. It holds no port register and no balanced clock, so the
-route from the guides alone moved it.
+same endpoint routed at +0.049 ns, and in these runs at -0.054 and -0.049 ns. Neither clock
+path holds a buffer of the balance, so the routes from the guides alone moved it, and release
+1.1's pass at that endpoint rests on the same 0.1 ns of route-to-route spread.
 
 Outcome
 =======
 
-The balance takes the spread from 399 to 162 ps on the first run, but its layout misses setup
-and is not released. The flow at the project's head stays release 1.1's, and the
-port-register skew stays in ``signoff/pending`` with the figures above.
+The balance with routed stage delays meets the port-register skew (122 ps with sign-off's
+extraction), and its clocks, electrical and hold checks pass. Both layouts miss setup by about
+0.05 ns at ``u_mbist_ctrl.wait_count[3]`` and are not released. The flow at the project's head
+stays release 1.1's, and the port-register skew stays in ``signoff/pending`` with 122 ps as its
+best figure, until that path has margin of its own (a path of about 2.9 mm from slot 5 to the
+west end through four-input gates, which the repair does not take past +0.216 ns).
 
 What was not run
 ================
 
 Neither run had a whole sign-off. The first was stopped while its routing, DRC, LVS and IR
-checks ran, since its setup already failed.
+checks ran, since its setup already failed; the second ran only the parasitics, slack, clocks
+and electrical checks, in an output folder of its own, and the own port-register check on that
+extraction.

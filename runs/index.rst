@@ -201,3 +201,12 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 0
      - the ECO's route 0 violations
      - 721 clock buffers at port registers; port-register skew 162 ps (own check)
+   * - :doc:`eco-port-balance` (commit 43751fa on release 1.1's routed database, 8 threads)
+     - fa96445
+     - ECO and final; sign-off's parasitics, slack, clocks and electrical checks only
+     - -0.0491 (sign-off)
+     - -0.049
+     - +0.0557 (sign-off)
+     - 0
+     - the ECO's route 0 violations
+     - 634 clock buffers at port registers; port-register skew 122 ps (own check, passes)

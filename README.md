@@ -66,17 +66,23 @@ synthesis, floorplan, scan, grid, placement with port buffers, clock tree, routi
 (GDS, netlist, SPEF per corner), hand-off views and `make handoff`. Every sign-off class passes
 on release 1.1, and so do the own checks but one.
 
-Open (the row in `signoff/pending`):
+Open (the row in `signoff/pending`, and a weakness):
 
 - Own check: port-register skew 399 ps for `clk` against 150 ps on release 1.1's final layout
   (130 ps after the tree), earliest at `in3_tdata[0]`, latest at `out1_data[61]`. The tree
   stage balances those registers on wires estimated from placement, and the extraction of the
   routed wires reads every leaf tap 0.2 to 0.3 ns earlier than estimated and slot 3's north
-  tap 0.42 ns earlier (design review C15). A balance of the port registers in the ECO, on the
-  routed extraction (commit 9d6f9d5), took the spread to 162 ps, but its layout missed setup
-  by 0.054 ns at one endpoint that it does not touch and was not released; a second run counts
-  the buffers' routed delays (commit 43751fa). The flow at the head of the repository is
+  tap 0.42 ns earlier (design review C15). A balance of the port registers in the ECO on the
+  routed extraction took the spread to 162 ps (commit 9d6f9d5) and, with the buffers' routed
+  delays, to 122 ps (commit 43751fa, own check passing on sign-off's extraction), but both
+  layouts missed setup by about 0.05 ns at `u_mbist_ctrl.wait_count[3]`, a path that the
+  balance does not touch, and neither is released. The flow at the head of the repository is
   release 1.1's ([eco-port-balance](runs/eco-port-balance.rst)).
+- Setup margin at `u_mbist_ctrl.wait_count[3]`: a path of about 2.9 mm from slot 5's read port
+  to the BIST sequencer at the west end, which the ECO's repair does not take past +0.216 ns
+  on the routing stage's extraction. Its three routes from the guides read +0.049 ns (release
+  1.1), -0.054 ns and -0.049 ns, so release 1.1's pass there rests on route-to-route spread.
+  Sign-off passes on release 1.1, and this is listed as a weakness, not as a pending row.
 
 The ECO keeps no stored wires: the router reads some of the routing stage's wires back as
 diagonal (DRT-1010) and, with those nets cleared, stops at pins without access points
