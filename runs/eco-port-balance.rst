@@ -131,7 +131,7 @@ The balance with routed stage delays meets the port-register skew (122 ps with s
 extraction), and its clocks, electrical and hold checks pass. Both layouts miss setup by about
 0.05 ns at ``u_mbist_ctrl.wait_count[3]`` and are not released. The flow at the project's head
 stays release 1.1's, and the port-register skew stays in ``signoff/pending`` with 122 ps as its
-best figure, until that path has margin of its own (a path of about 2.9 mm from slot 5 to the
+best figure, until that path has margin of its own (a path of about 3 mm from slot 5 to the
 west end through four-input gates, which the repair does not take past +0.216 ns).
 
 What was not run

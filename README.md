@@ -78,7 +78,7 @@ Open (the row in `signoff/pending`, and a weakness):
   layouts missed setup by about 0.05 ns at `u_mbist_ctrl.wait_count[3]`, a path that the
   balance does not touch, and neither is released. The flow at the head of the repository is
   release 1.1's ([eco-port-balance](runs/eco-port-balance.rst)).
-- Setup margin at `u_mbist_ctrl.wait_count[3]`: a path of about 2.9 mm from slot 5's read port
+- Setup margin at `u_mbist_ctrl.wait_count[3]`: a path of about 3 mm from slot 5's read port
   to the BIST sequencer at the west end, which the ECO's repair does not take past +0.216 ns
   on the routing stage's extraction. Its three routes from the guides read +0.049 ns (release
   1.1), -0.054 ns and -0.049 ns, so release 1.1's pass there rests on route-to-route spread.
