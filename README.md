@@ -132,8 +132,8 @@ with the flow's own checks (no untimed endpoint, no constraint that matches noth
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
 rule check, the scan and reset checks, each own check with its bad cases, and the bad RTL copies
 that named assertions must stop (`make assertion-cases`). It passed from a clean clone with an
-empty HOME at commit ff7a4bb in 16.5 minutes on 8 threads ("ci: 8 passed, 0 failed"), while an
-ECO run shared the machine.
+empty HOME at commit 00efe74 in 15 minutes on 8 threads ("ci: 8 passed, 0 failed"); the
+commit after it changes this line only.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. `make
