@@ -124,6 +124,31 @@ same endpoint routed at +0.049 ns, and in these runs at -0.054 and -0.049 ns. Ne
 path holds a buffer of the balance, so the routes from the guides alone moved it, and release
 1.1's pass at that endpoint rests on the same 0.1 ns of route-to-route spread.
 
+Report lines
+============
+
+First run (commit 9d6f9d5), the ECO's log and sign-off::
+
+   eco: round 0 extracted, clk port registers from 3.789 to 4.179 ns, spread 391 ps
+   eco: round 1, 721 delay buffers ahead of port registers
+   eco: round 1 extracted slow setup WNS -0.054 TNS -0.054 hold WNS 0.147 TNS 0.000
+   eco: round 1 extracted, clk port registers from 4.079 to 4.241 ns, spread 162 ps
+   FAIL  slack        61 of 63 items passed, 276 s
+   PASS  clocks       24 of 24 items passed, 582 s
+   port_register_clock: design FAIL, slow-corner port-register skew 162 ps, over 150 ps
+
+Second run (commit 43751fa)::
+
+   eco: round 1, 634 delay buffers ahead of port registers
+   eco: round 1 extracted slow setup WNS -0.049 TNS -0.049 hold WNS 0.152 TNS 0.000
+   eco: round 1 extracted, clk port registers from 4.091 to 4.213 ns, spread 122 ps
+   FAIL  slack        61 of 63 items passed, 183 s
+           fail setup/func/slow_1p08V_125C: -0.049083 ns (at least 0),
+           g_input[5].u_read.bus_destination[5]$_DFF_PN0_/Q to u_mbist_ctrl.wait_count[3]$_DFFE_PN0P_/D;
+           1 of 24443 endpoints miss, by 0.04908 ns in all
+   PASS  clocks       24 of 24 items passed, 388 s
+   port_register_clock: design PASS, slow-corner port-register skew 122 ps, within 150 ps
+
 Outcome
 =======
 
