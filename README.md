@@ -133,7 +133,7 @@ legal, every supply pin connected), the early sign-off on the placed database, t
 rule check, the scan and reset checks, each own check with its bad cases, and the bad RTL copies
 that named assertions must stop (`make assertion-cases`). It passed from a clean clone with an
 empty HOME at commit 00efe74 in 15 minutes on 8 threads ("ci: 8 passed, 0 failed"); the
-commit after it changes this line only.
+commits after it change this line and a run record only.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. `make
