@@ -123,7 +123,8 @@ set worst [lindex $figures 0]
 # each round's route starts from the wires of the database that the round
 # before wrote, so a second round no longer meets the router's connectivity
 # stop of the fourth pass (DRT-0206); each round writes a database of its own,
-# and the best one, hold met first and then the worst setup, becomes the stage's
+# and the best one (setup, hold and the port-register spread met, then hold
+# met, then the better worst setup) becomes the stage's
 set rounds 2
 set results {}
 
@@ -221,6 +222,66 @@ proc balance_port_registers {} {
 }
 report_port_registers "round 0 extracted"
 
+# drivers of long wires
+# the repairs size for the estimates of their own stage, and leave small cells
+# driving wires across the block on paths that the extraction then reads under
+# the margin, which repair_timing does not mend (RSZ-0062): on the routing
+# stage's extraction of commit 56cab2a, u_csr.axil_rdata[0] read -0.341 ns
+# through buf_1, buf_2 and nand2_1 cells driving 0.1 to 0.23 pF over 0.4 to 0.8
+# mm, and six of them one size up (buf_8, nand2_2) read +1.328 ns. Each driver
+# whose net spans over 150 um and whose pin is under the setup margin takes the
+# size below, ahead of repair_design, which mends the slew that the larger input
+# loads may cost the cells before them. Flip-flops, spare cells and the clock
+# nets are left as they are. On that extraction the step sized 185 cells in 5 s
+# and took the worst setup from -0.795 to -0.173 ns
+set size_up {
+  sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8
+  sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nand2b_1 sg13g2_nand2b_2 sg13g2_nor2_1 sg13g2_nor2_2
+  sg13g2_nor2b_1 sg13g2_nor2b_2 sg13g2_nor3_1 sg13g2_nor3_2 sg13g2_nor4_1 sg13g2_nor4_2
+  sg13g2_and2_1 sg13g2_and2_2 sg13g2_and3_1 sg13g2_and3_2 sg13g2_and4_1 sg13g2_and4_2
+  sg13g2_or2_1 sg13g2_or2_2 sg13g2_or3_1 sg13g2_or3_2 sg13g2_or4_1 sg13g2_or4_2
+  sg13g2_a21o_1 sg13g2_a21o_2 sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_mux2_1 sg13g2_mux2_2
+}
+set long_span 150.0
+proc size_long_drivers {margin} {
+  set db [ord::get_db]
+  set sized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::size_up $master] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach term [$net getITerms] {
+        lassign [[$term getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+      if {$span < $::long_span} {
+        continue
+      }
+      set slack [get_property [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] slack_max]
+      if {$slack < $margin} {
+        lappend sized [list $inst $master]
+      }
+    }
+  }
+  foreach entry $sized {
+    lassign $entry inst master
+    $inst swapMaster [$db findMaster [dict get $::size_up $master]]
+  }
+  return [llength $sized]
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [cell_states]
@@ -231,6 +292,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   set clock_buffers [balance_port_registers]
   puts "eco: round $round, $clock_buffers delay buffers ahead of port registers"
+  puts "eco: round $round, [size_long_drivers 0.25] drivers of long wires sized up"
+  report_slack "round $round after sizing"
   # repair_design buffers along Steiner trees, because a tree built from a
   # stored route stopped it at a net whose route missed a load (RSZ-0074);
   # repair_timing takes the stored routes itself on a routed layout
@@ -346,8 +409,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_limits "round $round extracted"
   set spread [report_port_registers "round $round extracted"]
   set hold_met [expr {[lindex $figures 2] >= 0.0 && [lindex $figures 6] >= 0.0}]
-  lappend results [list $round $hold_met [lindex $figures 0]]
-  if {$hold_met && [lindex $figures 0] >= 0.0 && $spread <= $skew_bar} {
+  set met [expr {$hold_met && [lindex $figures 0] >= 0.0 && $spread <= $skew_bar}]
+  lappend results [list $round $hold_met [lindex $figures 0] $met]
+  if {$met} {
     break
   }
   if {$hold_met && [lindex $figures 0] < $worst + 0.05} {
@@ -355,7 +419,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set worst [lindex $figures 0]
 }
-set best [lindex [lsort -integer -decreasing -index 1 [lsort -real -decreasing -index 2 $results]] 0]
+# a round that meets setup, hold and the spread first, then hold met, then the
+# better setup
+set best [lindex [lsort -integer -decreasing -index 3 [lsort -integer -decreasing -index 1 \
+  [lsort -real -decreasing -index 2 $results]]] 0]
 puts "eco: round [lindex $best 0] is the stage's database (setup [format %.3f [lindex $best 2]] ns)"
 file copy -force $flow_dir/5_eco_round_[lindex $best 0].odb $flow_dir/5_eco.odb
 
