@@ -429,6 +429,21 @@ those findings follow in the next table.
      - With C13's chains taken out where the repairs string them, C16, and no hold repair from
        the test inputs (commit 183bb0c), the sixth pass starts it at -0.137 ns.
      - run record *Sixth pass*
+   * - C21
+     - The ECO's setup repair stopped short of its 0.25 ns margin (RSZ-0062) on paths whose
+       cells the earlier stages had sized for their own estimates: on the routing stage's
+       extraction of commit 56cab2a, ``u_csr.axil_rdata[0]`` read -0.341 ns through ``buf_1``,
+       ``buf_2`` and ``nand2_1`` cells driving 0.1 to 0.23 pF over 0.4 to 0.8 mm, and the sixth
+       pass's sign-off failed there by 0.047 ns. The ECO kept the round with the better setup,
+       and so the round that missed the port-register spread.
+     - serious
+     - Ahead of its repair_design, each ECO round sizes up every driver whose net spans over
+       150 um and whose pin is under the setup margin (``buf`` and ``inv`` to size 8, gates
+       from size 1 to 2; flip-flops, spares and clock nets left alone), and the round that
+       meets setup, hold and the port-register spread is kept first (commit 0438598).
+     - a probe on that extraction (six cells one size up: -0.341 to +1.328 ns at that
+       endpoint; the step: 185 cells in 5 s, worst setup -0.795 to -0.173 ns); the release
+       1.2 run (run record *Release 1.2*)
 
 Review of the closure changes
 =============================
