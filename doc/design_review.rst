@@ -375,7 +375,9 @@ those findings follow in the next table.
        Both layouts missed setup by about 0.05 ns at ``u_mbist_ctrl.wait_count[3]``, a path
        that the balance does not touch and that release 1.1 meets by 0.049 ns, so the flow
        stays release 1.1's and the miss stays open until that path has margin of its own.
-     - run record *Port-register clock balance in the ECO*
+       With C16 and C21 the balance stands in release 1.2's ECO.
+     - run record *Port-register clock balance in the ECO*; run record *Release 1.2* (147 ps
+       with sign-off's extraction, own check passes)
    * - C16
      - ``u_mbist_ctrl.wait_count[3]`` met setup by +0.049 ns on release 1.1 and missed by 0.049
        and 0.054 ns on two other routes of the same netlist, on the path from
@@ -404,7 +406,9 @@ those findings follow in the next table.
        is not understood, so a route that stops falls back to the guides (commit c80051e).
      - run record *ECO on the stored wires* (a small ECO: 7 of 93,658 wires changed, all on the
        changed cells; the ECO of commit 50bc143 on the fifth pass's flow: 89,536 of 94,386
-       wires kept); run record *Sixth pass* (87,690 of 93,562 kept, 5,039 changed by the round)
+       wires kept); run record *Sixth pass* (87,690 of 93,562 kept, 5,039 changed by the round);
+       run record *Release 1.2* (second round: 65 nets changed, 93,211 of 93,290 wires kept,
+       router 0 violations)
    * - C18
      - The block carried no spare cells, so no metal-only ECO was possible.
      - serious
@@ -412,7 +416,8 @@ those findings follow in the next table.
        (commit c9a7b1e, after V17 to V24) each group holds every function an ECO needs, with a
        scan flip-flop, and the own check measures the reach of each kind.
      - ``make spare-check`` in CI; the sixth pass (first form) through the final layout; the
-       second form through routing (commit c9a7b1e's run, not yet through the ECO)
+       second form in release 1.2 (sign-off, DRC and LVS pass; every kind within 92.8 um of
+       every register, run record *Release 1.2*)
    * - C19
      - The integration notes allowed ``lite_clk`` only 129 ps of lag behind ``clk`` at the pins,
        which a chip tree that divides the source of ``clk`` cannot promise across corners.
@@ -421,7 +426,9 @@ those findings follow in the next table.
        uncertainty between the clocks (400 ps setup, 250 ps hold), so the flow repairs and
        sign-off checks it (commit 6416475).
      - the sixth pass: hold +0.058 ns fast after the ECO, with the window; the worst setup path
-       after the ECO is a ``clk`` to ``lite_clk`` path (-0.047 ns, run record *Sixth pass*)
+       after the ECO is a ``clk`` to ``lite_clk`` path (-0.047 ns, run record *Sixth pass*);
+       release 1.2: hold +0.0617 ns at sign-off with the window, into ``u_csr.axil_rdata[14]``
+       (run record *Release 1.2*)
    * - C20
      - The fifth pass started detailed routing at -0.625 ns after the repair on the global
        routes.

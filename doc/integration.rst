@@ -10,11 +10,8 @@ built, 4,581.12 um by 1,164.24 um with a slot pitch of 557.76 um (see *Shadbush-
 Specification*, section Floorplan). Ports, budgets and protocols are given in *Shadbush-VOQ
 Interface*.
 
-The figures below come from the final layout of release 1.1, the fifth pass's routed database
-after the ECO of commit 18fa87d, whose whole sign-off ran at commit 56f76e9 and passed (run
-records *Fifth pass: port buffers and an ECO margin* and *Release 1.1*). It misses the
-specification's port-register skew target (see Clocks), which sign-off's own port-skew bar does
-not hold, so the clock arrivals will change on a later release. The tables of outline, pins, layers,
+The figures below come from the final layout of release 1.2, built and signed off at commit
+0438598 (record and release runs pass, run record *Release 1.2*). The tables of outline, pins, layers,
 supply pads, clock arrival and port timing are written by ``scripts/integration_tables.py``
 (with ``scripts/integration_tables.tcl`` for the timing) from the final database and the
 sign-off run of the same layout. ``make handoff`` writes them again for each run, and its
@@ -88,10 +85,10 @@ straps and for any routing that crosses the block.
    layer     signal wire (mm) supply grid
    ========= ================ ===========
    Metal1    none             VDD, VSS
-   Metal2    1,862            none
-   Metal3    3,220            none
-   Metal4    1,446            none
-   Metal5    1,732            VDD, VSS
+   Metal2    1,872            none
+   Metal3    3,210            none
+   Metal4    1,358            none
+   Metal5    1,588            VDD, VSS
    TopMetal1 none             VDD, VSS
    TopMetal2 none             none
    ========= ================ ===========
@@ -106,11 +103,11 @@ apart, from *x* = 183.5 um to *x* = 4,220.5 um, and on the built outline they ar
 apart. The chip's TopMetal2 straps cross the block north-south, one over each pad, and drop onto
 it through TopVia2. Each pad must be fed by a strap of its own net.
 
-The peak workload draws 174.3 mW on the final netlist of release 1.1 (sign-off power check,
+The peak workload draws 177.1 mW on the final netlist of release 1.2 (sign-off power check,
 activity of the workload run, typical corner at 1.2 V). The pad currents below are at 1.25 times
-that power, 217.8 mW, from the sign-off IR run's currents scaled by the ratio of the powers. In
-the IR run the six pads of each rail carry 145.2 mA, which is the run's 174.0 mW at 1.2 V, and at
-1.25 times the workload's power each rail carries 181.8 mA. The VDD pad at *k* = 6 and the VSS
+that power, 221.3 mW, from the sign-off IR run's currents scaled by the ratio of the powers. In
+the IR run the six pads of each rail carry 147.5 mA, which is the run's 177.0 mW at 1.2 V, and at
+1.25 times the workload's power each rail carries 184.5 mA. The VDD pad at *k* = 6 and the VSS
 pad at *k* = 7 carry the most, above the plan's estimate of 31.3 mA for the busiest pad, which
 assumed 130 mW for the workload.
 
@@ -119,28 +116,29 @@ assumed 130 mW for the workload.
    === === ======== ======== ========= ========= ===============================================
    *k* net *x* (um) *y* (um) size (um) layer     current at 1.25 times the workload's power (mA)
    === === ======== ======== ========= ========= ===============================================
-   0   VDD 190.88   582.12   20 by 20  TopMetal1 19.7
-   1   VSS 572.64   582.12   20 by 20  TopMetal1 33.4
+   0   VDD 190.88   582.12   20 by 20  TopMetal1 20.0
+   1   VSS 572.64   582.12   20 by 20  TopMetal1 33.6
    2   VDD 954.40   582.12   20 by 20  TopMetal1 29.0
-   3   VSS 1,336.16 582.12   20 by 20  TopMetal1 31.7
-   4   VDD 1,717.92 582.12   20 by 20  TopMetal1 32.3
-   5   VSS 2,099.68 582.12   20 by 20  TopMetal1 33.1
-   6   VDD 2,481.44 582.12   20 by 20  TopMetal1 36.0
-   7   VSS 2,863.20 582.12   20 by 20  TopMetal1 35.6
-   8   VDD 3,244.96 582.12   20 by 20  TopMetal1 31.0
-   9   VSS 3,626.72 582.12   20 by 20  TopMetal1 29.4
-   10  VDD 4,008.48 582.12   20 by 20  TopMetal1 33.7
-   11  VSS 4,390.24 582.12   20 by 20  TopMetal1 18.6
+   3   VSS 1,336.16 582.12   20 by 20  TopMetal1 32.5
+   4   VDD 1,717.92 582.12   20 by 20  TopMetal1 34.5
+   5   VSS 2,099.68 582.12   20 by 20  TopMetal1 34.4
+   6   VDD 2,481.44 582.12   20 by 20  TopMetal1 35.2
+   7   VSS 2,863.20 582.12   20 by 20  TopMetal1 35.1
+   8   VDD 3,244.96 582.12   20 by 20  TopMetal1 31.7
+   9   VSS 3,626.72 582.12   20 by 20  TopMetal1 29.9
+   10  VDD 4,008.48 582.12   20 by 20  TopMetal1 34.2
+   11  VSS 4,390.24 582.12   20 by 20  TopMetal1 18.9
    === === ======== ======== ========= ========= ===============================================
 
 At the same 1.25 times the workload's power, as ``scripts/current_density.py`` scales the
-sign-off IR run to the slow corner's 1.08 V, the static drop from the pads inward is 6.24 mV on
-VDD and 7.31 mV on VSS (0.58% and 0.68% of 1.08 V, against the specification's 2%). The worst
-points are the filler ``FILLER_32_9207`` at (4,429.92, 136.08) um on VDD and the filler
-``FILLER_125_5`` at (14.40, 487.62) um on VSS, the block's east and west ends. The highest
-current density on a grid strap is 38.4% of the technology LEF's DC limit, on a VSS Metal1 rail
-at (4,322.57, 593.46) um, and on a via 10.6%, on a VSS Via4 at (2,901.55, 571.83) um, against
-the specification's 70%. The block's Metal5 straps reach 24.1% beside the VDD pad at *k* = 6.
+sign-off IR run to the slow corner's 1.08 V, the static drop from the pads inward is 6.32 mV on
+VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V, against the specification's 2%). In the IR
+run the worst points are the clock buffer ``clkbuf_1_0_0_g_output[2].u_egress.data_clk`` at
+(2,146.32, 37.29) um on VDD, at the south edge, and the filler ``FILLER_33_196`` at (106.08,
+139.86) um on VSS, at the west end. The highest current density on a grid strap is 41.4% of the
+technology LEF's DC limit, on a VSS Metal1 rail at (2,055.88, 631.26) um, and on a via 11.0%, on
+a VSS Via4 at (2,901.55, 571.83) um, against the specification's 70%. The block's Metal5 straps
+reach 24.2% beside the VDD pad at *k* = 6.
 The drop along the chip's straps down to the pads adds to the block's own and must be budgeted
 at chip level.
 
@@ -151,17 +149,20 @@ Clocks
 north of it. ``clk`` runs at 140 MHz. ``lite_clk`` is ``clk`` divided by two from the same
 source, and its rising edge must arrive at the block's pin within 200 ps of every other rising
 edge of ``clk`` at its own pin, either one first, at both corners (*Shadbush-VOQ Interface*,
-section Clocks and timing). The constraints of the next release hold the block to that window;
-release 1.1, which this section describes, allows less lag, as given below. The block times every path between the two as synchronous, with one
+section Clocks and timing). Every mode's constraints hold the block to that window, as 200 ps
+of uncertainty between the two clocks on top of each clock's own (400 ps for setup and 250 ps
+for hold in all). The block times every path between the two as synchronous, with one
 ``clk`` period from a register of one clock to the next edge of the other and no synchronizer,
 and its ``lite_clk`` tree is balanced to the core tree at the registers where the domains meet.
 A lag of ``lite_clk`` behind ``clk`` at the pins takes hold from the paths into the ``lite_clk``
 registers and setup from the paths into the ``clk`` registers, and a lead does the reverse. The
-last two rows of the port timing table therefore bound the skew that the chip may leave between
-the two pins. On this layout they allow ``lite_clk`` 129 ps of lag (hold of the paths into the
-``lite_clk`` registers at the fast corner; setup of the paths into the ``clk`` registers leaves
-309 ps at the slow corner) and 426 ps of lead (hold of the paths into the ``clk`` registers at
-the fast corner; setup the other way leaves 1,294 ps). In shift mode the tester drives both
+last two rows of the port timing table, whose slack is after the 200 ps window, therefore
+bound the skew that the chip may leave between the two pins. On this layout they allow
+``lite_clk`` 262 ps of lag (200 ps and the +0.062 ns hold of the paths into the ``lite_clk``
+registers at the fast corner; setup of the paths into the ``clk`` registers leaves 612 ps at the
+slow corner) and 494 ps of lead (200 ps and the +0.294 ns hold of the paths into the ``clk``
+registers at the fast corner; setup the other way leaves 1,122 ps), so the 200 ps window holds
+either way at both corners. In shift mode the tester drives both
 clock pins in phase at 20 MHz.
 
 The port budgets count from the mean clock arrival at the block's port registers, the first
@@ -176,21 +177,20 @@ and ``bist`` modes read the same arrivals.
    ============ ====== ========= ============= ========= =========== ===========
    clock        corner registers earliest (ns) mean (ns) latest (ns) spread (ps)
    ============ ====== ========= ============= ========= =========== ===========
-   ``clk``      slow   943       3.790         4.073     4.189       399
-   ``clk``      fast   943       1.686         1.788     1.854       168
-   ``lite_clk`` slow   77        4.149         4.215     4.266       117
-   ``lite_clk`` fast   77        1.788         1.816     1.848       61
+   ``clk``      slow   942       3.616         3.673     3.762       147
+   ``clk``      fast   942       1.576         1.612     1.643       67
+   ``lite_clk`` slow   78        3.719         3.778     3.853       134
+   ``lite_clk`` fast   78        1.600         1.629     1.662       62
    ============ ====== ========= ============= ========= =========== ===========
 
-The spread of ``clk`` is over the specification's 150 ps: 130 ps after the clock tree with
-placement parasitics and 399 ps with the sign-off extraction, earliest at ``in3_tdata[0]`` and
-latest at ``out1_data[61]``. The tree stage balanced those registers on estimated clock wires,
-and the routed wires reach every leaf tap 0.2 to 0.3 ns earlier than estimated and slot 3's
-north tap 0.42 ns earlier, which leaves the 42 ingress registers of input 3 at 3.79 to 3.82 ns.
-The other port registers lie between 3.95 and 4.19 ns. The Liberty models carry the earliest
-and the latest arrival over every register of each clock (3.10 to 4.36 ns for ``clk`` at the
-slow corner, rising edge), not the mean at the port registers, so the chip's tree is matched to
-the table above.
+The spread of ``clk`` is 147 ps, within the specification's 150 ps, with the sign-off
+extraction. The tree stage balances those registers on estimated clock wires, which the routed
+wires reach earlier at some taps (218 ps on the routed extraction of release 1.2 before its
+ECO); the ECO then puts ``buf_2`` cells ahead of the clock pins of the earliest port registers
+(515 on release 1.2) and routes only the nets it changes. The spread has 3 ps to spare, so a
+later layout may need another balance round. The Liberty models carry the earliest and the
+latest arrival over every register of each clock, not the mean at the port registers, so the
+chip's tree is matched to the table above.
 
 Port budgets
 ============
@@ -201,28 +201,27 @@ from one timing session per corner with the sign-off run's extraction and the ``
 constraints. Those constraints drive every input through a ``sg13g2_buf_4`` and load every
 output with 10 fF. Hold is checked with minimum input and output delays of zero. At an input the
 neighbour's clock-to-output delay and wire add to the slack shown, and at an output the wire
-adds to it while the neighbour's hold time is taken from it. The egress row equals sign-off's
-own output item (+0.748 ns at ``out0_data[18]``). The scan rows hold the tester's strobe at 40% of
+adds to it while the neighbour's hold time is taken from it. The scan rows hold the tester's strobe at 40% of
 the functional period.
 
 .. table:: Port timing
 
-   ================================= ===== ================== ================ =============== =============== ============================== ===============================
-   interface                         ports budget (ns)        setup, slow (ns) hold, slow (ns) hold, fast (ns) worst setup at                 worst fast hold at
-   ================================= ===== ================== ================ =============== =============== ============================== ===============================
-   ingress data, ``in{i}_t*``        328   input delay 3.200  +0.284           +0.526          +0.163          ``in3_tlast``                  ``in1_tdata[0]``
-   ``in{i}_tready``                  8     output delay 2.900 +3.055           +0.430          +0.142          ``in6_tready``                 ``in3_tready``
-   egress data, ``out{j}_*``         576   output delay 3.600 +0.748           +0.431          +0.139          ``out0_data[18]``              ``out4_data[39]``
-   ``out{j}_credit``                 8     input delay 2.900  +1.422           +0.477          +0.163          ``out5_credit``                ``out1_credit``
-   AXI4-Lite inputs                  65    input delay 7.100  +4.813           +0.394          +0.116          ``axil_bready``                ``axil_awaddr[3]``
-   AXI4-Lite outputs                 41    output delay 7.100 +4.748           +0.477          +0.161          ``axil_rdata[0]``              ``axil_wready``
-   ``rst_n``                         1     max delay 7.142    +5.385           not timed       not timed       ``rst_n``
-   ``lite_rst_n``                    1     max delay 14.284   +13.170          not timed       not timed       ``lite_rst_n``
-   ``scan_in``                       16    input delay 2.857  +1.513           +0.426          +0.120          ``scan_in[14]``                ``scan_in[0]``
-   ``scan_out``                      16    output delay 2.857 +1.293           +0.977          +0.325          ``scan_out[15]``               ``scan_out[1]``
-   ``clk`` to ``lite_clk`` registers       next edge, 7.142   +1.294           +0.347          +0.129          ``u_csr.axil_rdata[19]``       ``u_csr.axil_rdata[17]``
-   ``lite_clk`` to ``clk`` registers       next edge, 7.142   +0.309           +1.309          +0.426          ``u_mbist_ctrl.wait_count[3]`` ``g_input[1].u_ingress.tready``
-   ================================= ===== ================== ================ =============== =============== ============================== ===============================
+   ================================= ===== ================== ================ =============== =============== =============================== ===============================
+   interface                         ports budget (ns)        setup, slow (ns) hold, slow (ns) hold, fast (ns) worst setup at                  worst fast hold at
+   ================================= ===== ================== ================ =============== =============== =============================== ===============================
+   ingress data, ``in{i}_t*``        328   input delay 3.200  +0.297           +0.340          +0.077          ``in7_tlast``                   ``in2_tvalid``
+   ``in{i}_tready``                  8     output delay 2.900 +3.003           +0.625          +0.221          ``in0_tready``                  ``in5_tready``
+   egress data, ``out{j}_*``         576   output delay 3.600 +0.365           +0.457          +0.147          ``out7_valid``                  ``out5_data[33]``
+   ``out{j}_credit``                 8     input delay 2.900  +1.706           +0.320          +0.092          ``out5_credit``                 ``out2_credit``
+   AXI4-Lite inputs                  65    input delay 7.100  +4.767           +0.391          +0.133          ``axil_araddr[2]``              ``axil_awaddr[2]``
+   AXI4-Lite outputs                 41    output delay 7.100 +4.468           +0.493          +0.173          ``axil_rdata[15]``              ``axil_rdata[2]``
+   ``rst_n``                         1     max delay 7.142    +5.382           not timed       not timed       ``rst_n``
+   ``lite_rst_n``                    1     max delay 14.284   +13.157          not timed       not timed       ``lite_rst_n``
+   ``scan_in``                       16    input delay 2.857  +1.738           +0.445          +0.133          ``scan_in[15]``                 ``scan_in[0]``
+   ``scan_out``                      16    output delay 2.857 +1.361           +1.023          +0.336          ``scan_out[9]``                 ``scan_out[1]``
+   ``clk`` to ``lite_clk`` registers       next edge, 7.142   +0.922           +0.505          +0.062          ``u_csr.axil_rdata[6]``         ``u_csr.axil_rdata[14]``
+   ``lite_clk`` to ``clk`` registers       next edge, 7.142   +0.412           +1.322          +0.294          ``g_input[7].u_ingress.tready`` ``g_input[1].u_ingress.tready``
+   ================================= ===== ================== ================ =============== =============== =============================== ===============================
 
 Resets
 ======
@@ -266,7 +265,7 @@ of every flip-flop and opens every clock gate. Both clocks run in phase at 20 MH
 same 200 ps window as in operation, every input and output other than the clocks is constrained
 at 20 ns against the 50 ns cycle, and the tester strobes at 40% of the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains of release 1.1
+.. list-table:: Scan chains of release 1.2
    :header-rows: 1
    :widths: 25 25 50
 
@@ -280,8 +279,8 @@ at 20 ns against the 50 ns cycle, and the tester strobes at 40% of the cycle. Th
      - ``clk``
      - 765 or 766 each
 
-A flush of all 16 chains, 2,330 shift cycles, passes on the final netlist of release 1.1
-(``scripts/scan_shift.sh``). Sign-off times the ``func``, ``shift`` and ``bist`` modes. A
+A flush of all 16 chains, 2,330 shift cycles, passes on the final netlist of release 1.2
+(``scripts/scan_shift.sh``); the 216 unused spare flip-flops stand outside the chains. Sign-off times the ``func``, ``shift`` and ``bist`` modes. A
 capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a mode of its own, and
 no test patterns are delivered with the block.
 
@@ -292,7 +291,7 @@ OKAY when the test starts and with SLVERR, and no effect, while the block is not
 BIST_STATUS (0x010) reads busy for 2,577 ``clk`` cycles and then done, with pass set when no
 macro failed and bit 16 + 2\ *i* + *b* set for a fault in bank *b* of input *i*. The registers,
 the idle rule and the timing are given in *Shadbush-VOQ Interface*, section Memory test. The
-march over all 16 macros passes on the final netlist of release 1.1 in the sign-off run's
+march over all 16 macros passes on the final netlist of release 1.2 in the sign-off run's
 gate-level simulation.
 
 Hand-off set
@@ -303,7 +302,7 @@ the sign-off run of the same layout, and runs the whole sign-off first when that
 or older than the database. It stops when the sign-off run read another database or when a file
 is missing or empty. Its ``manifest.txt`` lists every file with the commit and the run that made
 it, gives the sign-off verdict, and quotes the exit-criteria lines of the final netlist with
-their logs: the peak workload's throughput (100.0% on release 1.1), the uncontended latency (9
+their logs: the peak workload's throughput (100.0% on release 1.2), the uncontended latency (9
 cycles), the march test and the scan flush.
 
 .. list-table::

@@ -240,12 +240,33 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - router 0 violations in the routing stage and the ECO; sign-off's LVS passes
      - 1,044 spare cells (first form); 776 clock buffers at port registers; spread 154 ps (flow)
    * - :doc:`sixth-pass` (c9a7b1e to routing, the ECO of 66f3039 with two rounds and the final
-       stage, sign-off at 66f3039 still running, 8 threads)
+       stage, sign-off at 66f3039, 8 threads)
      - 8fb84e8
-     - sign-off (DRC and the own checks not ended)
+     - sign-off (DRC and the own checks never ended: the build folder was lost before they
+       did)
      - +0.0217 (sign-off)
      - 0
      - +0.051 (flow, fast)
      - 0
      - router 0 violations; sign-off's routing, antenna and LVS pass
      - 2,160 spare cells (second form); 498 clock buffers at port registers; spread 154 ps (flow)
+   * - :doc:`release-1.2` (56cab2a to routing in a clean clone, its ECO without sizing; 8
+       threads; stopped in sign-off)
+     - 8fb84e8
+     - ECO, final
+     - +0.018 (flow's extraction, round 2)
+     - 0
+     - +0.060 (flow, fast)
+     - 0
+     - router 0 violations, stage antenna rounds 94, 3, 0 nets
+     - 515 clock buffers at port registers; spread 148 ps (flow)
+   * - :doc:`release-1.2` (0438598, record and release runs, 8 threads)
+     - 8fb84e8
+     - sign-off, hand-off
+     - +0.2405 (sign-off)
+     - 0
+     - +0.0617 (sign-off, fast)
+     - 0
+     - router 0 violations; DRC, LVS, routing, antenna pass
+     - 2,160 spare cells; 515 clock buffers at port registers; 176 and 20 drivers sized;
+       port-register skew 147 ps (own check, passes)

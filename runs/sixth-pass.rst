@@ -219,6 +219,9 @@ ended, and each passed::
 
 .. image:: sixth-pass-spares2-routed.png
 
-Its worst setup slack is +0.0217 ns. DRC, the verdict and the own checks had not ended. This
+Its worst setup slack is +0.0217 ns. DRC, the verdict and the own checks had not ended when
+this was written, and the build folder was gone at the start of the next session, so their
+results are lost; release 1.2 (run record *Release 1.2*) took the
+same flow further. This
 layout is not a release: its routing stage ran before the stage's own antenna rounds (commit
 c80051e), and it was not built from a clean checkout.

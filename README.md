@@ -9,86 +9,71 @@ neighbour. The block is one flat level, `shadbush_voq`, in IHP SG13G2 at 140 MHz
 RM_IHPSG13_1P_256x64_c2_bm_bist macros, an AXI4-Lite register file on a 70 MHz clock, memory
 BIST and full scan.
 
-![Final layout of release 1.1, supply grid hidden](runs/eco-18fa87d-routed.png)
+![Final layout of release 1.2, supply grid hidden](runs/release-1.2-routed.png)
 
-The picture is the final layout of release 1.1 ([release-1.1](runs/release-1.1.rst)): the 16
+The picture is the final layout of release 1.2 ([release-1.2](runs/release-1.2.rst)): the 16
 macro columns against the north edge, the logic columns between them, the south band that
-carries the crossbar, and the Metal5 crossings over the macros.
+carries the crossbar, and the control column at the west end.
 
 ## Targets and results
 
-**Sign-off passes on release 1.1, the block's current release.** Release 1.1 is the fifth pass's
-routed database after the ECO of commit 18fa87d ([fifth-pass](runs/fifth-pass.rst),
-[release-1.1](runs/release-1.1.rst)). `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-commit 56f76e9 (flow stages of 18fa87d) printed SIGNOFF PASS (29 passed), and the release run
-(`signoff run signoff/shadbush_voq.toml --release`) on the same layout printed SIGNOFF PASS (30
-passed, lock included). `make handoff` wrote the hand-off set from that layout and run. One own
-check fails on it: the port-register skew, 399 ps against 150 ps. The table's figures come from
-that run unless a row names another; bench, coverage and mutant figures come from the same run
-and from CI. Release 1.1 stays buildable: `git checkout 56f76e9 && make signoff` rebuilds it
-from synthesis with the flow, constraints and RTL of that commit.
-
-**Release 1.2 is in progress and not signed off.** The head of the repository changes the RTL,
-the constraints and the flow (see *Work towards release 1.2* below), and `make` at the head no
-longer rebuilds release 1.1.
+**Sign-off passes on release 1.2, the block's current release, and every own check passes on
+it.** Release 1.2 is the final layout of commit 0438598 ([release-1.2](runs/release-1.2.rst)).
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of that commit (its stages up to routing
+taken from a clean run of commit 56cab2a, whose inputs to those stages are the same by content)
+printed SIGNOFF PASS (29 passed), and its own checks all passed; the release run (`signoff run
+signoff/shadbush_voq.toml --release`) on the same layout printed SIGNOFF PASS (30 passed, lock and record included). `signoff/pending`
+is empty. The table's figures come from that record run unless a row names another; bench,
+coverage and mutant figures come from the same run and from CI. The commits after 0438598
+change run records, documents and `signoff/pending` only, so `make signoff` at the head rebuilds release 1.2.
+Release 1.1 (commit 56f76e9, [release-1.1](runs/release-1.1.rst)) stays buildable: `git
+checkout 56f76e9 && make signoff` rebuilds it from synthesis with the flow, constraints and RTL
+of that commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, peak workload | at least 95% | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
 | uncontended latency | at most 11 cycles | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV | met: worst setup +0.0492 ns over every mode at both corners (release 1.0: -0.187 ns at 7 endpoints, through a chain of 40 rebuffer cells that the ECO of 18fa87d removes) | release-1.1, sign-off `slack` |
-| hold, every corner | 50 ps uncertainty | met in every mode and corner (worst +0.0485 ns, fast corner) | release-1.1, sign-off `slack` |
-| clock skew at the port registers | under 150 ps, slow corner | 399 ps for `clk` (3.790 to 4.189 ns) on the final layout with sign-off parasitics, 117 ps for `lite_clk` (own check, fails); 130 ps after the tree; sign-off's own port skew passes (500 ps) | release-1.1, `scripts/port_register_clock.sh`, sign-off `clocks` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, and 400 ps between `clk` and `lite_clk` | met: worst setup +0.2405 ns over every mode at both corners, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` (release 1.1: +0.0492 ns) | release-1.2, sign-off `slack` |
+| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met in every mode and corner (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | release-1.2, sign-off `slack` |
+| clock skew at the port registers | under 150 ps, slow corner | 147 ps for `clk` (3.616 to 3.762 ns) and 134 ps for `lite_clk` on the final layout with sign-off parasitics (own check, passes; release 1.1: 399 ps) | release-1.2, `scripts/port_register_clock.sh`, sign-off `clocks` |
 | clock slew | 150 ps | passes | sign-off `clocks` |
 | clock fanout | Liberty's 8 | no clock buffer over 8 | sign-off `electrical` |
 | slew, load | Liberty limits | met at every corner | sign-off `electrical` |
-| a buffer at each switching port | sign-off's rule | met: 1,026 port buffers from placement | fifth-pass, sign-off `electrical` |
-| global route | no overflow | no overflow; setup -0.625 ns after the repair on the global routes | fifth-pass |
-| detailed route | clean | the routing stage and the ECO's route of the whole layout from its guides: 0 violations | fifth-pass |
+| a buffer at each switching port | sign-off's rule | met | sign-off `electrical` |
+| global route | no overflow | no overflow; setup -0.136 ns after the repair on the global routes (release 1.1: -0.625 ns) | release-1.2 |
+| detailed route | clean | the routing stage: 0 violations, antennas repaired in the stage (94, 3, then 0 nets); the ECO routes only the nets it changes (second round: 65 nets, 93,211 of 93,290 wires kept) | release-1.2 |
 | routing rules on the final database | clean | passes (6 of 6) | sign-off `routing` |
 | antennas | clean | clean | sign-off `antenna` |
 | DRC | clean | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
 | LVS | clean | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | 6.24 mV on VDD and 7.31 mV on VSS (0.58% and 0.68% of 1.08 V) at 1.25 times the workload's 174.3 mW; sign-off's IR check passes | sign-off `ir`, `scripts/current_density.py` |
+| static IR drop | 2% per rail at 1.25 x peak power | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times the workload's 177.06 mW; sign-off's IR check passes | sign-off `ir`, `scripts/current_density.py` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` |
 | gate-level simulation | every run on the synthesized and final netlists | passes on both (24 of 24 items) | sign-off `gatesim` |
 | equivalence, RTL to final netlist | equivalent | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 16 chains | all 16 flush (2,330 cycles) on the placed and final netlists | `make scan-check` (CI), `make signoff` |
 | no control output unknown after reset | four-state simulation | none on the RTL, the placed and the final netlists (3 of 3 with its bad case) | `make reset-check` (CI), `make signoff` |
+| spare cells | about 1% of the cells, one within about 100 um of any register | 2,160 cells in 216 groups (1,296 logic spares, 2.06% of the logic cells); every kind within 92.8 um of every register on the final layout | `make spare-check` (CI), `make signoff` |
 | size | planned about 32,000 cells | 62,876 cells synthesized, 1.013 mm2, at `CELLS_PER_INPUT` = 40 (62,370 and 1.008 mm2 at freeze, before each cell buffer took its own copy of the BIST flag) | third-pass, fifth-pass |
-| utilization | 48% at the floorplan, 4:1 | 48.1% at the floorplan of the frozen outline (core 4,560.96 x 1,141.56 um, die 4,581.12 x 1,164.24 um, inside the locked die-area goal); 42.8% of the core less macros on the final layout | fifth-pass |
-| current density | under 70% of the LEF limit | 38.4% (Metal1 rail on VSS at 4,322.57, 593.46 um), worst via 10.6% (Via4 on VSS at 2,901.55, 571.83 um), at 1.25 times the workload's power and 1.08 V | `make signoff` (`scripts/current_density.py`) |
+| utilization | 48% at the floorplan, 4:1 | 48.1% at the floorplan of the frozen outline (core 4,560.96 x 1,141.56 um, die 4,581.12 x 1,164.24 um, inside the locked die-area goal); 43.4% of the core less macros on the final layout | release-1.2 |
+| current density | under 70% of the LEF limit | 41.4% (Metal1 strap on VSS at 2,055.88, 631.26 um), worst via 11.0% (Via4 on VSS at 2,901.55, 571.83 um), at 1.25 times the workload's power and 1.08 V | `make signoff` (`scripts/current_density.py`) |
 | march test on all 16 macros | passes on the final netlist | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
-## Work towards release 1.2
+## What release 1.2 changed
 
-Each change has a row in the design review (doc/design_review.rst) and was run on the sixth pass
-([sixth-pass](runs/sixth-pass.rst), clones beside the checkout, 8 threads).
+Each change has a row in the design review (doc/design_review.rst). The sixth pass
+([sixth-pass](runs/sixth-pass.rst)) ran them one by one; release 1.2 is their sum.
 
-| change | commit | sixth pass | fifth pass (release 1.1's flow) |
+| change | commit | release 1.2 | release 1.1 |
 |---|---|---|---|
-| block idle without the read ports, asserted (C16), taking the 3 mm path to `u_mbist_ctrl.wait_count[3]` away | 8fb84e8 | tree stage setup +0.004 ns | -0.682 ns |
-| 200 ps window between `clk` and `lite_clk` as inter-clock uncertainty (C19) | 6416475 | hold +0.058 ns fast after the ECO with the window; worst setup path after the ECO is a `clk` to `lite_clk` one | window not checked |
-| rebuffer chains taken out where the repairs string them, no hold repair from the test inputs (C13, C20) | 224b341, 183bb0c | no chain; detailed routing starts at -0.137 ns | 40-cell chain; -0.625 ns |
-| dense windows on whole gcell rows (C12) | 224b341 | routing stage 0 violations | 0 violations (5 Metal5 shorts on the fourth pass) |
-| spare cells at placement (C18, V17 to V24) | 128cf43, c9a7b1e | first form through sign-off's LVS (passes); second form (2,160 cells, every kind within 92.8 um of every register) through routing | none |
-| ECO on the stored wires, port-register balance (C17, C15) | 50bc143, 0aad143 | 87,690 of 93,562 wires kept, 5,039 changed by the round, route 9.5 minutes; port-register spread 266 to 154 ps | every wire routed again, 91 minutes |
-
-The sixth pass's final layout (one ECO round, commit 50bc143) fails sign-off's slack check by
-0.0472 ns at one endpoint, `u_csr.axil_rdata[0]`, from `g_input[6].u_queues.queued_cells[0]`, a
-3.5 mm `clk` to `lite_clk` path that the window takes 200 ps more from, and its electrical check
-on one slew pin (`A_DIN[28]` of `g_input[3]` bank 1, 0.626 ns against 0.595 ns): "SIGNOFF FAIL
-shadbush_voq (not signed off): 27 passed; failed: slack, electrical, record", with DRC and LVS
-passing with the spare cells. Its port-register skew reads 154 ps on sign-off's extraction. A second ECO round on that layout took
-the port-register spread to 135 ps on the flow's extraction but read that path at -0.098 ns. With
-the second form of the spare cells (commit c9a7b1e) the ECO's first round read setup +0.022 ns,
-hold +0.051 ns fast, no slew or load miss and a spread of 154 ps on the flow's extraction; its
-second round met the spread (130 ps) at -0.066 ns setup, so the ECO kept the first. On that
-final layout (ECO of commit 66f3039) sign-off's slack (worst setup +0.0217 ns), electrical,
-clocks, antenna, routing and LVS checks passed, and every other class but DRC; DRC, the verdict
-and the own checks had not ended when this was written, and the port-register skew reads 154 ps
-on the flow's extraction, so that check is expected to fail.
+| block idle without the read ports, asserted (C16), taking the 3 mm path to `u_mbist_ctrl.wait_count[3]` away | 8fb84e8 | path gone from the worst paths; tree stage setup +0.007 ns | +0.049 ns at sign-off, -0.682 ns at the fifth pass's tree stage |
+| 200 ps window between `clk` and `lite_clk` as inter-clock uncertainty (C19) | 6416475 | hold +0.0617 ns at sign-off with the window | window not checked (129 ps of lag allowed) |
+| rebuffer chains taken out where the repairs string them, no hold repair from the test inputs (C13, C20) | 224b341, 183bb0c | no chain; detailed routing starts at -0.136 ns | 40-cell chain; -0.625 ns |
+| dense windows on whole gcell rows (C12); antennas repaired in the routing stage | 224b341, c80051e | routing stage 0 violations, 0 antenna nets | 0 violations after the ECO's route from the guides |
+| spare cells at placement (C18, V17 to V24) | 128cf43, c9a7b1e | 2,160 cells, every kind within 92.8 um of every register; DRC, LVS and sign-off pass | none |
+| ECO on the stored wires, port-register balance in up to two rounds (C17, C15) | 50bc143, 0aad143, 66f3039 | round 1: 88,561 of 93,287 wires kept; round 2: 93,211 of 93,290; spread 218 to 147 ps | every wire routed again (2.5 hours); 399 ps |
+| drivers of long wires sized up in the ECO, the round that meets the spread kept first (C21) | 0438598 | setup +0.2405 ns at sign-off | +0.018 ns on the flow's extraction of the same routed database without the step |
 
 ## What is closed and what is open
 
@@ -97,35 +82,26 @@ reference model, the full RTL at full size, the self-checking testbench (all twe
 the RTL and on the synthesized and final netlists, with coverage and both mutant bars met), the
 constraints of the `func`, `shift` and `bist` modes, and the flow as scripted stages in `make`:
 synthesis, floorplan, scan, grid, placement with port buffers and spare cells, clock tree,
-routing, ECO, final (GDS, netlist, SPEF per corner), hand-off views and `make handoff`. Every
-sign-off class passes on release 1.1, and so do the own checks but one.
+routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand-off views and
+`make handoff`. Every sign-off class passes on release 1.2, and so does every own check;
+`signoff/pending` holds no row.
 
-Open (the row in `signoff/pending`, and work not done):
-
-- Own check: port-register skew 399 ps for `clk` against 150 ps on release 1.1's final layout
-  (130 ps after the tree), earliest at `in3_tdata[0]`, latest at `out1_data[61]`. The tree
-  stage balances those registers on wires estimated from placement, and the routed wires reach
-  every leaf tap 0.2 to 0.3 ns earlier than estimated and slot 3's north tap 0.42 ns earlier
-  (design review C15). The ECO's balance on the routed extraction reached 122 ps on an
-  unreleased layout (commit 43751fa, [eco-port-balance](runs/eco-port-balance.rst)) and 154 ps
-  on the sixth pass's flow extraction after one round.
-- Release 1.2 itself: no record or release run has been made from a clean checkout of its
-  commit, and the integration tables, the hand-off set and `runs/signoff.csv` are release
-  1.1's.
-- The sixth pass's setup miss at `u_csr.axil_rdata[0]` above: the ECO's repair stops short of
-  its margin on that path (RSZ-0062), and the cause is not yet found.
+Open: nothing in `signoff/pending`. Sign-off does not run the kit's extra DRC rules or the
+density check at this size, as its release run notes.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
-is not understood, so the ECO falls back to the guides when that happens; the preset and clear
-arcs of the flip-flops are not timed, so the core reset's clear of registers that the register
-file reads is not checked against the clock window (V14); four spare groups stand in the grid's
-dense Metal5 windows (V24); clock insertion at the port registers is about 3.7 to 4.1 ns at the
-slow corner; the `bist_mode` assertion is shown to fire only on a flag copy that stays set, since
-a lag of one or two cycles passes the bench. The locked size limit (`cells = 64000`) is twice the
-requirements' estimate of 32,000; the design comes to 62,876 cells at the smallest legal
-`CELLS_PER_INPUT`, which the size check allows. Sign-off does not run the kit's extra DRC rules
-or the density check at this size, as its release run notes.
+is not understood, so the ECO falls back to the guides when that happens (not met on release
+1.2); the preset and clear arcs of the flip-flops are not timed, so the core reset's clear of
+registers that the register file reads is not checked against the clock window (V14); four
+spare groups stand in the grid's dense Metal5 windows (V24); the ECO's closing placement and
+antenna checks read the last round's database, which on release 1.2 is the round it keeps; the
+port-register skew passes with 3 ps to spare (147 ps), so another route may miss it; clock
+insertion at the port registers is about 3.6 to 3.9 ns at the slow corner; the `bist_mode`
+assertion is shown to fire only on a flag copy that stays set, since a lag of one or two cycles
+passes the bench. The locked size limit (`cells = 64000`) is twice the requirements' estimate
+of 32,000; the design comes to 62,876 cells at the smallest legal `CELLS_PER_INPUT`, which the
+size check allows.
 
 The outline is frozen as the locked die-area goal holds it: a core of 4,560.96 x 1,141.56 um in a
 die of 4,581.12 x 1,164.24 um, which the floorplan stage keeps for any netlist. The RTL changed
@@ -138,13 +114,15 @@ block idle that decides a memory test's start leaves the read ports out, since t
 block is busy whenever a read port is, and an assertion checks that at every edge (commit
 8fb84e8).
 
-Release 1.1's exit criteria on the final netlist, from the record run at commit 56f76e9 and
-quoted in the hand-off manifest: throughput 100.0% on the peak workload, uncontended latency 9
-cycles, the march over all 16 macros passing (BENCH PASS with BIST_STATUS done and pass), and
-all 16 scan chains flushing. The integration notes (doc/integration.rst) carry tables written
-by `scripts/integration_tables.py --document` from release 1.1's layout and its record run
-(commit de4e2da). Release 1.0 (the fifth pass's layout, SIGNOFF FAIL on setup -0.187 ns)
-and a first release candidate before it (commit 1159459) are superseded.
+Release 1.2's exit criteria on the final netlist, from the record run at commit 0438598 and
+quoted in the hand-off manifest of `make handoff` (run at commit 6c60dec, which changes no flow
+input): throughput 100.0% on the peak workload, uncontended latency 9 cycles, the march over
+all 16 macros passing (BENCH PASS with BIST_STATUS done and pass), and all 16 scan chains
+flushing. The integration notes (doc/integration.rst) carry tables written by
+`scripts/integration_tables.py --document` from release 1.2's layout and its record run, with
+the clock window measured: `lite_clk` may lag `clk` at the pins by 262 ps and lead it by 494 ps.
+Release 1.1 (commit 56f76e9), release 1.0 (the fifth pass's layout, SIGNOFF FAIL on setup
+-0.187 ns) and a first release candidate before it (commit 1159459) are superseded.
 
 ## Layout of the repository
 
