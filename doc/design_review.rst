@@ -447,7 +447,10 @@ those findings follow in the next table.
      - Ahead of its repair_design, each ECO round sizes up every driver whose net spans over
        150 um and whose pin is under the setup margin (``buf`` and ``inv`` to size 8, gates
        from size 1 to 2; flip-flops, spares and clock nets left alone), and the round that
-       meets setup, hold and the port-register spread is kept first (commit 0438598).
+       meets setup, hold and the port-register spread is kept first (commit 0438598). The
+       cells were sized at placement and the tree stage, whose repairs have no setup margin
+       (the path read +0.275 ns there); a margin in those repairs was not tried, so the ECO
+       mends what they leave.
      - a probe on that extraction (six cells one size up: -0.341 to +1.328 ns at that
        endpoint; the step: 185 cells in 5 s, worst setup -0.795 to -0.173 ns); the release
        1.2 run (run record *Release 1.2*)

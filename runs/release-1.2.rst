@@ -37,6 +37,37 @@ folder under /var/cache:
    the empty ``signoff/pending``; no flow input changed).
 4. ``make handoff`` in the same clone.
 
+The sizing step
+===============
+
+The sixth pass's sign-off failed at ``u_csr.axil_rdata[0]``, where the ECO's repair had stopped
+short (RSZ-0062). Probes in scratch sessions (4 threads, not part of the flow) read the routing
+stage's ``5_route.odb`` of that clone with an extraction of their own, under the ``func`` SDC:
+
+- At the tree stage, on placement parasitics, the path from
+  ``g_input[6].u_queues.queued_cells[0]`` read +0.275 ns. Its cells sit from x = 2,490 um to
+  x = 76 um, and the flip-flop, ``buf_1``, ``nand2_1`` and ``buf_2`` cells drive 0.07 to 0.15 pF on the way.
+- On the routed extraction the same path read -0.341 ns, with these report lines::
+
+     1    0.129    0.817    0.713   12.664 ^ place45117/X (sg13g2_buf_1)
+     1    0.106    0.761    0.611   13.573 ^ _193444_/Y (sg13g2_nand2_1)
+     1    0.126    0.795    0.721   15.200 ^ place42466/X (sg13g2_buf_1)
+     1    0.233    0.746    0.656   17.121 ^ place40809/X (sg13g2_buf_2)
+                                    -0.341   slack (VIOLATED)
+
+- With ``place45117``, ``place42466`` and ``place40809`` swapped to ``buf_8`` and
+  ``_193441_``, ``_193444_`` and ``_193483_`` to ``nand2_2``, the endpoint read +1.328 ns.
+- The step as committed (0438598), on the same extraction::
+
+     test: before -0.7947713823131919 hold 0.0007847056559980522
+     test: 185 sized in 5 s
+     test: after -0.17321522484403865 hold 0.0007471801167044272
+
+  It left two new slew misses (2.59 ns against 2.51 ns, ahead of a sized cell), which is why
+  the step runs ahead of ``repair_design``. In the release ECO, ``repair_timing`` then reached
+  its 0.25 ns margin (+0.253 ns on its own view, 0 endpoints left), against +0.113 ns with 23
+  endpoints left in the first clone's ECO.
+
 Stages
 ======
 

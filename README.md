@@ -147,8 +147,8 @@ legal, every supply pin connected), the early sign-off on the placed database, t
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad RTL copies
 that named assertions must stop (`make assertion-cases`). It passed from a clean clone with an
 empty HOME at commit 6c60dec in 25 minutes on 8 threads, beside release 1.2's release run, and
-again at commit 7748044 in 20 minutes ("ci: 9 passed, 0 failed" both times); the commit after it
-changes this line only.
+again at commit 7748044 in 20 minutes ("ci: 9 passed, 0 failed" both times); the commits after
+it change this line, the release 1.2 run record and the design review only.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. `make
