@@ -4,8 +4,13 @@ cd "$(dirname "$0")/.."
 
 flow_dir=${FLOW_DIR:-build/flow}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-signoff_dir=build/signoff
-run_dir=$signoff_dir/shadbush_voq
+
+# release 1.2's layout, or an ECO's, whose sign-off run, logs, stages and
+# documents carry its name
+eco=${HANDOFF_ECO:-}
+signoff_dir=build/signoff${eco:+/$eco-checks}
+run_dir=build/signoff/shadbush_voq${eco:+-$eco}
+documents=${eco:+build/$eco/source/}doc
 handoff_dir=${HANDOFF_DIR:-build/handoff}
 run_name=${HANDOFF_RUN:-the build in $(realpath build)}
 database=$flow_dir/6_final.odb
@@ -27,7 +32,7 @@ done
 # the run lists the hash of every file that it read
 for file in 6_final.odb 6_final.gds; do
   read_hash=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['inputs'].get(sys.argv[2], ''))" \
-    "$run_dir/report.json" "build/flow/$file")
+    "$run_dir/report.json" "$flow_dir/$file")
   hash=$(sha256sum "$flow_dir/$file" | cut -d " " -f 1)
   [ "$read_hash" = "$hash" ] || fail "the sign-off run in $run_dir did not read this $flow_dir/$file; run make signoff"
 done
@@ -38,13 +43,14 @@ signoff_commit=$(sed -n "s/^commit //p" "$signoff_dir/summary.txt" | head -n 1)
 # commit of each stage
 # a stage's stamp holds the hash of every input, so the scripts that made a
 # file are this checkout's unless the stamp names a file that has changed since
+stamp_dir=${STAMP_DIR:-build/flow/stamps}
 commit=$(git rev-parse --short HEAD)
 git diff --quiet HEAD -- . ':!runs' || commit="$commit with local changes"
 made_by() {
   local changed=""
   local stage
   for stage in "$@"; do
-    changed+=$(grep -v "  build/\|  /" "$flow_dir/stamps/$stage.sha256" | sha256sum -c 2> /dev/null \
+    changed+=$(grep -v "  build/\|  /" "$stamp_dir/$stage.sha256" | sha256sum -c 2> /dev/null \
       | sed -n "s/: FAILED.*$//p" | tr "\n" " ")
   done
   if [ -z "$changed" ]; then
@@ -53,12 +59,14 @@ made_by() {
     echo "commit $commit, except $(echo $changed | tr " " "\n" | sort -u | paste -s -d " " | sed "s/ /, /g"), which changed since"
   fi
 }
-for stage in synth floorplan scan pdn place cts route eco final views modes; do
-  [ -f "$flow_dir/stamps/$stage.sha256" ] || fail "no stamp of the $stage stage in $flow_dir/stamps"
+stages="synth floorplan scan pdn place cts route eco final"
+[ -z "$eco" ] || stages="$stages eco_source eco_stage eco_final"
+for stage in $stages ${eco:+eco_}views ${eco:+eco_}modes; do
+  [ -f "$stamp_dir/$stage.sha256" ] || fail "no stamp of the $stage stage in $stamp_dir"
 done
-layout_commit=$(made_by synth floorplan scan pdn place cts route eco final)
-views_commit=$(made_by views)
-modes_commit=$(made_by modes)
+layout_commit=$(made_by $stages)
+views_commit=$(made_by ${eco:+eco_}views)
+modes_commit=$(made_by ${eco:+eco_}modes)
 
 rm -rf "$handoff_dir"
 mkdir -p "$handoff_dir/reports"
@@ -112,13 +120,23 @@ for corner in slow fast; do
     || fail "the $corner timing session failed: $(tail -n 1 "$handoff_dir/reports/slack_$corner.log")"
 done
 $openroad -python scripts/integration_tables.py "$database" "$signoff_dir" \
-  "$handoff_dir/reports/slack_slow.tsv" "$handoff_dir/reports/slack_fast.tsv" \
-  --output "$handoff_dir/reports/integration_tables.rst" --compare doc/integration.rst \
+  "$handoff_dir/reports/slack_slow.tsv" "$handoff_dir/reports/slack_fast.tsv" --run-dir "$run_dir" \
+  --output "$handoff_dir/reports/integration_tables.rst" --compare "$documents/integration.rst" \
   > "$handoff_dir/reports/integration_tables.log" 2>&1
-tables=$(grep "^integration_tables: doc" "$handoff_dir/reports/integration_tables.log")
+tables=$(grep "^integration_tables: $documents" "$handoff_dir/reports/integration_tables.log")
 [ -n "$tables" ] || fail "the integration tables failed: $(tail -n 1 "$handoff_dir/reports/integration_tables.log")"
 rm "$handoff_dir"/reports/slack_*
 manifest+=("reports/integration_tables.rst|scripts/integration_tables.* on the final database and the sign-off run, commit $commit")
+
+# masks of an ECO
+# the layers whose shapes the ECO stage changed, as its log gives them
+if [ -n "$eco" ]; then
+  eco_log=build/flow/logs/eco_$eco.log
+  masks=$(grep -m 1 "^eco: shapes changed by layer: " "$eco_log") || fail "$eco_log has no list of changed layers"
+  spares=$(grep -m 1 "^eco: [0-9]* spares used" "$eco_log") || fail "$eco_log has no count of spares"
+  printf "%s\n%s\n" "${masks#eco: }" "${spares#eco: }" > "$handoff_dir/reports/masks.txt"
+  manifest+=("reports/masks.txt|the ECO stage's log, $layout_commit")
+fi
 
 # exit criteria on the final netlist
 # the sign-off run simulates every bench run on the final netlist from several

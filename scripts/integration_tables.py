@@ -307,7 +307,8 @@ def update(document, tables, write):
 def main():
     parser = argparse.ArgumentParser(prog="integration_tables")
     parser.add_argument("database")
-    parser.add_argument("signoff_dir", help="the sign-off folder, build/signoff")
+    parser.add_argument("signoff_dir", help="the folder of the own checks' logs, build/signoff")
+    parser.add_argument("--run-dir", help="the sign-off run, by default shadbush_voq in the same folder")
     parser.add_argument("slack", nargs=2, help="interface slack of the slow and the fast corner")
     parser.add_argument("--output", help="write the tables to this file")
     parser.add_argument("--document", help="replace the tables of this document")
@@ -315,7 +316,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        run_dir = os.path.join(arguments.signoff_dir, "shadbush_voq")
+        run_dir = arguments.run_dir or os.path.join(arguments.signoff_dir, "shadbush_voq")
         figures, runs = powers(run_dir)
         block = open_block(arguments.database)
         outline_table, die, scale, macros = outline(block)

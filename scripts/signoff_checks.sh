@@ -4,10 +4,18 @@ cd "$(dirname "$0")/.."
 
 flow_dir=${FLOW_DIR:-build/flow}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-run_dir=build/signoff/shadbush_voq
-database=$flow_dir/6_final.odb
-summary=build/signoff/summary.txt
 jobs=${NUM_CORES:-4}
+
+# the release's configuration, or an ECO's with its own layout; an ECO's logs
+# and pending keys carry its name
+config=${SIGNOFF_CONFIG:-signoff/shadbush_voq.toml}
+eco=${SIGNOFF_ECO:-}
+name=shadbush_voq${eco:+-$eco}
+suffix=${eco:+_$eco}
+run_dir=build/signoff/$name
+database=$flow_dir/6_final.odb
+log_dir=build/signoff${eco:+/$eco-checks}
+summary=$log_dir/summary.txt
 
 for tool in signoff openroad git; do
   if ! command -v "$tool" > /dev/null; then
@@ -19,14 +27,14 @@ if [ ! -f "$database" ]; then
   echo "signoff_checks: no final database $database"
   exit 1
 fi
-mkdir -p build/signoff
+mkdir -p build/signoff "$log_dir"
 
 # the sign-off command
 # its verdict is read from the last line, since an open run also exits with 0;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 # shellcheck disable=SC2086
-signoff run signoff/shadbush_voq.toml -j "$jobs" ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff/signoff.log
-verdict=$(grep "^SIGNOFF " build/signoff/signoff.log | tail -n 1)
+signoff run "$config" -j "$jobs" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log_dir/signoff.log"
+verdict=$(grep "^SIGNOFF " "$log_dir/signoff.log" | tail -n 1)
 if [ -z "$verdict" ]; then
   verdict="SIGNOFF (no verdict line)"
 fi
@@ -39,7 +47,7 @@ own_check() {
   local key=$1
   shift
   echo "== $key: $*"
-  "$@" 2>&1 | tee "build/signoff/$key.log"
+  "$@" 2>&1 | tee "$log_dir/$key.log"
   if [ "${PIPESTATUS[0]}" -eq 0 ]; then
     results[$key]=pass
   else
@@ -68,17 +76,17 @@ status=0
   echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"
   echo "$verdict"
   for key in scan_shift reset_four_state port_register_skew current_density floorplan_final spare_cells; do
-    row=$(awk -v key="$key" '$1 == key' signoff/pending)
+    row=$(awk -v key="$key$suffix" '$1 == key' signoff/pending)
     if [ "${results[$key]}" = pass ]; then
-      echo "$key pass"
+      echo "$key$suffix pass"
       if [ -n "$row" ]; then
-        echo "$key: passes, so its row in signoff/pending must go"
+        echo "$key$suffix: passes, so its row in signoff/pending must go"
         status=1
       fi
     elif [ -n "$row" ]; then
-      echo "$key fail (pending)"
+      echo "$key$suffix fail (pending)"
     else
-      echo "$key fail"
+      echo "$key$suffix fail"
       status=1
     fi
   done

@@ -1,0 +1,692 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] stored_wires.tcl]
+
+# the frozen release database, and the ECO's own folder
+set release_db $::env(RELEASE_DB)
+set eco_dir $flow_dir
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+
+read_db $release_db
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_routing_rules
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+
+# the release's own extraction, which ranks the registers whose next state the
+# change reaches by the slack that they have
+set release_dir [file dirname $release_db]
+foreach corner {slow fast} {
+  read_spef -corner $corner $release_dir/6_final_$corner.spef
+}
+proc release_slack {pin} {
+  return [get_property [sta::find_pin $pin] slack_max]
+}
+set read_registers {}
+foreach register {axil_rdata[0] axil_rdata[1] axil_rdata[2] axil_rdata[3] axil_rdata[4] axil_rdata[5]
+    axil_rdata[6] axil_rdata[7] axil_rdata[16] axil_rresp[0] axil_rresp[1] axil_bresp[0] axil_bresp[1]} {
+  set pin "u_csr.[string map {[ \\[ ] \\]} $register]\$_DFFE_PN0P_/D"
+  lappend read_registers [list $register [release_slack $pin]]
+}
+set read_registers [lsort -real -index 1 $read_registers]
+puts "eco: registers of the read data by the release's slack: $read_registers"
+
+# names
+# the database escapes the brackets of bus bits in instance and net names
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc instance {name} {
+  set inst [$::block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+proc pin {name} {
+  set split [string last / $name]
+  set iterm [[instance [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $name"
+  }
+  return $iterm
+}
+proc pin_net {name} {
+  set net [[pin $name] getNet]
+  if {$net eq "NULL"} {
+    error "eco: pin $name has no net"
+  }
+  return $net
+}
+proc net {name} {
+  set net [$::block findNet [escaped $name]]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# spare cells
+# a spare is taken by role from the groups nearest the point that the logic
+# needs it at; buffers take the largest size among the nearest three groups
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_.*_\d+)_(flop|nand|mux|inverter|buffer|delay|antenna)$} [$inst getName] -> group role]} {
+    dict lappend spares $role [list $inst $group {*}[centre $inst]]
+  }
+}
+set used {}
+set changed_nets {}
+proc touch {net} {
+  dict set ::changed_nets [$net getName] 1
+}
+proc take_spare {role x y} {
+  set best {}
+  foreach entry [dict get $::spares $role] {
+    lassign $entry inst group sx sy
+    if {[dict exists $::used [$inst getName]]} {
+      continue
+    }
+    lappend best [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst $group]
+  }
+  if {$best eq {}} {
+    error "eco: no $role spare left"
+  }
+  set best [lsort -real -index 0 $best]
+  if {$role eq "buffer"} {
+    set near [lrange $best 0 2]
+    set best [lsort -decreasing -integer -command {apply {{a b} {
+      expr {[regexp -inline {\d+$} [[[lindex $a 1] getMaster] getName]] - [regexp -inline {\d+$} [[[lindex $b 1] getMaster] getName]]}
+    }}} $near]
+  }
+  lassign [lindex $best 0] distance inst group
+  dict set ::used [$inst getName] [list $role $group]
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+# a spare's input moves from its tie net to a design net, or stays on the tie
+# for a 0; a 1 comes from its group's tie-high cell
+proc tie_high {group} {
+  set tie [instance ${group}_tie_high]
+  $tie setDoNotTouch 0
+  set output [$tie findITerm L_HI]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $::block ${group}_high]
+  }
+  return [$output getNet]
+}
+proc attach {iterm value group} {
+  if {$value eq "0"} {
+    return
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  if {$value eq "1"} {
+    set value [tie_high $group]
+  }
+  $iterm connect $value
+  touch $value
+}
+
+# one gate on a spare: its inputs, and a new net on its output
+set gate_places {}
+proc gate {role name x y inputs} {
+  set inst [take_spare $role $x $y]
+  set group [lindex [dict get $::used [$inst getName]] 1]
+  foreach {pin value} $inputs {
+    attach [$inst findITerm $pin] $value $group
+  }
+  set output [$inst findITerm [expr {$role in {nand inverter} ? "Y" : "X"}]]
+  set net [odb::dbNet_create $::block eco_$name]
+  $output connect $net
+  touch $net
+  dict set ::gate_places $name [centre $inst]
+  puts [format "eco: %-24s %-9s %-28s %s" $name $role [$inst getName] [[$inst getMaster] getName]]
+  return $net
+}
+
+# an existing pin moves to a new net
+proc move {iterm net} {
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# the incremental global route follows the edits below, so that only the
+# changed nets get new guides
+set routed_shapes [wire_prints]
+set_global_routing_rules
+global_route -start_incremental
+
+# register file
+# OUTPUT_DISABLE's bits are spare flip-flops near the register file. The
+# decodes reuse nets of the release netlist whose functions a search by
+# simulation found and the equivalence check proves: _106040_ is
+# write_address[11:5] == 0 with the write strobe, _106018_ and _106023_ are
+# write_address[11:7] and [6:5] == 0, _113900_ is read_address[11:5] == 0,
+# _113908_ is read_address[3:2] == 1 and _113904_ is read_address[11:2] == 0
+set write_accept [pin_net {u_csr.state[3]$_DFF_PN0_/Q}]
+set read_accept [pin_net {u_csr.state[1]$_DFF_PN0_/Q}]
+lassign [centre [instance {u_csr.state[1]$_DFF_PN0_}]] csr_x csr_y
+
+set flops {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set flop [take_spare flop $csr_x $csr_y]
+  lappend flops $flop
+  set output [odb::dbNet_create $block eco_output_disable_$bit]
+  [$flop findITerm Q] connect $output
+  touch $output
+  puts "eco: output_disable\[$bit\] on [$flop getName]"
+}
+
+# inputs
+# each input selects its output's bit by the tdest bits at its pins and clears
+# the enable that its input register takes for a first beat; the ready decision
+# keeps the port enable alone, as the specification gives it
+
+# the pin's net must come from the input's enable bit through buffers, delay
+# cells and inverters
+proc enable_parity {net input} {
+  set parity 0
+  for {set step 0} {$step < 8} {incr step} {
+    if {[$net getName] eq "g_input\\\[$input\\\].u_ingress.port_enable"} {
+      return $parity
+    }
+    set driver [$net getFirstOutput]
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set parity [expr {1 - $parity}]
+    } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "eco: [$net getName] does not carry the enable of input $input"
+}
+
+proc select_input {input bus} {
+  set enable [pin "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_/D"]
+  if {[enable_parity [$enable getNet] $input] != 0} {
+    error "eco: beat_enable of input $input sees an inverted enable"
+  }
+  lassign [centre [$enable getInst]] enable_x enable_y
+  set dest [lmap bit {0 1 2} {[$::block findBTerm "in${input}_tdest\[$bit\]"] getNet}]
+  set pin_box [[lindex [[$::block findBTerm "in${input}_tdest\[1\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::dbu}]
+  set step_x [expr {($enable_x - $pin_x) / 3.0}]
+  set step_y [expr {($enable_y - $pin_y) / 3.0}]
+  set leaves {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    lappend leaves [gate mux input_${input}_pair_$pair $pin_x $pin_y [list A0 [dict get $bus [expr {2 * $pair}]] \
+      A1 [dict get $bus [expr {2 * $pair + 1}]] S [lindex $dest 0]]]
+  }
+  set x [expr {$pin_x + $step_x}]
+  set y [expr {$pin_y + $step_y}]
+  set low [gate mux input_${input}_low $x $y [list A0 [lindex $leaves 0] A1 [lindex $leaves 1] S [lindex $dest 1]]]
+  set high [gate mux input_${input}_high $x $y [list A0 [lindex $leaves 2] A1 [lindex $leaves 3] S [lindex $dest 1]]]
+  set x [expr {$x + $step_x}]
+  set y [expr {$y + $step_y}]
+  set disabled [gate mux input_${input}_disabled $x $y [list A0 $low A1 $high S [lindex $dest 2]]]
+  move $enable [gate mux input_${input}_accepts $enable_x $enable_y [list A0 [$enable getNet] A1 0 S $disabled]]
+}
+
+# core copies
+# the inputs take the bits from a copy in the clk domain, one for inputs 0 to 3
+# and one for inputs 4 to 7, each near the middle of its inputs; the register
+# file's bits reach the copies along one line of buffers
+# clock leaves
+# a leaf is a net from a tree buffer to flip-flop clock pins alone; its
+# arrival is that of its first sink on the release's extraction
+proc leaf_nets {pattern avoid} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match $pattern [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [dict exists $avoid [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+      lappend sinks $iterm
+    }
+    if {$leaf && $sinks ne {}} {
+      set first [lindex $sinks 0]
+      set arrival [get_property [sta::find_pin "[[$first getInst] getName]/CLK"] arrival_max_rise]
+      lappend leaves [list $net [llength $sinks] {*}[centre [$driver getInst]] $arrival 0]
+    }
+  }
+  return $leaves
+}
+
+# the leaf within reach of a point whose arrival is nearest the target
+proc pick_leaf {leaves_name x y target reach} {
+  upvar $leaves_name leaves
+  set best {}
+  foreach entry $leaves {
+    lassign $entry net sinks lx ly arrival added
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$sinks < 8 && $added < 2 && $distance < $reach} {
+      lappend best [list [expr {abs($arrival - $target) + $distance / 1000.0}] $net $lx $ly]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no clock leaf within $reach um of $x $y"
+  }
+  return [lrange [lindex [lsort -real -index 0 $best] 0] 1 3]
+}
+
+# a flip-flop joins the leaf within reach whose arrival is nearest the target,
+# or the nearest leaf with no target; a leaf takes at most two new sinks and
+# stays within the fanout limit of 8
+proc clock_from_leaf {flop leaves_name target reach} {
+  upvar $leaves_name leaves
+  lassign [centre $flop] x y
+  set best {}
+  foreach entry $leaves {
+    lassign $entry net sinks lx ly arrival added
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$sinks < 8 && $added < 2 && $distance < $reach} {
+      set cost [expr {$target eq "" ? $distance : abs($arrival - $target) + $distance / 1000.0}]
+      lappend best [list $cost $net $arrival]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no clock leaf within reach of [$flop getName]"
+  }
+  lassign [lindex [lsort -real -index 0 $best] 0] cost net arrival
+  attach [$flop findITerm CLK] $net {}
+  set leaves [lmap entry $leaves {
+    expr {[lindex $entry 0] eq $net ? [lreplace $entry 1 1 [expr {[lindex $entry 1] + 1}] [lindex $entry 2] \
+      [lindex $entry 3] [lindex $entry 4] [expr {[lindex $entry 5] + 1}]] : $entry}
+  }]
+  puts [format "eco: %s clocked from %s, arrival %.3f ns" [$flop getName] [$net getName] $arrival]
+}
+
+# leaves of the core copies
+# registers with a port among their paths keep their leaves as they are; a
+# copy's clock arrives about 0.8 ns before that of the input registers that it
+# feeds, which shares the period between the paths into the copy from the
+# register file and out of it to the far input
+set avoid {}
+foreach names [dict values [port_registers]] {
+  foreach name $names {
+    dict set avoid [escaped $name] 1
+  }
+}
+set core_leaves [leaf_nets clknet_*clk_leaf_* $avoid]
+
+# the core reset tree's nets: a buffer or inverter driving only reset pins of
+# the inputs' and outputs' registers
+set reset_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  set tree 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "RESET_B" || ![string match {g_[io]*put*} [[$iterm getInst] getName]]} {
+      set tree 0
+      break
+    }
+    incr loads
+  }
+  if {$tree && $loads > 0} {
+    dict set reset_nets [$net getName] [list $loads {*}[centre [$driver getInst]]]
+  }
+}
+puts "eco: [dict size $reset_nets] nets of the core reset tree"
+
+# each bit's flip-flop drives one buffer beside it, which drives the line,
+# the hold mux, the read data and the scan chain
+set copies {}
+set line {}
+set starts {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lassign [centre [lindex $flops $bit]] x y
+  set start [gate buffer output_disable_${bit}_start $x $y [list A [[[lindex $flops $bit] findITerm Q] getNet]]]
+  dict set starts $bit $start
+  dict set line $bit [list $start $x]
+}
+foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
+  set xs [lmap input $inputs {lindex [centre [instance "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]] 0}]
+  set copy_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set anchor [instance "g_input\[[lindex $inputs 1]\].u_ingress.beat_enable\$_DFF_PN0_"]
+  set copy_y [lindex [centre $anchor] 1]
+  set target [expr {[get_property [sta::find_pin "[$anchor getName]/CLK"] arrival_max_rise] - 0.8}]
+  set flops_here {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    # the leaf comes first, since the trees near the middle have few free
+    # places, and the flip-flop is the spare nearest its buffer
+    lassign [pick_leaf core_leaves $copy_x $copy_y $target 600] leaf leaf_x leaf_y
+    set flop [take_spare flop $leaf_x $leaf_y]
+    lassign [centre $flop] flop_x flop_y
+    clock_from_leaf $flop core_leaves $target 250
+
+    # a buffer about every 500 um on the way
+    lassign [dict get $line $bit] net x
+    while {abs($flop_x - $x) > 700} {
+      set x [expr {$x + ($flop_x > $x ? 500 : -500)}]
+      set net [gate buffer output_disable_${bit}_line_[expr {int($x)}] $x $flop_y [list A $net]]
+    }
+    lappend flops_here $flop
+    attach [$flop findITerm D] $net {}
+    set output [odb::dbNet_create $block eco_output_disable_${copy}_$bit]
+    [$flop findITerm Q] connect $output
+    touch $output
+    dict set copies $copy $bit $output
+    puts "eco: output_disable_core\[$bit\] ($copy) on [$flop getName]"
+    if {$copy eq "west"} {
+      dict set line $bit [list [gate buffer output_disable_${bit}_onward $flop_x $flop_y [list A $net]] $flop_x]
+    }
+  }
+
+  # core reset and scan
+  # each bit takes the nearest net of the core's reset tree that has room, so
+  # that the reset's recovery time holds as at the input registers; scan enable
+  # comes through a buffer from the middle input register's net, and the bits
+  # join that register's chain just ahead of it
+  set scan_enable [gate buffer output_disable_${copy}_scan $copy_x $copy_y [list A [[$anchor findITerm SCE] getNet]]]
+  set next [$anchor findITerm SCD]
+  set previous [$next getNet]
+  foreach flop $flops_here {
+    lassign [centre $flop] x y
+    set best {}
+    foreach {name entry} $reset_nets {
+      lassign $entry loads rx ry
+      if {$loads < 8} {
+        lappend best [list [expr {abs($rx - $x) + abs($ry - $y)}] $name]
+      }
+    }
+    set name [lindex [lsort -real -index 0 $best] 0 1]
+    dict set reset_nets $name [lreplace [dict get $reset_nets $name] 0 0 [expr {[lindex [dict get $reset_nets $name] 0] + 1}]]
+    attach [$flop findITerm RESET_B] [$block findNet $name] {}
+    puts "eco: [$flop getName] reset from $name"
+    attach [$flop findITerm SCE] $scan_enable {}
+    attach [$flop findITerm SCD] $previous {}
+    set previous [[$flop findITerm Q] getNet]
+  }
+  move $next $previous
+
+  # the copy feeds its inputs nearest first, in a branch each way, with a
+  # buffer at each input that drives the next stretch
+  set west_inputs [lsort -integer -decreasing [lsearch -all -inline -not [lmap input $inputs {
+    expr {[lindex [centre [instance "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]] 0] < $copy_x ? $input : -1}
+  }] -1]]
+  set east_inputs [lsort -integer [lsearch -all -inline -not [lmap input $inputs {
+    expr {[lindex [centre [instance "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]] 0] >= $copy_x ? $input : -1}
+  }] -1]]
+  foreach branch [list $west_inputs $east_inputs] side {west east} {
+    set bus {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+      dict set bus $bit [gate buffer output_disable_${bit}_${copy}_$side $copy_x $copy_y [list A [dict get $copies $copy $bit]]]
+    }
+    foreach input $branch {
+      select_input $input $bus
+      if {$input ne [lindex $branch end]} {
+        for {set bit 0} {$bit < 8} {incr bit} {
+          lassign [dict get $gate_places input_${input}_pair_[expr {$bit / 2}]] px py
+          dict set bus $bit [gate buffer output_disable_${bit}_input_$input $px $py [list A [dict get $bus $bit]]]
+        }
+      }
+    }
+  }
+}
+
+# read data and responses
+# an access to 0x014 used to answer DECERR with zero data, and CONFIG's bit 16
+# used to read 0, so each changed register's next state is its old one unless
+# the new decode selects it. These muxes are taken after the inputs' and
+# before the rest of the register file's, next to their registers and the
+# tightest first, since the old next-state logic reaches them from far east;
+# their selects join the decode below
+set read_muxes {}
+foreach entry $read_registers {
+  set register [lindex $entry 0]
+  regexp {^(\w+)\[(\d+)\]$} $register -> bus bit
+  set name [dict get {axil_rdata read_data axil_rresp axil_rresp axil_bresp axil_bresp} $bus]_$bit
+  set data [pin "u_csr.$register\$_DFFE_PN0P_/D"]
+  lassign [centre [$data getInst]] x y
+  set inputs [list A0 [$data getNet]]
+  if {$name eq "read_data_16"} {
+    lappend inputs A1 1
+  }
+  set output [gate mux $name $x $y $inputs]
+  move $data $output
+  dict set read_muxes $name $output
+}
+proc mux_pin {name pin} {
+  return [[[[dict get $::read_muxes $name] getFirstOutput] getInst] findITerm $pin]
+}
+
+# each bit holds unless written, through a mux whose select joins the write
+# decode below; the mux takes the bit from its buffer, so that the flip-flop
+# drives that buffer alone
+set hold_muxes {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set flop [lindex $flops $bit]
+  lassign [centre $flop] x y
+  set data [gate mux output_disable_next_$bit $x $y [list A0 [dict get $starts $bit] A1 \
+    [pin_net "u_csr.write_data\[$bit\]\$_DFF_P_/Q"]]]
+  attach [$flop findITerm D] $data {}
+  lappend hold_muxes $data
+}
+
+# write decode: the write's index is 5, at the accepting edge
+set address [lmap bit {2 3 4} {pin_net "u_csr.write_address\[$bit\]\$_DFF_P_/Q"}]
+set pair [gate mux write_index_pair $csr_x $csr_y [list A0 0 A1 [lindex $address 0] S [lindex $address 2]]]
+set index [gate mux write_index_five $csr_x $csr_y [list A0 $pair A1 0 S [lindex $address 1]]]
+set accept [gate mux write_five_accept $csr_x $csr_y [list A0 0 A1 $index S $write_accept]]
+set strobe [gate mux output_disable_write $csr_x $csr_y [list A0 0 A1 $accept S [net _106040_]]]
+set high [gate mux write_five_high $csr_x $csr_y [list A0 0 A1 $accept S [net _106018_]]]
+set write_five [gate mux write_five $csr_x $csr_y [list A0 0 A1 $high S [net _106023_]]]
+
+# read decode: index 5 and CONFIG, at the accepting edge
+# the decode of the read address stands far east, beside the read data's
+# logic, on single-drive gates, so an inverter next to each gate takes the new
+# loads, and the decode carries their inverse: not_index is low for index 5
+set not_high [gate inverter read_high_inverse {*}[centre [[[net _113900_] getFirstOutput] getInst]] [list A [net _113900_]]]
+set not_zero [gate inverter read_zero_inverse {*}[centre [[[net _113904_] getFirstOutput] getInst]] [list A [net _113904_]]]
+lassign [dict get $gate_places read_high_inverse] x y
+set not_pair [gate mux read_index_pair $x $y [list A0 1 A1 $not_high S [net _113908_]]]
+set not_index [gate mux read_index_five $x $y [list A0 1 A1 $not_pair S [pin_net {u_csr.read_address[4]$_DFF_P_/Q}]]]
+set read_five [gate mux read_five $csr_x $csr_y [list A0 $read_accept A1 0 S $not_index]]
+set read_config [gate mux read_config $csr_x $csr_y [list A0 $read_accept A1 0 S $not_zero]]
+
+# read_five would drive ten selects, so a buffer takes four of them
+set read_five_far [gate buffer read_five_far $csr_x $csr_y [list A $read_five]]
+for {set bit 0} {$bit < 8} {incr bit} {
+  attach [mux_pin read_data_$bit A1] [dict get $starts $bit] {}
+  attach [mux_pin read_data_$bit S] [expr {$bit < 6 ? $read_five : $read_five_far}] {}
+}
+for {set bit 0} {$bit < 2} {incr bit} {
+  attach [mux_pin axil_rresp_$bit S] $read_five_far {}
+  attach [mux_pin axil_bresp_$bit S] $write_five {}
+}
+attach [mux_pin read_data_16 S] $read_config {}
+
+# the hold muxes take the write enable now that it exists
+foreach data $hold_muxes {
+  attach [[[$data getFirstOutput] getInst] findITerm S] $strobe {}
+}
+
+# clock, reset and scan of the new bits
+# each bit takes the nearest lite_clk leaf that has fewer than eight sinks;
+# reset and scan enable come through a buffer each from nets of the register
+# file, and the bits join the lite_clk chain between state[5] and state[2]
+set leaves [leaf_nets *lite_clk* {}]
+foreach flop $flops {
+  clock_from_leaf $flop leaves {} 450
+}
+set reset [gate buffer output_disable_reset $csr_x $csr_y [list A [pin_net {u_csr.state[1]$_DFF_PN0_/RESET_B}]]]
+set scan_enable [gate buffer output_disable_scan $csr_x $csr_y [list A [pin_net {u_csr.state[1]$_DFF_PN0_/SCE}]]]
+set previous [pin_net {u_csr.state[5]$_DFF_PN0_/Q}]
+set next [pin {u_csr.state[2]$_DFF_PN0_/SCD}]
+if {[$next getNet] ne $previous} {
+  error "eco: state\[2\] does not follow state\[5\] on the scan chain"
+}
+foreach flop $flops start [dict values $starts] {
+  attach [$flop findITerm RESET_B] $reset {}
+  attach [$flop findITerm SCE] $scan_enable {}
+  attach [$flop findITerm SCD] $previous {}
+  set previous $start
+}
+move $next $previous
+
+puts "eco: [dict size $used] spares used, [dict size $changed_nets] nets changed"
+
+# routing of the changed nets
+# every other net keeps its wires and the fill stays where it is, so the change
+# needs only the masks of the layers that these routes use
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set_routing_rules
+estimate_parasitics -global_routing
+utl::redirectFileBegin $report_dir/eco_global_route.txt
+report_checks -path_delay max -through [get_nets eco_*] -group_path_count 10 -format end -digits 3
+report_checks -path_delay max -through [get_nets eco_*] -fields {fanout capacitance slew} -digits 3
+report_checks -path_delay min -through [get_nets eco_*] -group_path_count 10 -format end -digits 3
+utl::redirectFileEnd
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "eco: global route %s setup WNS %.3f hold WNS %.3f" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
+  write_db $eco_dir/eco_global_route.odb
+  exit
+}
+set start [clock seconds]
+detailed_route -droute_end_iter 30 -output_drc $report_dir/eco_drc.rpt -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+
+# antennas
+# a long new route can break the antenna rule at a gate that it reaches; the
+# nearest spare diode to that gate joins the net, which is routed again, in up
+# to three rounds
+proc antenna_violations {file} {
+  check_antennas -report_file $file
+  set found {}
+  set source [open $file]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match "*VIOLATED*" $line] && $pin ne ""} {
+      dict set found $pin $net
+    }
+  }
+  close $source
+  return $found
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [antenna_violations $report_dir/eco_antenna_$round.rpt]
+  puts "eco: antenna round $round, [dict size $violations] gate pins over the limit"
+  if {[dict size $violations] == 0} {
+    break
+  }
+  set before [dict keys $changed_nets]
+  set_global_routing_rules
+  global_route -start_incremental
+  dict for {name net_name} $violations {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $name of the antenna report"
+    }
+    lassign [centre [$iterm getInst]] x y
+    set diode [take_spare antenna $x $y]
+    attach [$diode findITerm A] [$iterm getNet] {}
+    puts "eco: [$diode getName] on [[$iterm getNet] getName] for $name"
+  }
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$name ni $before || [lsearch -exact [dict values $violations] $name] >= 0} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  set_routing_rules
+  set start [clock seconds]
+  detailed_route -droute_end_iter 30 -output_drc $report_dir/eco_drc.rpt -verbose 1
+  puts "eco: antenna round $round, detailed route took [expr {[clock seconds] - $start}] s"
+}
+
+# wires kept
+set kept 0
+set moved {}
+set routed_again 0
+set after [wire_prints]
+dict for {name shapes} $after {
+  if {[dict exists $changed_nets $name]} {
+    incr routed_again
+  } elseif {[dict exists $routed_shapes $name] && [dict get $routed_shapes $name] eq $shapes} {
+    incr kept
+  } else {
+    lappend moved $name
+  }
+}
+puts "eco: $routed_again changed nets routed, $kept other wires kept, [llength $moved] other wires changed: [lrange $moved 0 19]"
+set list [open $report_dir/eco_nets.txt w]
+puts $list [join [concat [dict keys $changed_nets] $moved] "\n"]
+close $list
+
+# masks
+# the layers of every segment, via and patch that the change removed or added,
+# which are the masks that the change needs
+set layers {}
+dict for {name shapes} $after {
+  set before [expr {[dict exists $routed_shapes $name] ? [dict get $routed_shapes $name] : {}}]
+  if {$before eq $shapes} {
+    continue
+  }
+  foreach shape [concat [lmap item $before {expr {$item in $shapes ? [continue] : $item}}] \
+      [lmap item $shapes {expr {$item in $before ? [continue] : $item}}]] {
+    lassign $shape kind layer
+    if {$kind eq "V"} {
+      set via [$tech findVia $layer]
+      if {$via eq "NULL"} {
+        set via [$block findVia $layer]
+      }
+      set layer [[[$via getBottomLayer] getUpperLayer] getName]
+    } elseif {$kind eq "R"} {
+      set layer patch
+    }
+    dict incr layers $layer
+  }
+}
+puts "eco: shapes changed by layer: $layers"
+set violations [antenna_violations $report_dir/eco_antenna.rpt]
+puts "eco: [dict size $violations] gate pins over the antenna limit"
+write_db $eco_dir/5_eco.odb
