@@ -270,3 +270,31 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - router 0 violations; DRC, LVS, routing, antenna pass
      - 2,160 spare cells; 515 clock buffers at port registers; 176 and 20 drivers sized;
        port-register skew 147 ps (own check, passes)
+   * - :doc:`eco-output-disable` (fourth form, release 1.2's final database, 4 threads)
+     - patch of 2cd5924
+     - global route
+     - +0.587 (global route)
+     - 0
+     - -0.387 (global route)
+     - none
+     - not routed
+     - 247 spares, 513 nets changed
+   * - :doc:`eco-output-disable` (eighth run, routed, 6 threads)
+     - patch of 2cd5924
+     - final
+     - -0.352 (flow)
+     - -0.422
+     - +0.059 (flow, fast)
+     - none
+     - router 0 violations; antenna rounds 38, 4, 0 pins
+     - 525 changed nets, 183 other wires moved; port-register skew 325 ps
+   * - :doc:`eco-output-disable` (eleventh run, routed, 10 threads)
+     - patch of 2cd5924
+     - final, sign-off checks by group
+     - +0.013 (flow); sign-off slack 63 of 63
+     - 0
+     - +0.059 (flow, fast)
+     - none
+     - router 0 violations; antenna rounds 34, then 0 after three; routing, DRC, LVS not yet read
+     - 248 spares, 717 nets rerouted, 0 cells added, removed, resized or moved; electrical fails;
+       port-register skew 163 ps

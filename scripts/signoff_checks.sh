@@ -67,7 +67,9 @@ own_check reset_four_state bash scripts/reset_four_state.sh --self-test "$databa
 own_check port_register_skew bash scripts/port_register_clock.sh --self-test "$database" "${spef[@]}"
 own_check current_density openroad -exit -no_splash -threads 4 -python scripts/current_density.py \
   --self-test "$database" "$run_dir" "$flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
-own_check floorplan_final bash scripts/check_floorplan_cases.sh "$database"
+# the floorplan rules compare the layout with release 1.2's floorplan stage,
+# which an ECO keeps
+own_check floorplan_final env FLOW_DIR=build/flow bash scripts/check_floorplan_cases.sh "$database"
 own_check spare_cells bash scripts/spare_cells.sh --self-test "$database"
 
 # summary

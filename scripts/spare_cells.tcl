@@ -255,6 +255,7 @@ puts "spare_cells: [dict size $groups] groups, $incomplete without a kind"
 array set count {}
 array set area {}
 array set held {}
+array set present {}
 foreach region $regions {
   set area($region) 0.0
 }
@@ -269,6 +270,7 @@ foreach inst $spares {
   set region [region_of $inst]
   set area($region) [expr {$area($region) + $cell_area}]
   set spare_area [expr {$spare_area + $cell_area}]
+  dict incr present($region) $kind
   if {$state([$inst getName]) ne "unused"} {
     continue
   }
@@ -301,13 +303,24 @@ foreach region $regions {
     set found $held($region)
   }
   set missing {}
+  set used_up {}
   foreach kind $group_kinds {
-    if {![dict exists $found $kind]} {
+    if {[dict exists $found $kind]} {
+      continue
+    }
+    if {[info exists present($region)] && [dict exists $present($region) $kind]} {
+      lappend used_up [dict get $labels $kind]
+    } else {
       lappend missing [dict get $labels $kind]
     }
   }
   set flops [expr {[dict exists $found flop] ? [dict get $found flop] : 0}]
-  puts [format "%-20s %10d %10.0f  %s" $region $flops $area($region) [join $missing {, }]]
+  puts [format "%-20s %10d %10.0f  %s" $region $flops $area($region) [join [concat $missing $used_up] {, }]]
+  # an ECO uses spares up, which is reported as for the reach below; a kind
+  # that no group of the region holds at all is a miss
+  if {[llength $used_up] > 0} {
+    puts "spare_cells: $region holds no unused [join $used_up {, }] only because an ECO used them (reported, not failed)"
+  }
   if {[llength $missing] > 0} {
     miss "$region holds no unused [join $missing {, }]"
   }

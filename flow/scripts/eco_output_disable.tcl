@@ -26,7 +26,7 @@ proc release_slack {pin} {
 }
 set read_registers {}
 foreach register {axil_rdata[0] axil_rdata[1] axil_rdata[2] axil_rdata[3] axil_rdata[4] axil_rdata[5]
-    axil_rdata[6] axil_rdata[7] axil_rdata[16] axil_rresp[0] axil_rresp[1] axil_bresp[0] axil_bresp[1]} {
+    axil_rdata[6] axil_rdata[7] axil_rdata[16] axil_rresp[0] axil_rresp[1]} {
   set pin "u_csr.[string map {[ \\[ ] \\]} $register]\$_DFFE_PN0P_/D"
   lappend read_registers [list $register [release_slack $pin]]
 }
@@ -112,17 +112,9 @@ proc take_spare {role x y} {
 }
 
 # a spare's input moves from its tie net to a design net, or stays on the tie
-# for a 0; a 1 comes from its group's tie-high cell
-proc tie_high {group} {
-  set tie [instance ${group}_tie_high]
-  $tie setDoNotTouch 0
-  set output [$tie findITerm L_HI]
-  if {[$output getNet] eq "NULL"} {
-    $output connect [odb::dbNet_create $::block ${group}_high]
-  }
-  return [$output getNet]
-}
-proc attach {iterm value group} {
+# for a 0. No 1 is taken from a tie-high cell, since sign-off's count of added
+# cells takes a tie-high cell that gains its first net for a new one
+proc attach {iterm value} {
   if {$value eq "0"} {
     return
   }
@@ -130,9 +122,6 @@ proc attach {iterm value group} {
   if {$old ne "NULL"} {
     touch $old
     $iterm disconnect
-  }
-  if {$value eq "1"} {
-    set value [tie_high $group]
   }
   $iterm connect $value
   touch $value
@@ -142,9 +131,8 @@ proc attach {iterm value group} {
 set gate_places {}
 proc gate {role name x y inputs} {
   set inst [take_spare $role $x $y]
-  set group [lindex [dict get $::used [$inst getName]] 1]
   foreach {pin value} $inputs {
-    attach [$inst findITerm $pin] $value $group
+    attach [$inst findITerm $pin] $value
   }
   set output [$inst findITerm [expr {$role in {nand inverter} ? "Y" : "X"}]]
   set net [odb::dbNet_create $::block eco_$name]
@@ -174,8 +162,10 @@ global_route -start_incremental
 # decodes reuse nets of the release netlist whose functions a search by
 # simulation found and the equivalence check proves: _106040_ is
 # write_address[11:5] == 0 with the write strobe, _106018_ and _106023_ are
-# write_address[11:7] and [6:5] == 0, _113900_ is read_address[11:5] == 0,
-# _113908_ is read_address[3:2] == 1 and _113904_ is read_address[11:2] == 0
+# write_address[11:7] and [6:5] == 0, _106035_ is the inverse of a mapped
+# write address, _106025_ a core-side one (above 0x004), _113900_ is
+# read_address[11:5] == 0, _113908_ is read_address[3:2] == 1 and _113904_ is
+# read_address[11:2] == 0
 set write_accept [pin_net {u_csr.state[3]$_DFF_PN0_/Q}]
 set read_accept [pin_net {u_csr.state[1]$_DFF_PN0_/Q}]
 lassign [centre [instance {u_csr.state[1]$_DFF_PN0_}]] csr_x csr_y
@@ -240,6 +230,32 @@ proc select_input {input bus} {
   set y [expr {$y + $step_y}]
   set disabled [gate mux input_${input}_disabled $x $y [list A0 $low A1 $high S [lindex $dest 2]]]
   move $enable [gate mux input_${input}_accepts $enable_x $enable_y [list A0 [$enable getNet] A1 0 S $disabled]]
+
+  # beat_enable now follows the tdest pins, which makes it a port register;
+  # one clocked before the port registers' window moves to the nearest leaf
+  # inside it, so that the skew at the port registers holds
+  set clock_pin [[$enable getInst] findITerm CLK]
+  set arrival [get_property [sta::find_pin "[[$enable getInst] getName]/CLK"] arrival_max_rise]
+  if {$arrival < [lindex $::port_window 0]} {
+    set best {}
+    foreach entry $::window_leaves {
+      lassign $entry net sinks lx ly leaf_arrival added
+      set distance [expr {abs($lx - $enable_x) + abs($ly - $enable_y)}]
+      if {$sinks < 8 && $added < 1 && $distance < 400 && $leaf_arrival >= [lindex $::port_window 0] + 0.02 &&
+          $leaf_arrival <= [lindex $::port_window 1] - 0.02} {
+        lappend best [list $distance $net $leaf_arrival]
+      }
+    }
+    if {$best eq {}} {
+      error "eco: no leaf inside the port registers' window near input $input's beat_enable"
+    }
+    lassign [lindex [lsort -real -index 0 $best] 0] distance net leaf_arrival
+    attach $clock_pin $net
+    set ::window_leaves [lmap entry $::window_leaves {
+      expr {[lindex $entry 0] eq $net ? [lreplace $entry 5 5 1] : $entry}
+    }]
+    puts [format "eco: input %d's beat_enable moves from %.3f to %.3f ns on %s" $input $arrival $leaf_arrival [$net getName]]
+  }
 }
 
 # core copies
@@ -315,7 +331,7 @@ proc clock_from_leaf {flop leaves_name target reach} {
     error "eco: no clock leaf within reach of [$flop getName]"
   }
   lassign [lindex [lsort -real -index 0 $best] 0] cost net arrival
-  attach [$flop findITerm CLK] $net {}
+  attach [$flop findITerm CLK] $net
   set leaves [lmap entry $leaves {
     expr {[lindex $entry 0] eq $net ? [lreplace $entry 1 1 [expr {[lindex $entry 1] + 1}] [lindex $entry 2] \
       [lindex $entry 3] [lindex $entry 4] [expr {[lindex $entry 5] + 1}]] : $entry}
@@ -335,6 +351,21 @@ foreach names [dict values [port_registers]] {
   }
 }
 set core_leaves [leaf_nets clknet_*clk_leaf_* $avoid]
+
+# the port registers' window of clk arrivals on the release's extraction, and
+# the leaves that a new port register can join inside it
+set arrivals {}
+foreach name [dict keys $avoid] {
+  set clock [[$block findInst $name] findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![string match *lite_clk* [[$clock getNet] getName]]} {
+    lappend arrivals [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+  }
+}
+set port_window [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts [format "eco: clk port registers arrive from %.3f to %.3f ns, %d registers" {*}$port_window [llength $arrivals]]
+# the release's ECO put a buf_2 ahead of the clock pin of each early port
+# register, and those nets join the leaves that a new one can take
+set window_leaves [concat [leaf_nets clknet_*clk_leaf_* {}] [leaf_nets clk_eco*_port_* {}]]
 
 # the core reset tree's nets: a buffer or inverter driving only reset pins of
 # the inputs' and outputs' registers
@@ -395,7 +426,7 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
       set net [gate buffer output_disable_${bit}_line_[expr {int($x)}] $x $flop_y [list A $net]]
     }
     lappend flops_here $flop
-    attach [$flop findITerm D] $net {}
+    attach [$flop findITerm D] $net
     set output [odb::dbNet_create $block eco_output_disable_${copy}_$bit]
     [$flop findITerm Q] connect $output
     touch $output
@@ -425,10 +456,10 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
     }
     set name [lindex [lsort -real -index 0 $best] 0 1]
     dict set reset_nets $name [lreplace [dict get $reset_nets $name] 0 0 [expr {[lindex [dict get $reset_nets $name] 0] + 1}]]
-    attach [$flop findITerm RESET_B] [$block findNet $name] {}
+    attach [$flop findITerm RESET_B] [$block findNet $name]
     puts "eco: [$flop getName] reset from $name"
-    attach [$flop findITerm SCE] $scan_enable {}
-    attach [$flop findITerm SCD] $previous {}
+    attach [$flop findITerm SCE] $scan_enable
+    attach [$flop findITerm SCD] $previous
     set previous [[$flop findITerm Q] getNet]
   }
   move $next $previous
@@ -459,7 +490,7 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
 }
 
 # read data and responses
-# an access to 0x014 used to answer DECERR with zero data, and CONFIG's bit 16
+# a read of 0x014 used to answer DECERR with zero data, and CONFIG's bit 16
 # used to read 0, so each changed register's next state is its old one unless
 # the new decode selects it. These muxes are taken after the inputs' and
 # before the rest of the register file's, next to their registers and the
@@ -469,14 +500,10 @@ set read_muxes {}
 foreach entry $read_registers {
   set register [lindex $entry 0]
   regexp {^(\w+)\[(\d+)\]$} $register -> bus bit
-  set name [dict get {axil_rdata read_data axil_rresp axil_rresp axil_bresp axil_bresp} $bus]_$bit
+  set name [dict get {axil_rdata read_data axil_rresp axil_rresp} $bus]_$bit
   set data [pin "u_csr.$register\$_DFFE_PN0P_/D"]
   lassign [centre [$data getInst]] x y
-  set inputs [list A0 [$data getNet]]
-  if {$name eq "read_data_16"} {
-    lappend inputs A1 1
-  }
-  set output [gate mux $name $x $y $inputs]
+  set output [gate mux $name $x $y [list A0 [$data getNet]]]
   move $data $output
   dict set read_muxes $name $output
 }
@@ -493,7 +520,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lassign [centre $flop] x y
   set data [gate mux output_disable_next_$bit $x $y [list A0 [dict get $starts $bit] A1 \
     [pin_net "u_csr.write_data\[$bit\]\$_DFF_P_/Q"]]]
-  attach [$flop findITerm D] $data {}
+  attach [$flop findITerm D] $data
   lappend hold_muxes $data
 }
 
@@ -503,36 +530,51 @@ set pair [gate mux write_index_pair $csr_x $csr_y [list A0 0 A1 [lindex $address
 set index [gate mux write_index_five $csr_x $csr_y [list A0 $pair A1 0 S [lindex $address 1]]]
 set accept [gate mux write_five_accept $csr_x $csr_y [list A0 0 A1 $index S $write_accept]]
 set strobe [gate mux output_disable_write $csr_x $csr_y [list A0 0 A1 $accept S [net _106040_]]]
-set high [gate mux write_five_high $csr_x $csr_y [list A0 0 A1 $accept S [net _106018_]]]
-set write_five [gate mux write_five $csr_x $csr_y [list A0 0 A1 $high S [net _106023_]]]
+
+# the write's response follows from the release's decode of a mapped address
+# (_106035_, its inverse) and of a core-side one (_106025_), which the response
+# and the write enables share; 0x014 becomes mapped and leaves the core side
+# there, so that every register that the decode reaches takes the new RTL's
+# next state, whatever the state register holds
+set high [gate mux address_five_high $csr_x $csr_y [list A0 0 A1 $index S [net _106018_]]]
+set address_five [gate mux address_five $csr_x $csr_y [list A0 0 A1 $high S [net _106023_]]]
+foreach {name decode} {not_mapped _106035_ core_side _106025_} {
+  set pins [lmap iterm [[net $decode] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set output [gate mux write_$name $csr_x $csr_y [list A0 [net $decode] A1 0 S $address_five]]
+  foreach iterm $pins {
+    move $iterm $output
+  }
+}
 
 # read decode: index 5 and CONFIG, at the accepting edge
 # the decode of the read address stands far east, beside the read data's
-# logic, on single-drive gates, so an inverter next to each gate takes the new
-# loads, and the decode carries their inverse: not_index is low for index 5
-set not_high [gate inverter read_high_inverse {*}[centre [[[net _113900_] getFirstOutput] getInst]] [list A [net _113900_]]]
-set not_zero [gate inverter read_zero_inverse {*}[centre [[[net _113904_] getFirstOutput] getInst]] [list A [net _113904_]]]
-lassign [dict get $gate_places read_high_inverse] x y
-set not_pair [gate mux read_index_pair $x $y [list A0 1 A1 $not_high S [net _113908_]]]
-set not_index [gate mux read_index_five $x $y [list A0 1 A1 $not_pair S [pin_net {u_csr.read_address[4]$_DFF_P_/Q}]]]
-set read_five [gate mux read_five $csr_x $csr_y [list A0 $read_accept A1 0 S $not_index]]
-set read_config [gate mux read_config $csr_x $csr_y [list A0 $read_accept A1 0 S $not_zero]]
+# logic, on single-drive gates, so a buffer next to each gate takes the new
+# loads
+set high [gate buffer read_high {*}[centre [[[net _113900_] getFirstOutput] getInst]] [list A [net _113900_]]]
+set zero [gate buffer read_zero {*}[centre [[[net _113904_] getFirstOutput] getInst]] [list A [net _113904_]]]
+lassign [dict get $gate_places read_high] x y
+set pair [gate mux read_index_pair $x $y [list A0 0 A1 $high S [net _113908_]]]
+set index [gate mux read_index_five $x $y [list A0 0 A1 $pair S [pin_net {u_csr.read_address[4]$_DFF_P_/Q}]]]
+set read_five [gate mux read_five $csr_x $csr_y [list A0 0 A1 $index S $read_accept]]
+set read_config [gate mux read_config $csr_x $csr_y [list A0 0 A1 $zero S $read_accept]]
 
 # read_five would drive ten selects, so a buffer takes four of them
 set read_five_far [gate buffer read_five_far $csr_x $csr_y [list A $read_five]]
 for {set bit 0} {$bit < 8} {incr bit} {
-  attach [mux_pin read_data_$bit A1] [dict get $starts $bit] {}
-  attach [mux_pin read_data_$bit S] [expr {$bit < 6 ? $read_five : $read_five_far}] {}
+  attach [mux_pin read_data_$bit A1] [dict get $starts $bit]
+  attach [mux_pin read_data_$bit S] [expr {$bit < 6 ? $read_five : $read_five_far}]
 }
 for {set bit 0} {$bit < 2} {incr bit} {
-  attach [mux_pin axil_rresp_$bit S] $read_five_far {}
-  attach [mux_pin axil_bresp_$bit S] $write_five {}
+  attach [mux_pin axil_rresp_$bit S] $read_five_far
 }
-attach [mux_pin read_data_16 S] $read_config {}
+# CONFIG's bit 16 is its old next state or'ed with the CONFIG read, which
+# needs no constant 1
+attach [mux_pin read_data_16 A1] $read_config
+attach [mux_pin read_data_16 S] $read_config
 
 # the hold muxes take the write enable now that it exists
 foreach data $hold_muxes {
-  attach [[[$data getFirstOutput] getInst] findITerm S] $strobe {}
+  attach [[[$data getFirstOutput] getInst] findITerm S] $strobe
 }
 
 # clock, reset and scan of the new bits
@@ -551,9 +593,9 @@ if {[$next getNet] ne $previous} {
   error "eco: state\[2\] does not follow state\[5\] on the scan chain"
 }
 foreach flop $flops start [dict values $starts] {
-  attach [$flop findITerm RESET_B] $reset {}
-  attach [$flop findITerm SCE] $scan_enable {}
-  attach [$flop findITerm SCD] $previous {}
+  attach [$flop findITerm RESET_B] $reset
+  attach [$flop findITerm SCE] $scan_enable
+  attach [$flop findITerm SCD] $previous
   set previous $start
 }
 move $next $previous
@@ -625,7 +667,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     lassign [centre [$iterm getInst]] x y
     set diode [take_spare antenna $x $y]
-    attach [$diode findITerm A] [$iterm getNet] {}
+    attach [$diode findITerm A] [$iterm getNet]
     puts "eco: [$diode getName] on [[$iterm getNet] getName] for $name"
   }
   foreach name [dict keys $changed_nets] {

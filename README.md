@@ -60,6 +60,49 @@ of that commit.
 | current density | under 70% of the LEF limit | 41.4% (Metal1 strap on VSS at 2,055.88, 631.26 um), worst via 11.0% (Via4 on VSS at 2,901.55, 571.83 um), at 1.25 times the workload's power and 1.08 V | `make signoff` (`scripts/current_density.py`) |
 | march test on all 16 macros | passes on the final netlist | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
+## The output disable ECO (revision 1, in progress)
+
+The next change to the released block is a metal-only functional ECO: a register OUTPUT_DISABLE
+(0x014) that takes an output out of service, so that packets for it are dropped at every input,
+and a revision field in CONFIG (bits 19:16, 1 with the change). Release 1.2's RTL and scripts
+stay as they are. The change's RTL, testbench, model and documents are the patch
+`eco/output_disable.patch`, which `make eco-source` applies to a copy of the tree in
+`build/output_disable/source` (its documents there are the changed specification, interface and
+design review, rows O1 to O18). `make eco-output-disable` runs the stage
+`flow/scripts/eco_output_disable.tcl` on release 1.2's final database: it builds the change from
+spare cells alone, with no cell added, removed, resized or moved, and routes only the nets that
+it changes. `signoff/shadbush_voq_output_disable.toml` signs the ECO's layout off with the same
+locked limits, a `[frozen]` table and the ECO's goals (no cell added, removed, resized or moved,
+at most 1,000 nets rerouted).
+
+The run record [eco-output-disable](runs/eco-output-disable.rst) gives the runs that decided the
+stage's form. The table gives its eleventh run, of the stage as this commit holds it, on release
+1.2's final database outside `make` (as a clean clone of commit 0438598 built it), with
+sign-off's checks run on it one group at a time through a copy of the ECO's configuration that
+points at that run's files. It is a trial, not a sign-off run.
+
+![The ECO's changed nets in red over the layout's macros, eleventh run](runs/eco-output-disable-changed-nets.png)
+
+| target | goal | measured on the eleventh run | check |
+|---|---|---|---|
+| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (248 spares used, none of them a tie-high cell) | sign-off `frozen`, goals |
+| nets rerouted | at most 1,000 | 717 (541 changed by the ECO, 176 other wires moved by the router) | sign-off `frozen`, goals |
+| frozen ports, pins, outline, placement, base layers, clock tree, TopVia1 and TopMetal1 | unchanged | unchanged (10 of 10 items) | sign-off `frozen` |
+| masks | Metal2 to Metal5 and Via1 to Via4 | shapes changed on Metal2 to Metal5 and Via1 to Via4 alone | the stage's log |
+| equivalence to the synthesized patched RTL, and to the patched RTL | equivalent | `equiv` 6 of 6, `rtl` 6 of 6 (with `scan_en` low) | sign-off `equiv`, `rtl` |
+| structure, crossings | clean | 7 of 7, 6 of 6 | sign-off |
+| setup and hold, every mode and corner | met | 63 of 63 items (+0.013 ns setup and +0.059 ns hold on the flow's own extraction) | sign-off `slack` |
+| clocks, constraints, exceptions, corners | clean | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | sign-off |
+| slew, load, fanout, port buffers | Liberty limits, a buffer at each port | **fail** (9 of 28 items): fanout 9 on two register file flip-flops, 363 fF on one spare buffer and 327 fF on one spare mux, 3.6 ns slew on one net, and the `tdest` pins reach the muxes with no buffer | sign-off `electrical` |
+| placement, grid, antennas, macros | clean | 3 of 3, 7 of 7, 1 of 1, 7 of 7 | sign-off |
+| port-register skew | under 150 ps | **fail**: 163 ps (the moved `beat_enable` of input 3 the latest) | `scripts/port_register_clock.sh` |
+| scan shift, four-state reset, spare cells, floorplan rules | pass | pass; chain 0 has 107 flip-flops (99 before), 2,351 cycles | own checks |
+| bench on the patched RTL | every run passes | 12 of 12 runs, throughput 100%, latency 9 cycles | sign-off `bench` on the patched copy, CI |
+
+The two misses are the next work on the stage (run record). Release 1.3, the ECO's record and release runs from a clean
+clone, has not been built, so the ECO is not signed off and release 1.2 stays the current
+release.
+
 ## What release 1.2 changed
 
 Each change has a row in the design review (doc/design_review.rst). The sixth pass
@@ -133,7 +176,8 @@ Release 1.1 (commit 56f76e9), release 1.0 (the fifth pass's layout, SIGNOFF FAIL
 | `model/` | the Python reference model; `tests/test_model.py` holds it to the documents |
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
 | `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, clock tree, routing, ECO, final, views, reports, picture) |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations (release 1.2's and the output disable ECO's, sharing `shadbush_voq.implementation.toml`), the locked limits and the open items |
+| `eco/` | the output disable change's patch of the RTL, testbench, model and documents |
 | `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, current density, spare cells and the assertions' bad RTL copies, each with bad cases in `tests/cases/`, and `signoff_checks.sh`, which `make signoff` runs |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -144,20 +188,30 @@ The test command is `bash .ci/run`, which runs `make ci`: the reference model's 
 sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through placement
 with the flow's own checks (no untimed endpoint, no constraint that matches nothing, macros
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
-rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad RTL copies
-that named assertions must stop (`make assertion-cases`). It passed from a clean clone with an
+rule check, the scan, reset and spare-cell checks, each own check with its bad cases, the bad RTL copies
+that named assertions must stop (`make assertion-cases`), and the output disable ECO's patch
+applied to a copy of the tree (`make eco-source`) with that copy's model tests and the ECO
+configuration's `lock`, `design` and `bench` on its RTL. It passed from a clean clone with an
 empty HOME at commit 6c60dec in 25 minutes on 8 threads, beside release 1.2's release run, and
 again at commit 7748044 in 20 minutes ("ci: 9 passed, 0 failed" both times); the commits after
 it change this line, the release 1.2 run record and the design review only.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
-`eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. `make
-signoff` then runs `signoff run signoff/shadbush_voq.toml` and the own checks on the final
-layout and writes `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews
+`eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. The
+output disable ECO has stages of its own in `build/output_disable`: `make eco-source` (the
+patched copy), `eco-synth` (its synthesis, the reference of the equivalence check),
+`eco-output-disable` (the ECO stage on release 1.2's final database), `eco-final` and
+`eco-picture`. `make signoff` runs `signoff run signoff/shadbush_voq.toml` and the own checks on
+release 1.2's final layout (`build/signoff/summary.txt`), then builds the ECO and runs its
+configuration and the own checks on the ECO's layout (`build/signoff/output_disable-checks/summary.txt`);
+each run's summary stands for the content of its inputs, so a make that stops part way goes on
+from the run that changed. The two sign-off runs take about an hour each, and the ECO's stages
+about 45 minutes on 8 threads, after the release's stages. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. `make handoff` writes the hand-off set (GDS, LEF, Liberty per corner, final
 netlist, SPEF per corner, SDC per mode, grid, IR and current-density reports, integration tables
 and a manifest of each file's commit and run) into `build/handoff` from the final layout and its
-sign-off run, running the sign-off first where it is missing or older than the layout. `make
+sign-off run, running the sign-off first where it is missing or older than the layout, and the
+ECO's set, with its list of changed layers and spares, into `build/output_disable/handoff`. `make
 report`, `make picture`, `make scan-check`, `make reset-check` and `make spare-check` work on the placed database.
 The whole flow runs for hours.
 
