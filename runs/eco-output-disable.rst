@@ -215,3 +215,72 @@ the ``tdest`` bits after their delay cells, picks buffers among the five nearest
 ``read_five`` over two buffers, takes ``_113908_`` from its buffer's output that already runs
 west, and moves each ``beat_enable`` to the net nearest the window's median.
 
+Twelfth run
+===========
+
+That form (commit after 5a6dd33) routed clean as well::
+
+   eco: u_csr.read_address\[4\] is at the fanout limit, net46646 taken for spare_band_1_5_mux
+   eco: u_csr.state\[1\] is at the fanout limit, net46641 taken for spare_band_1_8_mux
+   eco: 248 spares used, 542 nets changed
+   eco: global route slow setup WNS -0.174 hold WNS -0.387
+   eco: 542 changed nets routed, 92830 other wires kept, 166 other wires changed
+   final: slow setup WNS -0.096 TNS -0.153 hold WNS 0.219 TNS 0.000
+   final: fast setup WNS 2.307 TNS 0.000 hold WNS 0.063 TNS 0.000
+
+Sign-off's checks by group on it: ``frozen`` 10 of 10 (and the ECO's goals met), ``equiv`` and
+``rtl`` 6 of 6, ``corners`` and ``parasitics`` pass. ``electrical`` rose to 16 of 28: the fanout
+and port-buffer items pass, and three items remain, 378 fF on ``spare_control_3_buffer`` and
+343 fF on ``spare_band_1_6_buffer`` against 300 fF, and 2.84 ns of slew on ``_183900_`` and the
+spare mux that it drives against 2.507 ns. ``slack`` fell to 61 of 63: the ``tdest`` bits now
+pass their delay cells, which cost the ``beat_enable`` paths of inputs 0 and 1 about 0.6 ns
+(-0.046 and -0.011 ns on the flow's extraction), and ``u_csr.axil_rdata[2]`` reads -0.096 ns at
+sign-off from ``g_input[7].u_queues.queued_cells[2]``. The port-register skew reads 162 ps, since
+input 3's ``beat_enable`` took the same net as before, the only one inside the window within
+reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - eleventh run
+     - twelfth run
+     - goal
+   * - sign-off slack items
+     - 63 of 63
+     - 61 of 63 (-0.096 ns)
+     - all
+   * - sign-off electrical items
+     - 9 of 28
+     - 16 of 28
+     - all
+   * - port-register skew (own check)
+     - 163 ps
+     - 162 ps
+     - under 150 ps
+   * - nets rerouted
+     - 717
+     - 708
+     - at most 1,000
+   * - cells added, removed, resized, moved
+     - 0
+     - 0
+     - 0
+
+Sign-off's routing (6 of 6) and LVS (10 of 10) passed on the eleventh run; its DRC had not
+ended when this record was written. Mutants drawn with other seeds than sign-off's (2 and 3)
+caught 22 and 21 of 30 over all modules, under the bar of 26, with the survivors in the
+scheduler, the cell buffer, the queue manager, the read port and the memory test's sequencer,
+none in the change; the default draw, which sign-off judges, caught 28 of 30 on the patched
+design. No draw of the three placed a mutant in the change's logic. The faults that the
+testbench's author planted in that logic (the output disable ignored at the inputs, the
+revision field at 0, 0x014 answering SLVERR in a core reset, the drop not counted, the select
+on ``tdest[1:0]`` alone, the register reaching the inputs at PORT_ENABLE's delay, a dropped
+first beat taking a token) each failed the bench.
+
+Still to do on the stage: the two loads and the slew above, the skew (a later net for input 3's
+``beat_enable``, or one nearer the median with a longer reach), and the ``tdest`` paths of
+inputs 0 and 1. Then release 1.3: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone, and
+the release runs of both configurations.
+

@@ -298,3 +298,13 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - router 0 violations; antenna rounds 34, then 0 after three; routing, DRC, LVS not yet read
      - 248 spares, 717 nets rerouted, 0 cells added, removed, resized or moved; electrical fails;
        port-register skew 163 ps
+   * - :doc:`eco-output-disable` (twelfth run, routed, 10 threads)
+     - patch of 5a6dd33
+     - final, sign-off checks by group
+     - -0.096 (sign-off, 3 endpoints)
+     - -0.153 (flow)
+     - +0.063 (flow, fast)
+     - none
+     - router 0 violations; antenna rounds 28, 3, 0 pins
+     - 248 spares, 708 nets rerouted, 0 cells added, removed, resized or moved; electrical 16 of
+       28; port-register skew 162 ps

@@ -74,7 +74,7 @@ proc centre {inst} {
 
 # spare cells
 # a spare is taken by role from the groups nearest the point that the logic
-# needs it at; buffers take the largest size among the nearest three groups
+# needs it at; buffers take the largest size among the nearest five groups
 set spares {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_.*_\d+)_(flop|nand|mux|inverter|buffer|delay|antenna)$} [$inst getName] -> group role]} {
@@ -100,7 +100,7 @@ proc take_spare {role x y} {
   }
   set best [lsort -real -index 0 $best]
   if {$role eq "buffer"} {
-    set near [lrange $best 0 2]
+    set near [lrange $best 0 4]
     set best [lsort -decreasing -integer -command {apply {{a b} {
       expr {[regexp -inline {\d+$} [[[lindex $a 1] getMaster] getName]] - [regexp -inline {\d+$} [[[lindex $b 1] getMaster] getName]]}
     }}} $near]
@@ -114,10 +114,40 @@ proc take_spare {role x y} {
 # a spare's input moves from its tie net to a design net, or stays on the tie
 # for a 0. No 1 is taken from a tie-high cell, since sign-off's count of added
 # cells takes a tie-high cell that gains its first net for a new one
+# a net already at the fanout limit of 8 is taken through the nearest buffer
+# that it drives, whose output has room
+proc loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+proc tap {net iterm} {
+  if {[loads $net] < 8} {
+    return $net
+  }
+  lassign [centre [$iterm getInst]] x y
+  set best {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {[loads $output] < 8} {
+      lassign [centre $inst] bx by
+      lappend best [list [expr {abs($bx - $x) + abs($by - $y)}] $output]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: [$net getName] is at the fanout limit and drives no buffer with room"
+  }
+  set output [lindex [lsort -real -index 0 $best] 0 1]
+  puts "eco: [$net getName] is at the fanout limit, [$output getName] taken for [[$iterm getInst] getName]"
+  return $output
+}
 proc attach {iterm value} {
   if {$value eq "0"} {
     return
   }
+  set value [tap $value $iterm]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
@@ -164,7 +194,8 @@ global_route -start_incremental
 # write_address[11:5] == 0 with the write strobe, _106018_ and _106023_ are
 # write_address[11:7] and [6:5] == 0, _106035_ is the inverse of a mapped
 # write address, _106025_ a core-side one (above 0x004), _113900_ is
-# read_address[11:5] == 0, _113908_ is read_address[3:2] == 1 and _113904_ is
+# read_address[11:5] == 0, _113908_ is read_address[3:2] == 1 (taken from its
+# buffer's output net45126, which already runs west) and _113904_ is
 # read_address[11:2] == 0
 set write_accept [pin_net {u_csr.state[3]$_DFF_PN0_/Q}]
 set read_accept [pin_net {u_csr.state[1]$_DFF_PN0_/Q}]
@@ -211,7 +242,17 @@ proc select_input {input bus} {
     error "eco: beat_enable of input $input sees an inverted enable"
   }
   lassign [centre [$enable getInst]] enable_x enable_y
-  set dest [lmap bit {0 1 2} {[$::block findBTerm "in${input}_tdest\[$bit\]"] getNet}]
+  set dest {}
+  foreach bit {0 1 2} {
+    # the pin's net reaches its delay cell alone, which stands for the port's
+    # buffer, and the muxes take that cell's output
+    set pin_net [[$::block findBTerm "in${input}_tdest\[$bit\]"] getNet]
+    set cells [lmap iterm [$pin_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $cells] != 1 || ![regexp {^sg13g2_(dlygate|buf_)} [[[lindex $cells 0] getMaster] getName]]} {
+      error "eco: in${input}_tdest\[$bit\] does not reach a single buffer"
+    }
+    lappend dest [[[lindex $cells 0] findITerm X] getNet]
+  }
   set pin_box [[lindex [[$::block findBTerm "in${input}_tdest\[1\]"] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::dbu}]
@@ -232,8 +273,9 @@ proc select_input {input bus} {
   move $enable [gate mux input_${input}_accepts $enable_x $enable_y [list A0 [$enable getNet] A1 0 S $disabled]]
 
   # beat_enable now follows the tdest pins, which makes it a port register;
-  # one clocked before the port registers' window moves to the nearest leaf
-  # inside it, so that the skew at the port registers holds
+  # one clocked before the port registers' window moves to a leaf inside it,
+  # the one nearest the window's median for its distance, so that the skew at
+  # the port registers holds
   set clock_pin [[$enable getInst] findITerm CLK]
   set arrival [get_property [sta::find_pin "[[$enable getInst] getName]/CLK"] arrival_max_rise]
   if {$arrival < [lindex $::port_window 0]} {
@@ -243,7 +285,7 @@ proc select_input {input bus} {
       set distance [expr {abs($lx - $enable_x) + abs($ly - $enable_y)}]
       if {$sinks < 8 && $added < 1 && $distance < 400 && $leaf_arrival >= [lindex $::port_window 0] + 0.02 &&
           $leaf_arrival <= [lindex $::port_window 1] - 0.02} {
-        lappend best [list $distance $net $leaf_arrival]
+        lappend best [list [expr {abs($leaf_arrival - [lindex $::port_window 2]) + $distance / 2000.0}] $net $leaf_arrival]
       }
     }
     if {$best eq {}} {
@@ -361,8 +403,9 @@ foreach name [dict keys $avoid] {
     lappend arrivals [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
   }
 }
-set port_window [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-puts [format "eco: clk port registers arrive from %.3f to %.3f ns, %d registers" {*}$port_window [llength $arrivals]]
+set arrivals [lsort -real $arrivals]
+set port_window [list [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+puts [format "eco: clk port registers arrive from %.3f to %.3f ns, median %.3f, %d registers" {*}$port_window [llength $arrivals]]
 # the release's ECO put a buf_2 ahead of the clock pin of each early port
 # register, and those nets join the leaves that a new one can take
 set window_leaves [concat [leaf_nets clknet_*clk_leaf_* {}] [leaf_nets clk_eco*_port_* {}]]
@@ -553,16 +596,18 @@ foreach {name decode} {not_mapped _106035_ core_side _106025_} {
 set high [gate buffer read_high {*}[centre [[[net _113900_] getFirstOutput] getInst]] [list A [net _113900_]]]
 set zero [gate buffer read_zero {*}[centre [[[net _113904_] getFirstOutput] getInst]] [list A [net _113904_]]]
 lassign [dict get $gate_places read_high] x y
-set pair [gate mux read_index_pair $x $y [list A0 0 A1 $high S [net _113908_]]]
+set pair [gate mux read_index_pair $x $y [list A0 0 A1 $high S [net net45126]]]
 set index [gate mux read_index_five $x $y [list A0 0 A1 $pair S [pin_net {u_csr.read_address[4]$_DFF_P_/Q}]]]
 set read_five [gate mux read_five $csr_x $csr_y [list A0 0 A1 $index S $read_accept]]
 set read_config [gate mux read_config $csr_x $csr_y [list A0 0 A1 $zero S $read_accept]]
 
-# read_five would drive ten selects, so a buffer takes four of them
+# read_five would drive ten selects over the register file, so two buffers
+# beside the registers take five each
+set read_five_near [gate buffer read_five_near $csr_x $csr_y [list A $read_five]]
 set read_five_far [gate buffer read_five_far $csr_x $csr_y [list A $read_five]]
 for {set bit 0} {$bit < 8} {incr bit} {
   attach [mux_pin read_data_$bit A1] [dict get $starts $bit]
-  attach [mux_pin read_data_$bit S] [expr {$bit < 6 ? $read_five : $read_five_far}]
+  attach [mux_pin read_data_$bit S] [expr {$bit < 5 ? $read_five_near : $read_five_far}]
 }
 for {set bit 0} {$bit < 2} {incr bit} {
   attach [mux_pin axil_rresp_$bit S] $read_five_far

@@ -76,32 +76,33 @@ locked limits, a `[frozen]` table and the ECO's goals (no cell added, removed, r
 at most 1,000 nets rerouted).
 
 The run record [eco-output-disable](runs/eco-output-disable.rst) gives the runs that decided the
-stage's form. The table gives its eleventh run, of the stage as this commit holds it, on release
-1.2's final database outside `make` (as a clean clone of commit 0438598 built it), with
-sign-off's checks run on it one group at a time through a copy of the ECO's configuration that
-points at that run's files. It is a trial, not a sign-off run.
+stage's form. The table gives its eleventh and twelfth runs on release 1.2's final database
+outside `make` (as a clean clone of commit 0438598 built it; a clean clone of commit 45722b8
+rebuilt the same database byte for byte), with the stage of commit 5a6dd33 and of this commit,
+and with sign-off's checks run on each one group at a time through a copy of the ECO's
+configuration that points at the run's files. They are trials, not sign-off runs.
 
 ![The ECO's changed nets in red over the layout's macros, eleventh run](runs/eco-output-disable-changed-nets.png)
 
-| target | goal | measured on the eleventh run | check |
-|---|---|---|---|
-| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (248 spares used, none of them a tie-high cell) | sign-off `frozen`, goals |
-| nets rerouted | at most 1,000 | 717 (541 changed by the ECO, 176 other wires moved by the router) | sign-off `frozen`, goals |
-| frozen ports, pins, outline, placement, base layers, clock tree, TopVia1 and TopMetal1 | unchanged | unchanged (10 of 10 items) | sign-off `frozen` |
-| masks | Metal2 to Metal5 and Via1 to Via4 | shapes changed on Metal2 to Metal5 and Via1 to Via4 alone | the stage's log |
-| equivalence to the synthesized patched RTL, and to the patched RTL | equivalent | `equiv` 6 of 6, `rtl` 6 of 6 (with `scan_en` low) | sign-off `equiv`, `rtl` |
-| structure, crossings | clean | 7 of 7, 6 of 6 | sign-off |
-| setup and hold, every mode and corner | met | 63 of 63 items (+0.013 ns setup and +0.059 ns hold on the flow's own extraction) | sign-off `slack` |
-| clocks, constraints, exceptions, corners | clean | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | sign-off |
-| slew, load, fanout, port buffers | Liberty limits, a buffer at each port | **fail** (9 of 28 items): fanout 9 on two register file flip-flops, 363 fF on one spare buffer and 327 fF on one spare mux, 3.6 ns slew on one net, and the `tdest` pins reach the muxes with no buffer | sign-off `electrical` |
-| placement, grid, antennas, macros | clean | 3 of 3, 7 of 7, 1 of 1, 7 of 7 | sign-off |
-| port-register skew | under 150 ps | **fail**: 163 ps (the moved `beat_enable` of input 3 the latest) | `scripts/port_register_clock.sh` |
-| scan shift, four-state reset, spare cells, floorplan rules | pass | pass; chain 0 has 107 flip-flops (99 before), 2,351 cycles | own checks |
-| bench on the patched RTL | every run passes | 12 of 12 runs, throughput 100%, latency 9 cycles | sign-off `bench` on the patched copy, CI |
+| target | goal | eleventh run (5a6dd33) | twelfth run (this commit) | check |
+|---|---|---|---|---|
+| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (248 spares used, no tie-high cell) | 0, 0, 0, 0 (248 spares) | sign-off `frozen`, goals |
+| nets rerouted | at most 1,000 | 717 | 708 | sign-off `frozen`, goals |
+| ports, pins, outline, placement, base layers, clock tree, TopVia1, TopMetal1 | unchanged | unchanged (10 of 10) | unchanged (10 of 10) | sign-off `frozen` |
+| masks | Metal2 to Metal5, Via1 to Via4 | shapes changed on those alone | the same | the stage's log |
+| equivalence to the synthesized patched RTL, and to the patched RTL | equivalent | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | sign-off |
+| setup and hold, every mode and corner | met | 63 of 63 | **61 of 63**: -0.096 ns at `u_csr.axil_rdata[2]` | sign-off `slack` |
+| slew, load, fanout, port buffers | Liberty limits, a buffer at each port | **9 of 28** | **16 of 28**: 378 and 343 fF on two spare buffers, 2.84 ns slew on one net | sign-off `electrical` |
+| clocks, constraints, exceptions, corners | clean | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | corners 15 of 15 (the rest not yet read) | sign-off |
+| routing, LVS, placement, grid, antennas, macros | clean | 6 of 6, 10 of 10, 3 of 3, 7 of 7, 1 of 1, 7 of 7; DRC not ended | not run | sign-off |
+| port-register skew | under 150 ps | **163 ps** | **162 ps** | `scripts/port_register_clock.sh` |
+| scan shift, four-state reset, spare cells, floorplan rules | pass | pass; chain 0 has 107 flip-flops (99 before), 2,351 cycles | not run | own checks |
+| bench, coverage and mutants on the patched RTL | every run; 90%; 26 of 30 and 14 of 20 | 12 of 12 runs, throughput 100%, latency 9 cycles; 99.5% lines, 99.4% branches; 28 of 30 and 20 of 20 | the same RTL | sign-off on the patched copy, CI |
 
-The two misses are the next work on the stage (run record). Release 1.3, the ECO's record and release runs from a clean
-clone, has not been built, so the ECO is not signed off and release 1.2 stays the current
-release.
+Open on the ECO: the slack, load, slew and skew misses above, its power, IR drop, gate-level
+simulation and DRC on a routed form, the integration notes of revision 1, and release 1.3 (the
+record and release runs of both configurations from a clean clone), which has not been built.
+The ECO is therefore not signed off, and release 1.2 stays the current release.
 
 ## What release 1.2 changed
 
