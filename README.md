@@ -130,8 +130,10 @@ routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand
 `make handoff`. Every sign-off class passes on release 1.2, and so does every own check;
 `signoff/pending` holds no row.
 
-Open: nothing in `signoff/pending`. Sign-off does not run the kit's extra DRC rules or the
-density check at this size, as its release run notes.
+Open: nothing in `signoff/pending` for release 1.2. Sign-off does not run the kit's extra DRC
+rules or the density check at this size, as its release run notes. The output disable ECO is
+open as its section above says; its configuration has no sign-off run yet, so none of its misses
+stands in `signoff/pending`.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
@@ -193,9 +195,8 @@ rule check, the scan, reset and spare-cell checks, each own check with its bad c
 that named assertions must stop (`make assertion-cases`), and the output disable ECO's patch
 applied to a copy of the tree (`make eco-source`) with that copy's model tests and the ECO
 configuration's `lock`, `design` and `bench` on its RTL. It passed from a clean clone with an
-empty HOME at commit 6c60dec in 25 minutes on 8 threads, beside release 1.2's release run, and
-again at commit 7748044 in 20 minutes ("ci: 9 passed, 0 failed" both times); the commits after
-it change this line, the release 1.2 run record and the design review only.
+empty HOME at commit 5a6dd33 in about 25 minutes on 8 threads ("ci: 12 passed, 0 failed"); the
+commits after it change the ECO stage, which CI does not run, and documents.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. The
