@@ -206,9 +206,8 @@ at the run's files (so ``lock``, ``design`` and the records were not part of it)
 The own checks on it: scan shift flushes all 16 chains (2,351 cycles, chain 0 with 107
 flip-flops), the four-state reset, spare-cell and floorplan checks pass, and the port-register
 skew reads 163 ps, over 150 ps: the moved ``beat_enable`` of input 3 is now the latest port
-register, since its new net was chosen anywhere inside the window. Routing, DRC and LVS were
-still running when this record was written, and power, IR drop, gate-level simulation,
-coverage and mutants were not run on the layout.
+register, since its new net was chosen anywhere inside the window. Power, IR drop and
+gate-level simulation were not run on the layout.
 
 The next form takes a net at the fanout limit through a buffer that it already drives, takes
 the ``tdest`` bits after their delay cells, picks buffers among the five nearest groups, splits
@@ -268,8 +267,8 @@ reach.
      - 0
      - 0
 
-Sign-off's routing (6 of 6) and LVS (10 of 10) passed on the eleventh run; its DRC had not
-ended when this record was written. Mutants drawn with other seeds than sign-off's (2 and 3)
+Sign-off's routing (6 of 6), LVS (10 of 10) and DRC (3 of 3, in 3,880 s, density not checked)
+passed on the eleventh run, with placement, grid, antenna and macros. Mutants drawn with other seeds than sign-off's (2 and 3)
 caught 22 and 21 of 30 over all modules, under the bar of 26, with the survivors in the
 scheduler, the cell buffer, the queue manager, the read port and the memory test's sequencer,
 none in the change; the default draw, which sign-off judges, caught 28 of 30 on the patched

@@ -295,7 +295,7 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 0
      - +0.059 (flow, fast)
      - none
-     - router 0 violations; antenna rounds 34, then 0 after three; routing, DRC, LVS not yet read
+     - router 0 violations; antenna rounds 34, then 0 after three; sign-off routing, DRC, LVS pass
      - 248 spares, 717 nets rerouted, 0 cells added, removed, resized or moved; electrical fails;
        port-register skew 163 ps
    * - :doc:`eco-output-disable` (twelfth run, routed, 10 threads)

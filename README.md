@@ -94,13 +94,13 @@ configuration that points at the run's files. They are trials, not sign-off runs
 | setup and hold, every mode and corner | met | 63 of 63 | **61 of 63**: -0.096 ns at `u_csr.axil_rdata[2]` | sign-off `slack` |
 | slew, load, fanout, port buffers | Liberty limits, a buffer at each port | **9 of 28** | **16 of 28**: 378 and 343 fF on two spare buffers, 2.84 ns slew on one net | sign-off `electrical` |
 | clocks, constraints, exceptions, corners | clean | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | corners 15 of 15 (the rest not yet read) | sign-off |
-| routing, LVS, placement, grid, antennas, macros | clean | 6 of 6, 10 of 10, 3 of 3, 7 of 7, 1 of 1, 7 of 7; DRC not ended | not run | sign-off |
+| routing, DRC, LVS, placement, grid, antennas, macros | clean | 6 of 6, 3 of 3 (density not checked), 10 of 10, 3 of 3, 7 of 7, 1 of 1, 7 of 7 | not run | sign-off |
 | port-register skew | under 150 ps | **163 ps** | **162 ps** | `scripts/port_register_clock.sh` |
 | scan shift, four-state reset, spare cells, floorplan rules | pass | pass; chain 0 has 107 flip-flops (99 before), 2,351 cycles | not run | own checks |
 | bench, coverage and mutants on the patched RTL | every run; 90%; 26 of 30 and 14 of 20 | 12 of 12 runs, throughput 100%, latency 9 cycles; 99.5% lines, 99.4% branches; 28 of 30 and 20 of 20 | the same RTL | sign-off on the patched copy, CI |
 
-Open on the ECO: the slack, load, slew and skew misses above, its power, IR drop, gate-level
-simulation and DRC on a routed form, the integration notes of revision 1, and release 1.3 (the
+Open on the ECO: the slack, load, slew and skew misses above, its power, IR drop and gate-level
+simulation on a routed form, the integration notes of revision 1, and release 1.3 (the
 record and release runs of both configurations from a clean clone), which has not been built.
 The ECO is therefore not signed off, and release 1.2 stays the current release.
 
