@@ -195,8 +195,9 @@ rule check, the scan, reset and spare-cell checks, each own check with its bad c
 that named assertions must stop (`make assertion-cases`), and the output disable ECO's patch
 applied to a copy of the tree (`make eco-source`) with that copy's model tests and the ECO
 configuration's `lock`, `design` and `bench` on its RTL. It passed from a clean clone with an
-empty HOME at commit 5a6dd33 in about 25 minutes on 8 threads ("ci: 12 passed, 0 failed"); the
-commits after it change the ECO stage, which CI does not run, and documents.
+empty HOME at commit 5a6dd33 in about 25 minutes on 8 threads, and again at commit 2d132f7 in 28
+minutes beside a sign-off run ("ci: 12 passed, 0 failed" both times); the commits after it change
+run records and this file only.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. The
