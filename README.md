@@ -78,13 +78,13 @@ at most 1,000 nets rerouted).
 The run record [eco-output-disable](runs/eco-output-disable.rst) gives the runs that decided the
 stage's form. The table gives its eleventh and twelfth runs on release 1.2's final database
 outside `make` (as a clean clone of commit 0438598 built it; a clean clone of commit 45722b8
-rebuilt the same database byte for byte), with the stage of commit 5a6dd33 and of this commit,
+rebuilt the same database byte for byte), with the stage of commit 5a6dd33 and of commit 2fb449f (the head's),
 and with sign-off's checks run on each one group at a time through a copy of the ECO's
 configuration that points at the run's files. They are trials, not sign-off runs.
 
 ![The ECO's changed nets in red over the layout's macros, eleventh run](runs/eco-output-disable-changed-nets.png)
 
-| target | goal | eleventh run (5a6dd33) | twelfth run (this commit) | check |
+| target | goal | eleventh run (5a6dd33) | twelfth run (2fb449f) | check |
 |---|---|---|---|---|
 | cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (248 spares used, no tie-high cell) | 0, 0, 0, 0 (248 spares) | sign-off `frozen`, goals |
 | nets rerouted | at most 1,000 | 717 | 708 | sign-off `frozen`, goals |
@@ -93,7 +93,7 @@ configuration that points at the run's files. They are trials, not sign-off runs
 | equivalence to the synthesized patched RTL, and to the patched RTL | equivalent | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | sign-off |
 | setup and hold, every mode and corner | met | 63 of 63 | **61 of 63**: -0.096 ns at `u_csr.axil_rdata[2]` | sign-off `slack` |
 | slew, load, fanout, port buffers | Liberty limits, a buffer at each port | **9 of 28** | **16 of 28**: 378 and 343 fF on two spare buffers, 2.84 ns slew on one net | sign-off `electrical` |
-| clocks, constraints, exceptions, corners | clean | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | corners 15 of 15 (the rest not yet read) | sign-off |
+| clocks, constraints, exceptions, corners | clean | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | sign-off |
 | routing, DRC, LVS, placement, grid, antennas, macros | clean | 6 of 6, 3 of 3 (density not checked), 10 of 10, 3 of 3, 7 of 7, 1 of 1, 7 of 7 | not run | sign-off |
 | port-register skew | under 150 ps | **163 ps** | **162 ps** | `scripts/port_register_clock.sh` |
 | scan shift, four-state reset, spare cells, floorplan rules | pass | pass; chain 0 has 107 flip-flops (99 before), 2,351 cycles | not run | own checks |
