@@ -158,6 +158,10 @@ two changes below). Scan shift flushed all 16 chains, chain 0 with 107 flip-flop
 Eleventh run
 ============
 
+.. image:: eco-output-disable-eleventh-changed-nets.png
+   :alt: the eleventh run's changed nets in red over the macros, from flow/scripts/eco_picture.tcl
+
+
 With the decode change, no constant 1, the read data's muxes in order of slack and each
 ``beat_enable`` moved into the port registers' window, the stage routed clean (759 s, then
 antenna rounds of 34 gate pins, a few, and none) and kept 92,820 other wires::
@@ -216,6 +220,10 @@ west, and moves each ``beat_enable`` to the net nearest the window's median.
 
 Twelfth run
 ===========
+
+.. image:: eco-output-disable-twelfth-changed-nets.png
+   :alt: the twelfth run's changed nets in red over the macros, from flow/scripts/eco_picture.tcl
+
 
 That form (commit after 5a6dd33) routed clean as well::
 
@@ -278,7 +286,8 @@ revision field at 0, 0x014 answering SLVERR in a core reset, the drop not counte
 on ``tdest[1:0]`` alone, the register reaching the inputs at PORT_ENABLE's delay, a dropped
 first beat taking a token) each failed the bench.
 
-Still to do on the stage: the two loads and the slew above, the skew (a later net for input 3's
+These misses stand in ``signoff/pending`` with their figures. Still to do on the stage: the two
+loads and the slew above, the skew (a later net for input 3's
 ``beat_enable``, or one nearer the median with a longer reach), and the ``tdest`` paths of
 inputs 0 and 1. Then release 1.3: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone, and
 the release runs of both configurations.

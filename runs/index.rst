@@ -270,6 +270,33 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - router 0 violations; DRC, LVS, routing, antenna pass
      - 2,160 spare cells; 515 clock buffers at port registers; 176 and 20 drivers sized;
        port-register skew 147 ps (own check, passes)
+   * - :doc:`eco-output-disable` (first form, the register file's bits straight to the inputs, 4 threads)
+     - patch of 2cd5924
+     - global route
+     - -5.126 (global route)
+     - not read
+     - not judged
+     - none
+     - not routed
+     - 178 spares; worst path register file to input 7's TREADY
+   * - :doc:`eco-output-disable` (second form, a copy in the clk domain, 4 threads)
+     - patch of 2cd5924
+     - global route
+     - -2.467 (global route)
+     - not read
+     - not judged
+     - none
+     - not routed
+     - 249 spares; worst path into the east copy; -2.830 from in3_tdest[0]
+   * - :doc:`eco-output-disable` (third form, the ready decision on PORT_ENABLE alone, 4 threads)
+     - patch of 2cd5924
+     - global route
+     - -1.956 (global route)
+     - not read
+     - not judged
+     - none
+     - not routed
+     - 243 spares; worst path into the east copy
    * - :doc:`eco-output-disable` (fourth form, release 1.2's final database, 4 threads)
      - patch of 2cd5924
      - global route

@@ -82,7 +82,7 @@ rebuilt the same database byte for byte), with the stage of commit 5a6dd33 and o
 and with sign-off's checks run on each one group at a time through a copy of the ECO's
 configuration that points at the run's files. They are trials, not sign-off runs.
 
-![The ECO's changed nets in red over the layout's macros, eleventh run](runs/eco-output-disable-changed-nets.png)
+![The ECO's changed nets in red over the layout's macros, eleventh run](runs/eco-output-disable-eleventh-changed-nets.png)
 
 | target | goal | eleventh run (5a6dd33) | twelfth run (2fb449f) | check |
 |---|---|---|---|---|
@@ -102,7 +102,9 @@ configuration that points at the run's files. They are trials, not sign-off runs
 Open on the ECO: the slack, load, slew and skew misses above, its power, IR drop and gate-level
 simulation on a routed form, the integration notes of revision 1, and release 1.3 (the
 record and release runs of both configurations from a clean clone), which has not been built.
-The ECO is therefore not signed off, and release 1.2 stays the current release.
+The ECO is therefore not signed off, and release 1.2 stays the current release. The
+twelfth run's misses (`electrical`, `slack` and the port-register skew) stand in
+`signoff/pending` with their figures, causes and attempts so far.
 
 ## What release 1.2 changed
 
@@ -132,8 +134,8 @@ routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand
 
 Open: nothing in `signoff/pending` for release 1.2. Sign-off does not run the kit's extra DRC
 rules or the density check at this size, as its release run notes. The output disable ECO is
-open as its section above says; its configuration has no sign-off run yet, so none of its misses
-stands in `signoff/pending`.
+open as its section above says, and its three misses on the twelfth run stand in
+`signoff/pending`; its configuration has had no whole sign-off run yet.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
