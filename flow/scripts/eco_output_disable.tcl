@@ -15,29 +15,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 
+# the database escapes the brackets of bus bits in instance and net names
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # the release's own extraction, which ranks the registers whose next state the
 # change reaches by the slack that they have
 set release_dir [file dirname $release_db]
 foreach corner {slow fast} {
   read_spef -corner $corner $release_dir/6_final_$corner.spef
 }
-proc release_slack {pin} {
-  return [get_property [sta::find_pin $pin] slack_max]
-}
 set read_registers {}
 foreach register {axil_rdata[0] axil_rdata[1] axil_rdata[2] axil_rdata[3] axil_rdata[4] axil_rdata[5]
     axil_rdata[6] axil_rdata[7] axil_rdata[16] axil_rresp[0] axil_rresp[1]} {
-  set pin "u_csr.[string map {[ \\[ ] \\]} $register]\$_DFFE_PN0P_/D"
-  lappend read_registers [list $register [release_slack $pin]]
+  set pin [sta::find_pin "u_csr.[escaped $register]\$_DFFE_PN0P_/D"]
+  lappend read_registers [list $register [get_property $pin slack_max]]
 }
 set read_registers [lsort -real -index 1 $read_registers]
 puts "eco: registers of the read data by the release's slack: $read_registers"
 
 # names
-# the database escapes the brackets of bus bits in instance and net names
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 proc instance {name} {
   set inst [$::block findInst [escaped $name]]
   if {$inst eq "NULL"} {
@@ -111,9 +109,6 @@ proc take_spare {role x y} {
   return $inst
 }
 
-# a spare's input moves from its tie net to a design net, or stays on the tie
-# for a 0. No 1 is taken from a tie-high cell, since sign-off's count of added
-# cells takes a tie-high cell that gains its first net for a new one
 # a net already at the fanout limit of 8 is taken through the nearest buffer
 # that it drives, whose output has room
 proc loads {net} {
@@ -143,6 +138,10 @@ proc tap {net iterm} {
   puts "eco: [$net getName] is at the fanout limit, [$output getName] taken for [[$iterm getInst] getName]"
   return $output
 }
+
+# a spare's input moves from its tie net to a design net, or stays on the tie
+# for a 0. No 1 is taken from a tie-high cell, since sign-off's count of added
+# cells takes a tie-high cell that gains its first net for a new one
 proc attach {iterm value} {
   if {$value eq "0"} {
     return
