@@ -197,9 +197,9 @@ rule check, the scan, reset and spare-cell checks, each own check with its bad c
 that named assertions must stop (`make assertion-cases`), and the output disable ECO's patch
 applied to a copy of the tree (`make eco-source`) with that copy's model tests and the ECO
 configuration's `lock`, `design` and `bench` on its RTL. It passed from a clean clone with an
-empty HOME at commit 5a6dd33 in about 25 minutes on 8 threads, and again at commit 2d132f7 in 28
-minutes beside a sign-off run ("ci: 12 passed, 0 failed" both times); the commits after it change
-run records and this file only.
+empty HOME at commit 5a6dd33 in about 25 minutes on 8 threads, at commit 2d132f7 in 28 minutes
+beside a sign-off run, and at commit 3179322, with the ECO's rows in `signoff/pending`, in 26
+minutes ("ci: 12 passed, 0 failed" each time); the commit after it changes this file only.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. The
