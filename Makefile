@@ -148,8 +148,17 @@ build/signoff/arguments: FORCE
 	@echo "$(SIGNOFF_ARGS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call stamp,signoff_release,$(SIGNOFF_TREE) build/signoff/arguments,$(BUILD_DIR)/6_final.odb $(VIEWS)))
-$(eval $(call stamp,signoff_eco,$(SIGNOFF_TREE) build/signoff/arguments $(ECO_SOURCE)/.applied,$(ECO_DIR)/6_final.odb $(ECO_SYNTH)))
+# the release's run reads neither the ECO's configuration, the ECO's rows of
+# signoff/pending nor the hand-off scripts, so those stand outside its stamp
+build/signoff/pending.release: FORCE
+	@mkdir -p $(@D)
+	@grep -v -e '^shadbush_voq-$(ECO):' -e '^[a-z_]*_$(ECO) ' signoff/pending > $@.new || true
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SIGNOFF_TREE_RELEASE = $(filter-out signoff/pending signoff/shadbush_voq_$(ECO).toml scripts/handoff.sh \
+	scripts/integration_tables.py scripts/integration_tables.tcl scripts/eco_design.py,$(SIGNOFF_TREE))
+$(eval $(call stamp,signoff_release,$(SIGNOFF_TREE_RELEASE),build/signoff/arguments build/signoff/pending.release $(BUILD_DIR)/6_final.odb $(VIEWS)))
+$(eval $(call stamp,signoff_eco,$(SIGNOFF_TREE),build/signoff/arguments $(ECO_SOURCE)/.applied $(ECO_DIR)/6_final.odb $(ECO_SYNTH)))
 
 $(SIGNOFF_SUMMARY): $(STAMP_DIR)/signoff_release.sha256
 	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_checks.sh
@@ -191,7 +200,7 @@ handoff: $(BUILD_DIR)/6_final.odb $(VIEWS) $(MODE_SDC) $(SIGNOFF_REPORT) $(ECO_V
 # changes release 1.2's final database with spare cells and new wires alone
 
 $(eval $(call stamp,eco_source,$(ECO_PATCH) $(shell git ls-files $(ECO_TREE) 2> /dev/null)))
-$(eval $(call stamp,eco_synth,$(ECO_SOURCE)/.applied))
+$(eval $(call stamp,eco_synth,,$(ECO_SOURCE)/.applied))
 $(eval $(call stamp,eco_stage,$(COMMON) $(FLOW_SDC) flow/scripts/eco_$(ECO).tcl flow/scripts/stored_wires.tcl,$(BUILD_DIR)/6_final.odb))
 $(eval $(call stamp,eco_final,$(COMMON) $(FLOW_SDC) flow/scripts/final.tcl,$(ECO_DIR)/5_eco.odb))
 
