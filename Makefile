@@ -158,7 +158,7 @@ build/signoff/pending.release: FORCE
 SIGNOFF_TREE_RELEASE = $(filter-out signoff/pending signoff/shadbush_voq_$(ECO).toml scripts/handoff.sh \
 	scripts/integration_tables.py scripts/integration_tables.tcl scripts/eco_design.py,$(SIGNOFF_TREE))
 $(eval $(call stamp,signoff_release,$(SIGNOFF_TREE_RELEASE),build/signoff/arguments build/signoff/pending.release $(BUILD_DIR)/6_final.odb $(VIEWS)))
-$(eval $(call stamp,signoff_eco,$(SIGNOFF_TREE),build/signoff/arguments $(ECO_SOURCE)/.applied $(ECO_DIR)/6_final.odb $(ECO_SYNTH)))
+$(eval $(call stamp,signoff_eco,$(SIGNOFF_TREE),build/signoff/arguments $(ECO_ROOT)/source.sha256 $(ECO_DIR)/6_final.odb $(ECO_SYNTH)))
 
 $(SIGNOFF_SUMMARY): $(STAMP_DIR)/signoff_release.sha256
 	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_checks.sh
@@ -200,7 +200,7 @@ handoff: $(BUILD_DIR)/6_final.odb $(VIEWS) $(MODE_SDC) $(SIGNOFF_REPORT) $(ECO_V
 # changes release 1.2's final database with spare cells and new wires alone
 
 $(eval $(call stamp,eco_source,$(ECO_PATCH) $(shell git ls-files $(ECO_TREE) 2> /dev/null)))
-$(eval $(call stamp,eco_synth,,$(ECO_SOURCE)/.applied))
+$(eval $(call stamp,eco_synth,,$(ECO_ROOT)/source.sha256))
 $(eval $(call stamp,eco_stage,$(COMMON) $(FLOW_SDC) flow/scripts/eco_$(ECO).tcl flow/scripts/stored_wires.tcl,$(BUILD_DIR)/6_final.odb))
 $(eval $(call stamp,eco_final,$(COMMON) $(FLOW_SDC) flow/scripts/final.tcl,$(ECO_DIR)/5_eco.odb))
 
@@ -214,6 +214,16 @@ $(ECO_SOURCE)/.applied: $(STAMP_DIR)/eco_source.sha256
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_ROOT)/design.json
 	cp $< $@
+
+# the parts of the patched copy that its synthesis and its sign-off read (its
+# RTL, bench, model, tests, constraints and synthesis settings); the
+# integration notes of the change take figures from the ECO's sign-off, and
+# neither a new copy of them nor a change of the ECO stage reruns those two
+$(ECO_ROOT)/source.sha256: FORCE $(ECO_SOURCE)/.applied
+	@cd $(ECO_SOURCE) && find design.json rtl tb model tests constraints signoff flow/config.mk \
+	  flow/scripts/synth_registers.tcl flow/scripts/synth_post.tcl -type f | LC_ALL=C sort \
+	  | xargs sha256sum > $(abspath $@).new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco-synth: $(ECO_SYNTH)
 

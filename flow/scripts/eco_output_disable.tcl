@@ -20,21 +20,11 @@ proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# the release's own extraction, which ranks the registers whose next state the
-# change reaches by the slack that they have
+# the release's own extraction, for the clock arrivals that the stage reads
 set release_dir [file dirname $release_db]
 foreach corner {slow fast} {
   read_spef -corner $corner $release_dir/6_final_$corner.spef
 }
-set read_registers {}
-foreach register {axil_rdata[0] axil_rdata[1] axil_rdata[2] axil_rdata[3] axil_rdata[4] axil_rdata[5]
-    axil_rdata[6] axil_rdata[7] axil_rdata[16] axil_rresp[0] axil_rresp[1]} {
-  set pin [sta::find_pin "u_csr.[escaped $register]\$_DFFE_PN0P_/D"]
-  lappend read_registers [list $register [get_property $pin slack_max]]
-}
-set read_registers [lsort -real -index 1 $read_registers]
-puts "eco: registers of the read data by the release's slack: $read_registers"
-
 # names
 proc instance {name} {
   set inst [$::block findInst [escaped $name]]
@@ -72,7 +62,8 @@ proc centre {inst} {
 
 # spare cells
 # a spare is taken by role from the groups nearest the point that the logic
-# needs it at; buffers take the largest size among the nearest five groups
+# needs it at; a buffer is the largest size among those within 100 um of the
+# nearest free one, so that a long net gets a strong driver without a detour
 set spares {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_.*_\d+)_(flop|nand|mux|inverter|buffer|delay|antenna)$} [$inst getName] -> group role]} {
@@ -91,20 +82,21 @@ proc take_spare {role x y} {
     if {[dict exists $::used [$inst getName]]} {
       continue
     }
-    lappend best [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst $group]
+    lappend best [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
   }
   if {$best eq {}} {
     error "eco: no $role spare left"
   }
   set best [lsort -real -index 0 $best]
   if {$role eq "buffer"} {
-    set near [lrange $best 0 4]
+    set reach [expr {[lindex $best 0 0] + 100}]
+    set near [lmap entry $best {expr {[lindex $entry 0] <= $reach ? $entry : [continue]}}]
     set best [lsort -decreasing -integer -command {apply {{a b} {
       expr {[regexp -inline {\d+$} [[[lindex $a 1] getMaster] getName]] - [regexp -inline {\d+$} [[[lindex $b 1] getMaster] getName]]}
     }}} $near]
   }
-  lassign [lindex $best 0] distance inst group
-  dict set ::used [$inst getName] [list $role $group]
+  set inst [lindex $best 0 1]
+  dict set ::used [$inst getName] $role
   $inst setDoNotTouch 0
   return $inst
 }
@@ -159,7 +151,10 @@ proc attach {iterm value} {
 # one gate on a spare: its inputs, and a new net on its output
 set gate_places {}
 proc gate {role name x y inputs} {
-  set inst [take_spare $role $x $y]
+  return [gate_on [take_spare $role $x $y] $name $inputs]
+}
+proc gate_on {inst name inputs} {
+  set role [dict get $::used [$inst getName]]
   foreach {pin value} $inputs {
     attach [$inst findITerm $pin] $value
   }
@@ -193,9 +188,7 @@ global_route -start_incremental
 # write_address[11:5] == 0 with the write strobe, _106018_ and _106023_ are
 # write_address[11:7] and [6:5] == 0, _106035_ is the inverse of a mapped
 # write address, _106025_ a core-side one (above 0x004), _113900_ is
-# read_address[11:5] == 0, _113908_ is read_address[3:2] == 1 (taken from its
-# buffer's output net45126, which already runs west) and _113904_ is
-# read_address[11:2] == 0
+# read_address[11:5] == 0 and _113904_ is read_address[11:2] == 0
 set write_accept [pin_net {u_csr.state[3]$_DFF_PN0_/Q}]
 set read_accept [pin_net {u_csr.state[1]$_DFF_PN0_/Q}]
 lassign [centre [instance {u_csr.state[1]$_DFF_PN0_}]] csr_x csr_y
@@ -210,10 +203,70 @@ for {set bit 0} {$bit < 8} {incr bit} {
   puts "eco: output_disable\[$bit\] on [$flop getName]"
 }
 
+# spares that must stand beside a given cell are taken before the rest: the
+# write decode's two muxes and the read decode's two buffers beside the
+# single-drive gates whose nets they take over, the read data's scan-enable
+# mux beside the eight registers of bits 7:0, and CONFIG bit 16's mux beside
+# its register, whose next state has the least slack of those that keep a mux
+# at the data pin
+set reserved {}
+foreach {name decode} {not_mapped _106035_ core_side _106025_} {
+  dict set reserved write_$name [take_spare mux {*}[centre [[[net $decode] getFirstOutput] getInst]]]
+}
+set read_west {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend read_west [instance "u_csr.axil_rdata\[$bit\]\$_DFFE_PN0P_"]
+}
+set xs [lmap inst $read_west {lindex [centre $inst] 0}]
+set ys [lmap inst $read_west {lindex [centre $inst] 1}]
+set read_west_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+set read_west_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+dict set reserved read_scan_enable [take_spare mux $read_west_x $read_west_y]
+dict set reserved read_data_16 [take_spare mux {*}[centre [instance {u_csr.axil_rdata[16]$_DFFE_PN0P_}]]]
+foreach {name decode} {read_high _113900_ read_zero _113904_} {
+  dict set reserved $name [take_spare buffer {*}[centre [[[net $decode] getFirstOutput] getInst]]]
+}
+
+# the clock buffers that may delay each input's beat_enable register, the two
+# nearest it; one that stays unused goes back to the spares
+for {set input 0} {$input < 8} {incr input} {
+  lassign [centre [instance "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]] x y
+  foreach count {0 1} {
+    set best {}
+    foreach entry [dict get $spares buffer] {
+      lassign $entry inst group sx sy
+      if {![dict exists $used [$inst getName]]} {
+        lappend best [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
+      }
+    }
+    set inst [lindex [lsort -real -index 0 $best] 0 1]
+    dict set used [$inst getName] buffer
+    $inst setDoNotTouch 0
+    dict set reserved input_${input}_clock_$count $inst
+  }
+}
+
+# the clock arrival at a register as the own port-register check takes it:
+# midway between the early and the late rising arrival at the slow corner
+proc clock_arrival {name} {
+  utl::redirectStringBegin
+  report_arrival -scene slow -digits 5 [sta::find_pin "$name/CLK"]
+  set report [utl::redirectStringEnd]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+) } $line -> clock early late]} {
+      return [list $clock [expr {($early + $late) / 2}]]
+    }
+  }
+  error "eco: no rising clock arrival at $name"
+}
+proc mid_arrival {name} {
+  return [lindex [clock_arrival $name] 1]
+}
+
 # inputs
-# each input selects its output's bit by the tdest bits at its pins and clears
-# the enable that its input register takes for a first beat; the ready decision
-# keeps the port enable alone, as the specification gives it
+# each input selects its output's bit by its tdest bits and clears the enable
+# that its input register takes for a first beat; the ready decision keeps the
+# port enable alone, as the specification gives it
 
 # the pin's net must come from the input's enable bit through buffers, delay
 # cells and inverters
@@ -235,67 +288,79 @@ proc enable_parity {net input} {
   error "eco: [$net getName] does not carry the enable of input $input"
 }
 
+# the muxes of an input stand on the way from its tdest pins to its
+# beat_enable register, the last one nearest the register. The tdest bits come from the port's own input buffer, a buf_2 after
+# the pin's delay cell, which drives the way down to them; the delay cell then
+# drives that buffer alone
 proc select_input {input bus} {
   set enable [pin "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_/D"]
   if {[enable_parity [$enable getNet] $input] != 0} {
     error "eco: beat_enable of input $input sees an inverted enable"
   }
-  lassign [centre [$enable getInst]] enable_x enable_y
+  set register [$enable getInst]
+  lassign [centre $register] enable_x enable_y
   set dest {}
   foreach bit {0 1 2} {
-    # the pin's net reaches its delay cell alone, which stands for the port's
-    # buffer, and the muxes take that cell's output
-    set pin_net [[$::block findBTerm "in${input}_tdest\[$bit\]"] getNet]
-    set cells [lmap iterm [$pin_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $cells] != 1 || ![regexp {^sg13g2_(dlygate|buf_)} [[[lindex $cells 0] getMaster] getName]]} {
-      error "eco: in${input}_tdest\[$bit\] does not reach a single buffer"
+    set net [[$::block findBTerm "in${input}_tdest\[$bit\]"] getNet]
+    foreach stage {delay input} pattern {{^sg13g2_(dlygate|buf_)} {^sg13g2_buf_}} {
+      set cells [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      if {[llength $cells] != 1 || ![regexp $pattern [[[lindex $cells 0] getMaster] getName]]} {
+        error "eco: in${input}_tdest\[$bit\] does not reach a single $stage buffer"
+      }
+      set net [[[lindex $cells 0] findITerm X] getNet]
     }
-    lappend dest [[[lindex $cells 0] findITerm X] getNet]
+    lappend dest $net
   }
   set pin_box [[lindex [[$::block findBTerm "in${input}_tdest\[1\]"] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::dbu}]
-  set step_x [expr {($enable_x - $pin_x) / 3.0}]
-  set step_y [expr {($enable_y - $pin_y) / 3.0}]
+  set places {}
+  foreach name {accepts disabled low high pair_0 pair_1 pair_2 pair_3} \
+      share {0 0.15 0.3 0.3 0.45 0.45 0.45 0.45} {
+    dict set places $name [take_spare mux [expr {$enable_x + $share * ($pin_x - $enable_x)}] \
+      [expr {$enable_y + $share * ($pin_y - $enable_y)}]]
+  }
   set leaves {}
   for {set pair 0} {$pair < 4} {incr pair} {
-    lappend leaves [gate mux input_${input}_pair_$pair $pin_x $pin_y [list A0 [dict get $bus [expr {2 * $pair}]] \
-      A1 [dict get $bus [expr {2 * $pair + 1}]] S [lindex $dest 0]]]
+    lappend leaves [gate_on [dict get $places pair_$pair] input_${input}_pair_$pair [list \
+      A0 [dict get $bus [expr {2 * $pair}]] A1 [dict get $bus [expr {2 * $pair + 1}]] S [lindex $dest 0]]]
   }
-  set x [expr {$pin_x + $step_x}]
-  set y [expr {$pin_y + $step_y}]
-  set low [gate mux input_${input}_low $x $y [list A0 [lindex $leaves 0] A1 [lindex $leaves 1] S [lindex $dest 1]]]
-  set high [gate mux input_${input}_high $x $y [list A0 [lindex $leaves 2] A1 [lindex $leaves 3] S [lindex $dest 1]]]
-  set x [expr {$x + $step_x}]
-  set y [expr {$y + $step_y}]
-  set disabled [gate mux input_${input}_disabled $x $y [list A0 $low A1 $high S [lindex $dest 2]]]
-  move $enable [gate mux input_${input}_accepts $enable_x $enable_y [list A0 [$enable getNet] A1 0 S $disabled]]
+  set low [gate_on [dict get $places low] input_${input}_low [list A0 [lindex $leaves 0] A1 [lindex $leaves 1] S [lindex $dest 1]]]
+  set high [gate_on [dict get $places high] input_${input}_high [list A0 [lindex $leaves 2] A1 [lindex $leaves 3] S [lindex $dest 1]]]
+  set disabled [gate_on [dict get $places disabled] input_${input}_disabled [list A0 $low A1 $high S [lindex $dest 2]]]
+  move $enable [gate_on [dict get $places accepts] input_${input}_accepts [list A0 [$enable getNet] A1 0 S $disabled]]
 
-  # beat_enable now follows the tdest pins, which makes it a port register;
-  # one clocked before the port registers' window moves to a leaf inside it,
-  # the one nearest the window's median for its distance, so that the skew at
-  # the port registers holds
-  set clock_pin [[$enable getInst] findITerm CLK]
-  set arrival [get_property [sta::find_pin "[[$enable getInst] getName]/CLK"] arrival_max_rise]
-  if {$arrival < [lindex $::port_window 0]} {
-    set best {}
-    foreach entry $::window_leaves {
-      lassign $entry net sinks lx ly leaf_arrival added
-      set distance [expr {abs($lx - $enable_x) + abs($ly - $enable_y)}]
-      if {$sinks < 8 && $added < 1 && $distance < 400 && $leaf_arrival >= [lindex $::port_window 0] + 0.02 &&
-          $leaf_arrival <= [lindex $::port_window 1] - 0.02} {
-        lappend best [list [expr {abs($leaf_arrival - [lindex $::port_window 2]) + $distance / 2000.0}] $net $leaf_arrival]
-      }
-    }
-    if {$best eq {}} {
-      error "eco: no leaf inside the port registers' window near input $input's beat_enable"
-    }
-    lassign [lindex [lsort -real -index 0 $best] 0] distance net leaf_arrival
-    attach $clock_pin $net
-    set ::window_leaves [lmap entry $::window_leaves {
-      expr {[lindex $entry 0] eq $net ? [lreplace $entry 5 5 1] : $entry}
-    }]
-    puts [format "eco: input %d's beat_enable moves from %.3f to %.3f ns on %s" $input $arrival $leaf_arrival [$net getName]]
+  # beat_enable now follows the tdest pins, which makes it a port register,
+  # and its clock must arrive where the port registers' spread stays within
+  # 150 ps: no earlier than the latest less 150 ps and no later than the
+  # earliest plus 150 ps, 15 ps inside each. One that arrives before that
+  # takes spare buffers beside it ahead of its clock pin, one at a time, on
+  # its own leaf, which keeps the leaf's sink count; each arrival is read with
+  # the release's extraction and the new nets' pins
+  set name [$register getName]
+  set low [expr {[lindex $::port_window 1] - 0.150 + 0.015}]
+  set high [expr {[lindex $::port_window 0] + 0.150 - 0.015}]
+  set arrival [mid_arrival $name]
+  set clock_pin [$register findITerm CLK]
+  set arrivals [format %.3f $arrival]
+  for {set count 0} {$arrival < $low && $count < 2} {incr count} {
+    set source [$clock_pin getNet]
+    set delayed [gate_on [dict get $::reserved input_${input}_clock_$count] input_${input}_clock_$count {}]
+    $delayed setSigType CLOCK
+    move $clock_pin $delayed
+    attach [[[$delayed getFirstOutput] getInst] findITerm A] $source
+    set arrival [mid_arrival $name]
+    lappend arrivals [format %.3f $arrival]
+  }
+  for {set spare $count} {$spare < 2} {incr spare} {
+    set inst [dict get $::reserved input_${input}_clock_$spare]
+    dict unset ::used [$inst getName]
+    $inst setDoNotTouch 1
+  }
+  puts [format "eco: input %d's beat_enable clock arrives at %s ns with %d buffers, against %.3f to %.3f ns" \
+    $input [join $arrivals " then "] $count $low $high]
+  if {$arrival < $low || $arrival > $high} {
+    puts "eco: input $input's beat_enable stays outside the port registers' window"
   }
 }
 
@@ -353,15 +418,21 @@ proc pick_leaf {leaves_name x y target reach} {
   return [lrange [lindex [lsort -real -index 0 $best] 0] 1 3]
 }
 
-# a flip-flop joins the leaf within reach whose arrival is nearest the target,
-# or the nearest leaf with no target; a leaf takes at most two new sinks and
-# stays within the fanout limit of 8
-proc clock_from_leaf {flop leaves_name target reach} {
+# a flip-flop joins the given leaf, or else the leaf within reach whose
+# arrival is nearest the target, or the nearest leaf with no target; a leaf
+# takes at most two new sinks and stays within the fanout limit of 8
+proc clock_from_leaf {flop leaves_name target reach {chosen {}}} {
   upvar $leaves_name leaves
   lassign [centre $flop] x y
   set best {}
   foreach entry $leaves {
     lassign $entry net sinks lx ly arrival added
+    if {$chosen ne {}} {
+      if {$net eq $chosen} {
+        lappend best [list 0 $net $arrival]
+      }
+      continue
+    }
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$sinks < 8 && $added < 2 && $distance < $reach} {
       set cost [expr {$target eq "" ? $distance : abs($arrival - $target) + $distance / 1000.0}]
@@ -393,21 +464,21 @@ foreach names [dict values [port_registers]] {
 }
 set core_leaves [leaf_nets clknet_*clk_leaf_* $avoid]
 
-# the port registers' window of clk arrivals on the release's extraction, and
-# the leaves that a new port register can join inside it
+# the port registers' window of clk arrivals on the release's extraction, as
+# the own port-register check measures them
 set arrivals {}
 foreach name [dict keys $avoid] {
   set clock [[$block findInst $name] findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![string match *lite_clk* [[$clock getNet] getName]]} {
-    lappend arrivals [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    lassign [clock_arrival $name] clock arrival
+    if {$clock eq "clk"} {
+      lappend arrivals $arrival
+    }
   }
 }
 set arrivals [lsort -real $arrivals]
-set port_window [list [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
-puts [format "eco: clk port registers arrive from %.3f to %.3f ns, median %.3f, %d registers" {*}$port_window [llength $arrivals]]
-# the release's ECO put a buf_2 ahead of the clock pin of each early port
-# register, and those nets join the leaves that a new one can take
-set window_leaves [concat [leaf_nets clknet_*clk_leaf_* {}] [leaf_nets clk_eco*_port_* {}]]
+set port_window [list [lindex $arrivals 0] [lindex $arrivals end]]
+puts [format "eco: clk port registers arrive from %.3f to %.3f ns, %d registers" {*}$port_window [llength $arrivals]]
 
 # the core reset tree's nets: a buffer or inverter driving only reset pins of
 # the inputs' and outputs' registers
@@ -436,7 +507,7 @@ foreach net [$block getNets] {
 puts "eco: [dict size $reset_nets] nets of the core reset tree"
 
 # each bit's flip-flop drives one buffer beside it, which drives the line,
-# the hold mux, the read data and the scan chain
+# the hold mux, the read data's scan input and the scan chain
 set copies {}
 set line {}
 set starts {}
@@ -459,7 +530,7 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
     lassign [pick_leaf core_leaves $copy_x $copy_y $target 600] leaf leaf_x leaf_y
     set flop [take_spare flop $leaf_x $leaf_y]
     lassign [centre $flop] flop_x flop_y
-    clock_from_leaf $flop core_leaves $target 250
+    clock_from_leaf $flop core_leaves $target 250 $leaf
 
     # a buffer about every 500 um on the way
     lassign [dict get $line $bit] net x
@@ -506,8 +577,9 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
   }
   move $next $previous
 
-  # the copy feeds its inputs nearest first, in a branch each way, with a
-  # buffer at each input that drives the next stretch
+  # the copy feeds its inputs nearest first, in a branch each way from a
+  # buffer beside each bit's flip-flop, with a buffer at each input that
+  # drives the next stretch
   set west_inputs [lsort -integer -decreasing [lsearch -all -inline -not [lmap input $inputs {
     expr {[lindex [centre [instance "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]] 0] < $copy_x ? $input : -1}
   }] -1]]
@@ -517,7 +589,9 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
   foreach branch [list $west_inputs $east_inputs] side {west east} {
     set bus {}
     for {set bit 0} {$bit < 8} {incr bit} {
-      dict set bus $bit [gate buffer output_disable_${bit}_${copy}_$side $copy_x $copy_y [list A [dict get $copies $copy $bit]]]
+      set copy_q [dict get $copies $copy $bit]
+      dict set bus $bit [gate buffer output_disable_${bit}_${copy}_$side {*}[centre [[$copy_q getFirstOutput] getInst]] \
+        [list A $copy_q]]
     }
     foreach input $branch {
       select_input $input $bus
@@ -531,26 +605,58 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
   }
 }
 
+# read decode
+# the read address's decode of index 5 stands beside the read address
+# registers in the east part of the register file: read_address[11:5] == 0
+# from the release (_113900_, over a buffer beside its single-drive gate),
+# bit 4, and bits 3:2 == 1 from the registers. The decode goes west over a
+# buffer, and each side takes the accepting state there
+set address [lmap bit {2 3 4} {pin_net "u_csr.read_address\[$bit\]\$_DFF_P_/Q"}]
+lassign [centre [instance {u_csr.read_address[3]$_DFF_P_}]] read_x read_y
+set high [gate_on [dict get $reserved read_high] read_high [list A [net _113900_]]]
+set zero [gate_on [dict get $reserved read_zero] read_zero [list A [net _113904_]]]
+set pair [gate mux read_index_pair $read_x $read_y [list A0 [lindex $address 0] A1 0 S [lindex $address 1]]]
+set four [gate mux read_index_four $read_x $read_y [list A0 0 A1 $pair S [lindex $address 2]]]
+set index [gate mux read_index_five $read_x $read_y [list A0 0 A1 $four S $high]]
+lassign [centre [instance {u_csr.axil_rresp[0]$_DFFE_PN0P_}]] east_x east_y
+set read_five_east [gate mux read_five_east $east_x $east_y [list A0 0 A1 $index S $read_accept]]
+set read_config [gate mux read_config $east_x $east_y [list A0 0 A1 $zero S $read_accept]]
+set index_west [gate buffer read_index_west $read_x $read_y [list A $index]]
+set read_five_west [gate mux read_five_west $read_west_x $read_west_y [list A0 0 A1 $index_west S $read_accept]]
+
 # read data and responses
 # a read of 0x014 used to answer DECERR with zero data, and CONFIG's bit 16
 # used to read 0, so each changed register's next state is its old one unless
-# the new decode selects it. These muxes are taken after the inputs' and
-# before the rest of the register file's, next to their registers and the
-# tightest first, since the old next-state logic reaches them from far east;
-# their selects join the decode below
-set read_muxes {}
-foreach entry $read_registers {
-  set register [lindex $entry 0]
-  regexp {^(\w+)\[(\d+)\]$} $register -> bus bit
-  set name [dict get {axil_rdata read_data axil_rresp axil_rresp} $bus]_$bit
-  set data [pin "u_csr.$register\$_DFFE_PN0P_/D"]
-  lassign [centre [$data getInst]] x y
-  set output [gate mux $name $x $y [list A0 [$data getNet]]]
-  move $data $output
-  dict set read_muxes $name $output
+# the new decode selects it.
+# Bits 7:0 take it through their scan input, which keeps their data paths as
+# they are: their scan enable becomes scan_en or read_five, and each bit's
+# scan input is OUTPUT_DISABLE's bit, whose flip-flop joins the lite_clk chain
+# just ahead of the read data's register; in shift mode the chain is as
+# before with the new bit in it
+set scan_enable [[lindex $read_west 0] findITerm SCE]
+set scan_net [$scan_enable getNet]
+set read_enable [gate_on [dict get $reserved read_scan_enable] read_scan_enable [list A1 $read_five_west S $read_five_west]]
+foreach register $read_west {
+  move [$register findITerm SCE] $read_enable
 }
-proc mux_pin {name pin} {
-  return [[[[dict get $::read_muxes $name] getFirstOutput] getInst] findITerm $pin]
+attach [[dict get $reserved read_scan_enable] findITerm A0] $scan_net
+for {set bit 0} {$bit < 8} {incr bit} {
+  set register [lindex $read_west $bit]
+  set flop [lindex $flops $bit]
+  set next [$register findITerm SCD]
+  set previous [$next getNet]
+  move $next [dict get $starts $bit]
+  attach [$flop findITerm SCD] $previous
+}
+
+# CONFIG's bit 16 is its old next state or'ed with the CONFIG read, which
+# needs no constant 1, and the responses take OKAY for index 5, on muxes at
+# their data pins
+set data [pin {u_csr.axil_rdata[16]$_DFFE_PN0P_/D}]
+move $data [gate_on [dict get $reserved read_data_16] read_data_16 [list A0 [$data getNet] A1 $read_config S $read_config]]
+for {set bit 0} {$bit < 2} {incr bit} {
+  set data [pin "u_csr.axil_rresp\[$bit\]\$_DFFE_PN0P_/D"]
+  move $data [gate mux axil_rresp_$bit {*}[centre [$data getInst]] [list A0 [$data getNet] S $read_five_east]]
 }
 
 # each bit holds unless written, through a mux whose select joins the write
@@ -582,67 +688,44 @@ set high [gate mux address_five_high $csr_x $csr_y [list A0 0 A1 $index S [net _
 set address_five [gate mux address_five $csr_x $csr_y [list A0 0 A1 $high S [net _106023_]]]
 foreach {name decode} {not_mapped _106035_ core_side _106025_} {
   set pins [lmap iterm [[net $decode] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set output [gate mux write_$name $csr_x $csr_y [list A0 [net $decode] A1 0 S $address_five]]
+  set output [gate_on [dict get $reserved write_$name] write_$name [list A0 [net $decode] A1 0 S $address_five]]
   foreach iterm $pins {
     move $iterm $output
   }
 }
 
-# read decode: index 5 and CONFIG, at the accepting edge
-# the decode of the read address stands far east, beside the read data's
-# logic, on single-drive gates, so a buffer next to each gate takes the new
-# loads
-set high [gate buffer read_high {*}[centre [[[net _113900_] getFirstOutput] getInst]] [list A [net _113900_]]]
-set zero [gate buffer read_zero {*}[centre [[[net _113904_] getFirstOutput] getInst]] [list A [net _113904_]]]
-lassign [dict get $gate_places read_high] x y
-set pair [gate mux read_index_pair $x $y [list A0 0 A1 $high S [net net45126]]]
-set index [gate mux read_index_five $x $y [list A0 0 A1 $pair S [pin_net {u_csr.read_address[4]$_DFF_P_/Q}]]]
-set read_five [gate mux read_five $csr_x $csr_y [list A0 0 A1 $index S $read_accept]]
-set read_config [gate mux read_config $csr_x $csr_y [list A0 0 A1 $zero S $read_accept]]
-
-# read_five would drive ten selects over the register file, so two buffers
-# beside the registers take five each
-set read_five_near [gate buffer read_five_near $csr_x $csr_y [list A $read_five]]
-set read_five_far [gate buffer read_five_far $csr_x $csr_y [list A $read_five]]
-for {set bit 0} {$bit < 8} {incr bit} {
-  attach [mux_pin read_data_$bit A1] [dict get $starts $bit]
-  attach [mux_pin read_data_$bit S] [expr {$bit < 5 ? $read_five_near : $read_five_far}]
-}
-for {set bit 0} {$bit < 2} {incr bit} {
-  attach [mux_pin axil_rresp_$bit S] $read_five_far
-}
-# CONFIG's bit 16 is its old next state or'ed with the CONFIG read, which
-# needs no constant 1
-attach [mux_pin read_data_16 A1] $read_config
-attach [mux_pin read_data_16 S] $read_config
-
-# the hold muxes take the write enable now that it exists
-foreach data $hold_muxes {
-  attach [[[$data getFirstOutput] getInst] findITerm S] $strobe
+# the hold muxes take the write enable now that it exists, over a buffer for
+# those south of the register file and one for those north of it
+foreach side {south north} {
+  set muxes [lmap data $hold_muxes {
+    set mux [[$data getFirstOutput] getInst]
+    expr {([lindex [centre $mux] 1] < $csr_y) == ($side eq "south") ? $mux : [continue]}
+  }]
+  if {$muxes eq {}} {
+    continue
+  }
+  set ys [lmap mux $muxes {lindex [centre $mux] 1}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set enable [gate buffer output_disable_write_$side [lindex [centre [lindex $muxes 0]] 0] $y [list A $strobe]]
+  foreach mux $muxes {
+    attach [$mux findITerm S] $enable
+  }
 }
 
-# clock, reset and scan of the new bits
+# clock, reset and scan enable of the new bits
 # each bit takes the nearest lite_clk leaf that has fewer than eight sinks;
 # reset and scan enable come through a buffer each from nets of the register
-# file, and the bits join the lite_clk chain between state[5] and state[2]
+# file
 set leaves [leaf_nets *lite_clk* {}]
 foreach flop $flops {
   clock_from_leaf $flop leaves {} 450
 }
 set reset [gate buffer output_disable_reset $csr_x $csr_y [list A [pin_net {u_csr.state[1]$_DFF_PN0_/RESET_B}]]]
 set scan_enable [gate buffer output_disable_scan $csr_x $csr_y [list A [pin_net {u_csr.state[1]$_DFF_PN0_/SCE}]]]
-set previous [pin_net {u_csr.state[5]$_DFF_PN0_/Q}]
-set next [pin {u_csr.state[2]$_DFF_PN0_/SCD}]
-if {[$next getNet] ne $previous} {
-  error "eco: state\[2\] does not follow state\[5\] on the scan chain"
-}
-foreach flop $flops start [dict values $starts] {
+foreach flop $flops {
   attach [$flop findITerm RESET_B] $reset
   attach [$flop findITerm SCE] $scan_enable
-  attach [$flop findITerm SCD] $previous
-  set previous $start
 }
-move $next $previous
 
 puts "eco: [dict size $used] spares used, [dict size $changed_nets] nets changed"
 
@@ -662,7 +745,29 @@ utl::redirectFileBegin $report_dir/eco_global_route.txt
 report_checks -path_delay max -through [get_nets eco_*] -group_path_count 10 -format end -digits 3
 report_checks -path_delay max -through [get_nets eco_*] -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -through [get_nets eco_*] -group_path_count 10 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+for {set input 0} {$input < 8} {incr input} {
+  report_checks -path_delay max -to [get_pins "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_/D"] \
+    -fields {fanout capacitance slew} -digits 3
+}
 utl::redirectFileEnd
+
+# the port registers' clock window on the same estimates, with the inputs'
+# beat_enable registers in it
+set arrivals {}
+foreach name [dict keys $avoid] {
+  set clock [[$block findInst $name] findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![string match *lite_clk* [[$clock getNet] getName]]} {
+    lappend arrivals [mid_arrival $name]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set inputs {}
+for {set input 0} {$input < 8} {incr input} {
+  lappend inputs [format %.3f [mid_arrival [escaped "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]]]
+}
+puts [format "eco: global route clk port registers from %.3f to %.3f ns, beat_enable of inputs 0 to 7 at %s" \
+  [lindex $arrivals 0] [lindex $arrivals end] $inputs]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts [format "eco: global route %s setup WNS %.3f hold WNS %.3f" $corner \
