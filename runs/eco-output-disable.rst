@@ -286,9 +286,96 @@ revision field at 0, 0x014 answering SLVERR in a core reset, the drop not counte
 on ``tdest[1:0]`` alone, the register reaching the inputs at PORT_ENABLE's delay, a dropped
 first beat taking a token) each failed the bench.
 
-These misses stand in ``signoff/pending`` with their figures. Still to do on the stage: the two
-loads and the slew above, the skew (a later net for input 3's
-``beat_enable``, or one nearer the median with a longer reach), and the ``tdest`` paths of
-inputs 0 and 1. Then release 1.3: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone, and
-the release runs of both configurations.
+These misses stood in ``signoff/pending`` with their figures until the thirteenth form.
+
+Causes of the twelfth run's misses
+==================================
+
+A session of the timer on the twelfth run's final database, with sign-off's extraction of it,
+gave the causes:
+
+- The read data's bits 0 to 7 sit at the west end (x = 48 to 89 um), where the control column's
+  groups are 140 um apart and hold one spare of each kind. The mux of ``axil_rdata[2]`` was the
+  fourth taken and stood 241 um away, so the ``o21ai_1`` at the end of the old path drove
+  66 fF out to it and the mux drove 65 fF back (0.86 and 0.69 ns)::
+
+     1    0.066    0.793    0.860   16.464 v _193323_/Y (sg13g2_o21ai_1)
+     1    0.065    0.357    0.691   17.167 v spare_column_0_2_mux/X (sg13g2_mux2_1)
+                                    -0.096   slack (VIOLATED)
+
+- ``read_five_far``, a ``buf_1`` at x = 60 um, drove the selects of muxes from x = 54 to
+  x = 1,014 um (378 fF). The read decode took bits 3:2 from ``net45126``, whose driver stands at
+  x = 1,915 um (0.32 pF on a ``buf_1``).
+- The write decode's ``write_core_side`` mux was taken at (454, 73) um, 600 um from the
+  ``nand4_1`` whose net it takes over (2.84 ns of slew).
+- Branch buffers were chosen as the largest of the five nearest, which put a ``buf_1`` 400 um
+  off the line (343 fF).
+- The own port-register check takes each register's arrival midway between the early and the
+  late one; the stage took the late one over a set that also held ``lite_clk`` registers behind
+  release 1.2's ``buf_2`` clock nets, whose names do not say ``lite_clk``. It therefore saw a
+  window of 3.796 to 4.045 ns where the check sees 3.616 to 3.762 ns, and input 3's moved
+  ``beat_enable``, chosen near the first window's median over 400 um of clock wire, came out
+  the latest port register.
+
+Thirteenth form
+===============
+
+- The read data of bits 7:0 takes OUTPUT_DISABLE through the registers' scan inputs: the eight
+  registers' scan enable becomes ``scan_en`` or the read of index 5 (one mux, A0 the read, A1
+  and S the old scan enable, so that it reads 1 in shift mode even while the decode is still
+  unknown to a four-state simulation), and each bit's scan input is its OUTPUT_DISABLE bit, whose
+  flip-flop joins the ``lite_clk`` chain just ahead of that register. In functional mode the
+  register loads the bit when the read of index 5 is accepted and its old next state otherwise;
+  in shift mode the chain shifts as before with the new bit in it. Their data paths stay as they
+  were. CONFIG bit 16 and the two response bits keep a mux at the data pin.
+- The read decode is built beside the read address registers (``read_address[3:2] == 1`` from
+  the registers, ``[4]``, and ``_113900_`` over a buffer), and goes west over one buffer.
+- Spares that must stand beside a given cell are taken first: the write decode's two muxes and
+  the read decode's two buffers beside the single-drive gates whose nets they take over, the
+  scan-enable mux beside the eight read data registers, CONFIG bit 16's mux, and the two
+  buffers nearest each ``beat_enable``.
+- A buffer is the largest size within 100 um of the nearest free one.
+- Each input's muxes stand on the way from its ``tdest`` pins to ``beat_enable`` (the last one
+  beside the register, the first level 45% of the way to the pins), and take the ``tdest``
+  bits after the port's own input buffer, a ``buf_2`` behind the delay cell.
+- ``beat_enable`` keeps its leaf. The stage reads the port registers' window as the own check
+  does, then puts a spare buffer ahead of the register's clock pin and reads the arrival again,
+  once or twice, until it lies 15 ps inside the bounds of 150 ps of spread.
+- The hold muxes' write enable goes over two buffers; each copy's branch buffers stand beside
+  its flip-flops.
+
+The runs of this form to global route (4 to 6 minutes each on 8 threads, beside other runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - run
+     - change
+     - global route
+   * - 13
+     - the form above, muxes of each input all near ``beat_enable``, one buffer on each
+       ``beat_enable`` clock below the first window
+     - setup -0.124 ns at input 1's ``beat_enable`` (ahead of detailed routing reads about
+       0.1 ns worse than the extraction on the twelfth run); 0.34 pF on the write enable mux
+       that drove the eight hold muxes
+   * - 14
+     - muxes on the way to the pins; write enable over two buffers
+     - setup +0.226 ns; 0.31 pF on a copy flip-flop that drove its branch buffers at the copy's
+       middle
+   * - 15
+     - branch buffers beside the copy flip-flops; window as the own check reads it (3.616 to
+       3.762 ns over 942 registers); buffers added one at a time
+     - setup +0.289 ns; 2.62 ns of slew on ``_192274_``, whose buffer was taken 615 um away,
+       and clock buffers taken up to 377 um from their registers
+   * - 16
+     - the read decode's buffers and two clock buffers for each input taken first
+     - no slew, load or fanout miss; ``beat_enable`` +0.144 to +0.647 ns; clock arrivals of the
+       eight ``beat_enable`` registers 3.636 to 3.692 ns against 3.627 to 3.751 ns (with the
+       new nets' pins only)
+
+Run 16's worst setup path, -0.049 ns into ``spare_column_5_8_flop`` (the east copy), is timed
+at global route with a capture clock of 1.722 ns, where the release's extraction gives that
+leaf 2.883 ns: the global route's estimate of the clock nets, not a miss. Its form is the one
+committed, and its routed result is that of the record clone (below).
 

@@ -632,14 +632,18 @@ set read_five_west [gate mux read_five_west $read_west_x $read_west_y [list A0 0
 # they are: their scan enable becomes scan_en or read_five, and each bit's
 # scan input is OUTPUT_DISABLE's bit, whose flip-flop joins the lite_clk chain
 # just ahead of the read data's register; in shift mode the chain is as
-# before with the new bit in it
+# before with the new bit in it. The mux takes the old scan enable as its
+# select and its A1, so that in shift mode its output is 1 whatever the read
+# decode holds, unknown states included
 set scan_enable [[lindex $read_west 0] findITerm SCE]
 set scan_net [$scan_enable getNet]
-set read_enable [gate_on [dict get $reserved read_scan_enable] read_scan_enable [list A1 $read_five_west S $read_five_west]]
+set read_enable [gate_on [dict get $reserved read_scan_enable] read_scan_enable [list A0 $read_five_west]]
 foreach register $read_west {
   move [$register findITerm SCE] $read_enable
 }
-attach [[dict get $reserved read_scan_enable] findITerm A0] $scan_net
+foreach pin {A1 S} {
+  attach [[dict get $reserved read_scan_enable] findITerm $pin] $scan_net
+}
 for {set bit 0} {$bit < 8} {incr bit} {
   set register [lindex $read_west $bit]
   set flop [lindex $flops $bit]
