@@ -227,23 +227,21 @@ foreach {name decode} {read_high _113900_ read_zero _113904_} {
   dict set reserved $name [take_spare buffer {*}[centre [[[net $decode] getFirstOutput] getInst]]]
 }
 
-# the clock buffers that may delay each input's beat_enable register, the two
-# nearest it; one that stays unused goes back to the spares
+# the clock buffer that may delay each input's beat_enable register, the
+# nearest one of any size; one that stays unused goes back to the spares
 for {set input 0} {$input < 8} {incr input} {
   lassign [centre [instance "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]] x y
-  foreach count {0 1} {
-    set best {}
-    foreach entry [dict get $spares buffer] {
-      lassign $entry inst group sx sy
-      if {![dict exists $used [$inst getName]]} {
-        lappend best [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
-      }
+  set best {}
+  foreach entry [dict get $spares buffer] {
+    lassign $entry inst group sx sy
+    if {![dict exists $used [$inst getName]]} {
+      lappend best [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
     }
-    set inst [lindex [lsort -real -index 0 $best] 0 1]
-    dict set used [$inst getName] buffer
-    $inst setDoNotTouch 0
-    dict set reserved input_${input}_clock_$count $inst
   }
+  set inst [lindex [lsort -real -index 0 $best] 0 1]
+  dict set used [$inst getName] buffer
+  $inst setDoNotTouch 0
+  dict set reserved input_${input}_clock $inst
 }
 
 # the clock arrival at a register as the own port-register check takes it:
@@ -334,33 +332,38 @@ proc select_input {input bus} {
   # and its clock must arrive where the port registers' spread stays within
   # 150 ps: no earlier than the latest less 150 ps and no later than the
   # earliest plus 150 ps, 15 ps inside each. One that arrives before that
-  # takes spare buffers beside it ahead of its clock pin, one at a time, on
-  # its own leaf, which keeps the leaf's sink count; each arrival is read with
-  # the release's extraction and the new nets' pins
+  # takes its spare buffer ahead of its clock pin, on its own leaf, which
+  # keeps the leaf's sink count. The arrival is read with the release's
+  # extraction and, on the buffer's new net, 0.25 fF for each um between the
+  # buffer and the register, as routed wires of Metal2 and Metal3 read at the
+  # slow corner
   set name [$register getName]
   set low [expr {[lindex $::port_window 1] - 0.150 + 0.015}]
   set high [expr {[lindex $::port_window 0] + 0.150 - 0.015}]
   set arrival [mid_arrival $name]
-  set clock_pin [$register findITerm CLK]
   set arrivals [format %.3f $arrival]
-  for {set count 0} {$arrival < $low && $count < 2} {incr count} {
+  set buffer [dict get $::reserved input_${input}_clock]
+  if {$arrival < $low} {
+    set clock_pin [$register findITerm CLK]
     set source [$clock_pin getNet]
-    set delayed [gate_on [dict get $::reserved input_${input}_clock_$count] input_${input}_clock_$count {}]
+    set delayed [gate_on $buffer input_${input}_clock {}]
     $delayed setSigType CLOCK
     move $clock_pin $delayed
-    attach [[[$delayed getFirstOutput] getInst] findITerm A] $source
+    attach [$buffer findITerm A] $source
+    lassign [centre $buffer] buffer_x buffer_y
+    set wire [expr {0.25e-3 * (abs($buffer_x - $enable_x) + abs($buffer_y - $enable_y))}]
+    set_load $wire [get_nets [$delayed getName]]
     set arrival [mid_arrival $name]
+    set_load 0 [get_nets [$delayed getName]]
     lappend arrivals [format %.3f $arrival]
+  } else {
+    dict unset ::used [$buffer getName]
+    $buffer setDoNotTouch 1
   }
-  for {set spare $count} {$spare < 2} {incr spare} {
-    set inst [dict get $::reserved input_${input}_clock_$spare]
-    dict unset ::used [$inst getName]
-    $inst setDoNotTouch 1
-  }
-  puts [format "eco: input %d's beat_enable clock arrives at %s ns with %d buffers, against %.3f to %.3f ns" \
-    $input [join $arrivals " then "] $count $low $high]
+  puts [format "eco: input %d's beat_enable clock arrives at %s ns, against %.3f to %.3f ns" \
+    $input [join $arrivals " then "] $low $high]
   if {$arrival < $low || $arrival > $high} {
-    puts "eco: input $input's beat_enable stays outside the port registers' window"
+    error "eco: input $input's beat_enable clock stays outside the port registers' window"
   }
 }
 
@@ -753,6 +756,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 for {set input 0} {$input < 8} {incr input} {
   report_checks -path_delay max -to [get_pins "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_/D"] \
     -fields {fanout capacitance slew} -digits 3
+  report_checks -path_delay max -from [get_pins "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_/CLK"] \
+    -format end -digits 3
 }
 utl::redirectFileEnd
 
