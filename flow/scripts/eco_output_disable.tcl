@@ -227,21 +227,27 @@ foreach {name decode} {read_high _113900_ read_zero _113904_} {
   dict set reserved $name [take_spare buffer {*}[centre [[[net $decode] getFirstOutput] getInst]]]
 }
 
-# the clock buffer that may delay each input's beat_enable register, the
-# nearest one of any size; one that stays unused goes back to the spares
+# the clock buffers that may delay each input's beat_enable register, the
+# four nearest within 200 um of any size; those that stay unused go back to
+# the spares
 for {set input 0} {$input < 8} {incr input} {
   lassign [centre [instance "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]] x y
   set best {}
   foreach entry [dict get $spares buffer] {
     lassign $entry inst group sx sy
-    if {![dict exists $used [$inst getName]]} {
-      lappend best [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {![dict exists $used [$inst getName]] && $distance < 200} {
+      lappend best [list $distance $inst]
     }
   }
-  set inst [lindex [lsort -real -index 0 $best] 0 1]
-  dict set used [$inst getName] buffer
-  $inst setDoNotTouch 0
-  dict set reserved input_${input}_clock $inst
+  set candidates {}
+  foreach entry [lrange [lsort -real -index 0 $best] 0 3] {
+    set inst [lindex $entry 1]
+    dict set used [$inst getName] buffer
+    $inst setDoNotTouch 0
+    lappend candidates $inst
+  }
+  dict set reserved input_${input}_clock $candidates
 }
 
 # the clock arrival at a register as the own port-register check takes it:
@@ -332,36 +338,67 @@ proc select_input {input bus} {
   # and its clock must arrive where the port registers' spread stays within
   # 150 ps: no earlier than the latest less 150 ps and no later than the
   # earliest plus 150 ps, 15 ps inside each. One that arrives before that
-  # takes its spare buffer ahead of its clock pin, on its own leaf, which
-  # keeps the leaf's sink count. The arrival is read with the release's
-  # extraction and, on the buffer's new net, 0.25 fF for each um between the
-  # buffer and the register, as routed wires of Metal2 and Metal3 read at the
-  # slow corner
+  # takes a spare buffer ahead of its clock pin, on its own leaf, which keeps
+  # the leaf's sink count. Each candidate is tried in turn and taken out
+  # again, and the one whose arrival lies nearest 40% of the way into the
+  # window is kept; a later clock shortens the paths that start at the
+  # register. Arrivals are read with the release's extraction and, on the
+  # buffer's new net, 0.25 fF for each um between the buffer and the
+  # register, as routed wires of Metal2 and Metal3 read at the slow corner
   set name [$register getName]
   set low [expr {[lindex $::port_window 1] - 0.150 + 0.015}]
   set high [expr {[lindex $::port_window 0] + 0.150 - 0.015}]
+  set target [expr {$low + 0.4 * ($high - $low)}]
   set arrival [mid_arrival $name]
   set arrivals [format %.3f $arrival]
-  set buffer [dict get $::reserved input_${input}_clock]
+  set clock_pin [$register findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set chosen {}
   if {$arrival < $low} {
-    set clock_pin [$register findITerm CLK]
-    set source [$clock_pin getNet]
-    set delayed [gate_on $buffer input_${input}_clock {}]
-    $delayed setSigType CLOCK
-    move $clock_pin $delayed
-    attach [$buffer findITerm A] $source
-    lassign [centre $buffer] buffer_x buffer_y
-    set wire [expr {0.25e-3 * (abs($buffer_x - $enable_x) + abs($buffer_y - $enable_y))}]
-    set_load $wire [get_nets [$delayed getName]]
-    set arrival [mid_arrival $name]
-    set_load 0 [get_nets [$delayed getName]]
-    lappend arrivals [format %.3f $arrival]
-  } else {
-    dict unset ::used [$buffer getName]
-    $buffer setDoNotTouch 1
+    set tried {}
+    foreach buffer [dict get $::reserved input_${input}_clock] {
+      set input_pin [$buffer findITerm A]
+      set output_pin [$buffer findITerm X]
+      set tie [$input_pin getNet]
+      set trial [odb::dbNet_create $::block eco_clock_trial]
+      $output_pin connect $trial
+      $clock_pin disconnect
+      $clock_pin connect $trial
+      $input_pin disconnect
+      $input_pin connect $leaf
+      lassign [centre $buffer] buffer_x buffer_y
+      set_load [expr {0.25e-3 * (abs($buffer_x - $enable_x) + abs($buffer_y - $enable_y))}] [get_nets eco_clock_trial]
+      set trial_arrival [mid_arrival $name]
+      set_load 0 [get_nets eco_clock_trial]
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      $input_pin disconnect
+      if {$tie ne "NULL"} {
+        $input_pin connect $tie
+      }
+      $output_pin disconnect
+      odb::dbNet_destroy $trial
+      lappend arrivals "[format %.3f $trial_arrival] ([[$buffer getMaster] getName])"
+      if {$trial_arrival >= $low && $trial_arrival <= $high} {
+        lappend tried [list [expr {abs($trial_arrival - $target)}] $buffer $trial_arrival]
+      }
+    }
+    if {$tried ne {}} {
+      lassign [lindex [lsort -real -index 0 $tried] 0] cost chosen arrival
+      set delayed [gate_on $chosen input_${input}_clock {}]
+      $delayed setSigType CLOCK
+      move $clock_pin $delayed
+      attach [$chosen findITerm A] $leaf
+    }
   }
-  puts [format "eco: input %d's beat_enable clock arrives at %s ns, against %.3f to %.3f ns" \
-    $input [join $arrivals " then "] $low $high]
+  foreach buffer [dict get $::reserved input_${input}_clock] {
+    if {$buffer ne $chosen} {
+      dict unset ::used [$buffer getName]
+      $buffer setDoNotTouch 1
+    }
+  }
+  puts [format "eco: input %d's beat_enable clock arrives at %s ns, tried %s, took %s, against %.3f to %.3f ns" \
+    $input [format %.3f $arrival] [join $arrivals ", "] [expr {$chosen eq {} ? "none" : [$chosen getName]}] $low $high]
   if {$arrival < $low || $arrival > $high} {
     error "eco: input $input's beat_enable clock stays outside the port registers' window"
   }
