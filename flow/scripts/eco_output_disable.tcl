@@ -355,41 +355,38 @@ proc select_input {input bus} {
   set leaf [$clock_pin getNet]
   set chosen {}
   if {$arrival < $low} {
+    set delayed [odb::dbNet_create $::block eco_input_${input}_clock]
+    $delayed setSigType CLOCK
+    move $clock_pin $delayed
     set tried {}
     foreach buffer [dict get $::reserved input_${input}_clock] {
       set input_pin [$buffer findITerm A]
       set output_pin [$buffer findITerm X]
       set tie [$input_pin getNet]
-      set trial [odb::dbNet_create $::block eco_clock_trial]
-      $output_pin connect $trial
-      $clock_pin disconnect
-      $clock_pin connect $trial
+      $output_pin connect $delayed
       $input_pin disconnect
       $input_pin connect $leaf
       lassign [centre $buffer] buffer_x buffer_y
-      set_load [expr {0.25e-3 * (abs($buffer_x - $enable_x) + abs($buffer_y - $enable_y))}] [get_nets eco_clock_trial]
+      set_load [expr {0.25e-3 * (abs($buffer_x - $enable_x) + abs($buffer_y - $enable_y))}] [get_nets [$delayed getName]]
       set trial_arrival [mid_arrival $name]
-      set_load 0 [get_nets eco_clock_trial]
-      $clock_pin disconnect
-      $clock_pin connect $leaf
       $input_pin disconnect
       if {$tie ne "NULL"} {
         $input_pin connect $tie
       }
       $output_pin disconnect
-      odb::dbNet_destroy $trial
       lappend arrivals "[format %.3f $trial_arrival] ([[$buffer getMaster] getName])"
       if {$trial_arrival >= $low && $trial_arrival <= $high} {
         lappend tried [list [expr {abs($trial_arrival - $target)}] $buffer $trial_arrival]
       }
     }
-    if {$tried ne {}} {
-      lassign [lindex [lsort -real -index 0 $tried] 0] cost chosen arrival
-      set delayed [gate_on $chosen input_${input}_clock {}]
-      $delayed setSigType CLOCK
-      move $clock_pin $delayed
-      attach [$chosen findITerm A] $leaf
+    set_load 0 [get_nets [$delayed getName]]
+    if {$tried eq {}} {
+      error "eco: input $input's beat_enable clock stays outside the port registers' window: [join $arrivals {, }]"
     }
+    lassign [lindex [lsort -real -index 0 $tried] 0] cost chosen arrival
+    [$chosen findITerm X] connect $delayed
+    attach [$chosen findITerm A] $leaf
+    dict set ::gate_places input_${input}_clock [centre $chosen]
   }
   foreach buffer [dict get $::reserved input_${input}_clock] {
     if {$buffer ne $chosen} {
