@@ -13,8 +13,8 @@ gds = "build/output_disable/flow/6_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
-except = ["spare_*_flop", "g_input*.u_ingress.beat_enable*", "spare_column_0_5_buffer", "spare_column_1_2_buffer", "spare_column_2_6_buffer", "spare_column_3_4_buffer", "spare_column_4_4_buffer", "spare_column_5_4_buffer", "spare_column_6_2_buffer", "spare_column_7_4_buffer"]
-reason = "the OUTPUT_DISABLE bits and their two copies in the clk domain are spare flip-flops, which join the lite_clk and clk trees at leaves that had room; each input's beat_enable register now follows the tdest pins, which makes it a port register, and its clock arrived before the port registers' window, so the spare buffer nearest it (the eight buffers listed) now stands between its leaf and its clock pin, which keeps the skew at the port registers within its bound"
+except = ["spare_*_flop", "g_input*.u_ingress.beat_enable*", "spare_column_0_5_buffer", "spare_column_1_2_buffer", "spare_column_2_4_buffer", "spare_column_3_6_buffer", "spare_column_4_4_buffer", "spare_column_5_2_buffer", "spare_column_6_0_buffer", "spare_column_7_2_buffer"]
+reason = "the OUTPUT_DISABLE bits and their two copies in the clk domain are spare flip-flops, which join the lite_clk and clk trees at leaves that had room; each input's beat_enable register now follows the tdest pins, which makes it a port register, and its clock arrived before the port registers' window, so one of the four spare buffers nearest it (the eight buffers listed) now stands between its leaf and its clock pin, which keeps the skew at the port registers within its bound"
 
 [[goal]]
 figure = "cells_added"
