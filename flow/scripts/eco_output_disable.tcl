@@ -167,6 +167,30 @@ proc gate_on {inst name inputs} {
   return $net
 }
 
+# pins spread over a stretch take a net in two halves, each from a buffer at
+# its middle, so that no net reaches the fanout limit of 8 and a diode can
+# still join it
+proc drive_in_halves {name source pins} {
+  set xs [lmap pin $pins {lindex [centre [$pin getInst]] 0}]
+  set ys [lmap pin $pins {lindex [centre [$pin getInst]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [centre [$pin getInst]] $axis]}]]
+  set middle [expr {([llength $sorted] + 1) / 2}]
+  foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] side {0 1} {
+    if {$half eq {}} {
+      continue
+    }
+    set hx [lmap entry $half {lindex [centre [[lindex $entry 0] getInst]] 0}]
+    set hy [lmap entry $half {lindex [centre [[lindex $entry 0] getInst]] 1}]
+    set net [gate buffer ${name}_$side [expr {([tcl::mathfunc::min {*}$hx] + [tcl::mathfunc::max {*}$hx]) / 2.0}] \
+      [expr {([tcl::mathfunc::min {*}$hy] + [tcl::mathfunc::max {*}$hy]) / 2.0}] [list A $source]]
+    foreach entry $half {
+      attach [lindex $entry 0] $net
+    }
+  }
+}
+
 # an existing pin moves to a new net
 proc move {iterm net} {
   touch [$iterm getNet]
@@ -590,9 +614,8 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
   # core reset and scan
   # each bit takes the nearest net of the core's reset tree that has room, so
   # that the reset's recovery time holds as at the input registers; scan enable
-  # comes through a buffer from the middle input register's net, and the bits
-  # join that register's chain just ahead of it
-  set scan_enable [gate buffer output_disable_${copy}_scan $copy_x $copy_y [list A [[$anchor findITerm SCE] getNet]]]
+  # comes through two buffers from the middle input register's net, and the
+  # bits join that register's chain just ahead of it
   set next [$anchor findITerm SCD]
   set previous [$next getNet]
   foreach flop $flops_here {
@@ -608,11 +631,12 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
     dict set reset_nets $name [lreplace [dict get $reset_nets $name] 0 0 [expr {[lindex [dict get $reset_nets $name] 0] + 1}]]
     attach [$flop findITerm RESET_B] [$block findNet $name]
     puts "eco: [$flop getName] reset from $name"
-    attach [$flop findITerm SCE] $scan_enable
     attach [$flop findITerm SCD] $previous
     set previous [[$flop findITerm Q] getNet]
   }
   move $next $previous
+  drive_in_halves output_disable_${copy}_scan [[$anchor findITerm SCE] getNet] \
+    [lmap flop $flops_here {$flop findITerm SCE}]
 
   # the copy feeds its inputs nearest first, in a branch each way from a
   # buffer beside each bit's flip-flop, with a buffer at each input that
@@ -755,18 +779,16 @@ foreach side {south north} {
 
 # clock, reset and scan enable of the new bits
 # each bit takes the nearest lite_clk leaf that has fewer than eight sinks;
-# reset and scan enable come through a buffer each from nets of the register
-# file
+# reset and scan enable come through two buffers each from nets of the
+# register file
 set leaves [leaf_nets *lite_clk* {}]
 foreach flop $flops {
   clock_from_leaf $flop leaves {} 450
 }
-set reset [gate buffer output_disable_reset $csr_x $csr_y [list A [pin_net {u_csr.state[1]$_DFF_PN0_/RESET_B}]]]
-set scan_enable [gate buffer output_disable_scan $csr_x $csr_y [list A [pin_net {u_csr.state[1]$_DFF_PN0_/SCE}]]]
-foreach flop $flops {
-  attach [$flop findITerm RESET_B] $reset
-  attach [$flop findITerm SCE] $scan_enable
-}
+drive_in_halves output_disable_reset [pin_net {u_csr.state[1]$_DFF_PN0_/RESET_B}] \
+  [lmap flop $flops {$flop findITerm RESET_B}]
+drive_in_halves output_disable_scan [pin_net {u_csr.state[1]$_DFF_PN0_/SCE}] \
+  [lmap flop $flops {$flop findITerm SCE}]
 
 puts "eco: [dict size $used] spares used, [dict size $changed_nets] nets changed"
 
@@ -856,6 +878,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
       error "eco: no pin $name of the antenna report"
+    }
+    if {[loads [$iterm getNet]] >= 8} {
+      puts "eco: [[$iterm getNet] getName] is at the fanout limit, so no diode joins it for $name"
+      continue
     }
     lassign [centre [$iterm getInst]] x y
     set diode [take_spare antenna $x $y]
