@@ -63,7 +63,8 @@ proc centre {inst} {
 # spare cells
 # a spare is taken by role from the groups nearest the point that the logic
 # needs it at; a buffer is the largest size among those within 100 um of the
-# nearest free one, so that a long net gets a strong driver without a detour
+# nearest free one, so that a long net gets a strong driver without a detour,
+# or within 250 um for the lines of OUTPUT_DISABLE, whose stretches are 500 um
 set spares {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_.*_\d+)_(flop|nand|mux|inverter|buffer|delay|antenna)$} [$inst getName] -> group role]} {
@@ -75,7 +76,7 @@ set changed_nets {}
 proc touch {net} {
   dict set ::changed_nets [$net getName] 1
 }
-proc take_spare {role x y} {
+proc take_spare {role x y {reach 100}} {
   set best {}
   foreach entry [dict get $::spares $role] {
     lassign $entry inst group sx sy
@@ -89,7 +90,7 @@ proc take_spare {role x y} {
   }
   set best [lsort -real -index 0 $best]
   if {$role eq "buffer"} {
-    set reach [expr {[lindex $best 0 0] + 100}]
+    set reach [expr {[lindex $best 0 0] + $reach}]
     set near [lmap entry $best {expr {[lindex $entry 0] <= $reach ? $entry : [continue]}}]
     set best [lsort -decreasing -integer -command {apply {{a b} {
       expr {[regexp -inline {\d+$} [[[lindex $a 1] getMaster] getName]] - [regexp -inline {\d+$} [[[lindex $b 1] getMaster] getName]]}
@@ -150,8 +151,8 @@ proc attach {iterm value} {
 
 # one gate on a spare: its inputs, and a new net on its output
 set gate_places {}
-proc gate {role name x y inputs} {
-  return [gate_on [take_spare $role $x $y] $name $inputs]
+proc gate {role name x y inputs {reach 100}} {
+  return [gate_on [take_spare $role $x $y $reach] $name $inputs]
 }
 proc gate_on {inst name inputs} {
   set role [dict get $::used [$inst getName]]
@@ -251,6 +252,16 @@ foreach {name decode} {read_high _113900_ read_zero _113904_} {
   dict set reserved $name [take_spare buffer {*}[centre [[[net $decode] getFirstOutput] getInst]]]
 }
 
+# the buffers that take each tdest pin to the muxes, the nearest free one of
+# any size to the pin
+for {set input 0} {$input < 8} {incr input} {
+  foreach bit {0 1 2} {
+    set box [[lindex [[$block findBTerm "in${input}_tdest\[$bit\]"] getBPins] 0] getBBox]
+    dict set reserved input_${input}_tdest_$bit [take_spare buffer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] 0]
+  }
+}
+
 # the clock buffers that may delay each input's beat_enable register, the
 # four nearest within 200 um of any size; those that stay unused go back to
 # the spares
@@ -317,9 +328,10 @@ proc enable_parity {net input} {
 }
 
 # the muxes of an input stand on the way from its tdest pins to its
-# beat_enable register, the last one nearest the register. The tdest bits come from the port's own input buffer, a buf_2 after
-# the pin's delay cell, which drives the way down to them; the delay cell then
-# drives that buffer alone
+# beat_enable register, the last one beside the register. Each tdest bit
+# reaches them from a spare buffer of its own beside the pin, beside the
+# pin's delay cell, since the delay cell and the port's input buffer after it
+# take 1 ns that the path into beat_enable does not have
 proc select_input {input bus} {
   set enable [pin "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_/D"]
   if {[enable_parity [$enable getNet] $input] != 0} {
@@ -330,21 +342,17 @@ proc select_input {input bus} {
   set dest {}
   foreach bit {0 1 2} {
     set net [[$::block findBTerm "in${input}_tdest\[$bit\]"] getNet]
-    foreach stage {delay input} pattern {{^sg13g2_(dlygate|buf_)} {^sg13g2_buf_}} {
-      set cells [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-      if {[llength $cells] != 1 || ![regexp $pattern [[[lindex $cells 0] getMaster] getName]]} {
-        error "eco: in${input}_tdest\[$bit\] does not reach a single $stage buffer"
-      }
-      set net [[[lindex $cells 0] findITerm X] getNet]
+    set cells [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $cells] != 1 || ![regexp {^sg13g2_dlygate} [[[lindex $cells 0] getMaster] getName]]} {
+      error "eco: in${input}_tdest\[$bit\] does not reach a single delay cell"
     }
-    lappend dest $net
+    lappend dest [gate_on [dict get $::reserved input_${input}_tdest_$bit] input_${input}_tdest_$bit [list A $net]]
   }
   set pin_box [[lindex [[$::block findBTerm "in${input}_tdest\[1\]"] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::dbu}]
   set places {}
-  foreach name {accepts disabled low high pair_0 pair_1 pair_2 pair_3} \
-      share {0 0.15 0.3 0.3 0.45 0.45 0.45 0.45} {
+  foreach name {accepts disabled low high pair_0 pair_1 pair_2 pair_3} share {0 0.15 0.3 0.3 0.45 0.45 0.45 0.45} {
     dict set places $name [take_spare mux [expr {$enable_x + $share * ($pin_x - $enable_x)}] \
       [expr {$enable_y + $share * ($pin_y - $enable_y)}]]
   }
@@ -364,18 +372,20 @@ proc select_input {input bus} {
   # earliest plus 150 ps, 15 ps inside each. One that arrives before that
   # takes a spare buffer ahead of its clock pin, on its own leaf, which keeps
   # the leaf's sink count. Each candidate is tried in turn and taken out
-  # again, and the one whose arrival lies nearest 40% of the way into the
-  # window is kept; a later clock shortens the paths that start at the
-  # register. Arrivals are read with the release's extraction and, on the
-  # buffer's new net, 0.25 fF for each um between the buffer and the
-  # register, as routed wires of Metal2 and Metal3 read at the slow corner
+  # again. A later clock shortens the paths that start at the register, so
+  # the one nearest the window's middle is kept where those paths keep
+  # 0.2 ns, and else the one that leaves them the most. Arrivals and slack
+  # are read with the release's extraction and, on the buffer's new net,
+  # 0.25 fF for each um between the buffer and the register, as routed wires
+  # of Metal2 and Metal3 read at the slow corner
   set name [$register getName]
   set low [expr {[lindex $::port_window 1] - 0.150 + 0.015}]
   set high [expr {[lindex $::port_window 0] + 0.150 - 0.015}]
-  set target [expr {$low + 0.4 * ($high - $low)}]
+  set middle [expr {($low + $high) / 2}]
   set arrival [mid_arrival $name]
   set arrivals [format %.3f $arrival]
   set clock_pin [$register findITerm CLK]
+  set clock_sta [sta::find_pin "$name/CLK"]
   set leaf [$clock_pin getNet]
   set chosen {}
   if {$arrival < $low} {
@@ -393,14 +403,16 @@ proc select_input {input bus} {
       lassign [centre $buffer] buffer_x buffer_y
       set_load [expr {0.25e-3 * (abs($buffer_x - $enable_x) + abs($buffer_y - $enable_y))}] [get_nets [$delayed getName]]
       set trial_arrival [mid_arrival $name]
+      set onward [get_property [lindex [find_timing_paths -from $clock_sta -path_delay max] 0] slack]
       $input_pin disconnect
       if {$tie ne "NULL"} {
         $input_pin connect $tie
       }
       $output_pin disconnect
-      lappend arrivals "[format %.3f $trial_arrival] ([[$buffer getMaster] getName])"
+      lappend arrivals [format "%.3f (%s, onward %.3f)" $trial_arrival [[$buffer getMaster] getName] $onward]
       if {$trial_arrival >= $low && $trial_arrival <= $high} {
-        lappend tried [list [expr {abs($trial_arrival - $target)}] $buffer $trial_arrival]
+        set cost [expr {$onward >= 0.2 ? abs($trial_arrival - $middle) : 10 - $onward}]
+        lappend tried [list $cost $buffer $trial_arrival]
       }
     }
     set_load 0 [get_nets [$delayed getName]]
@@ -422,6 +434,50 @@ proc select_input {input bus} {
     $input [format %.3f $arrival] [join $arrivals ", "] [expr {$chosen eq {} ? "none" : [$chosen getName]}] $low $high]
   if {$arrival < $low || $arrival > $high} {
     error "eco: input $input's beat_enable clock stays outside the port registers' window"
+  }
+
+  # where the paths from the register keep under 0.2 ns, the buffer or
+  # single-drive gate on the worst of them that drives the longest wire, over
+  # 300 um, hands that wire to a spare buffer beside it
+  set worst [lindex [find_timing_paths -from $clock_sta -path_delay max] 0]
+  set onward [get_property $worst slack]
+  if {$onward < 0.2} {
+    set best {}
+    foreach point [get_property $worst points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {![regexp {^sg13g2_(buf_[12]|nand2_1|o21ai_1|nor2_1|inv_1)$} [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [centre $driver] dx dy
+      set reach 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [centre [$load getInst]] lx ly
+          set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+        }
+      }
+      if {$reach > 300} {
+        lappend best [list $reach $iterm]
+      }
+    }
+    if {$best ne {}} {
+      lassign [lindex [lsort -real -decreasing -index 0 $best] 0] reach iterm
+      set net [$iterm getNet]
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      set relief [gate buffer input_${input}_onward {*}[centre [$iterm getInst]] {}]
+      foreach load $loads {
+        move $load $relief
+      }
+      attach [[[$relief getFirstOutput] getInst] findITerm A] $net
+      puts [format "eco: paths from input %d's beat_enable keep %.3f ns; %s's %.0f um wire now hangs on a spare buffer" \
+        $input $onward [[$iterm getInst] getName] $reach]
+    } else {
+      puts [format "eco: paths from input %d's beat_enable keep %.3f ns, with no wire over 300 um on a weak driver" $input $onward]
+    }
   }
 }
 
@@ -597,7 +653,7 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
     lassign [dict get $line $bit] net x
     while {abs($flop_x - $x) > 700} {
       set x [expr {$x + ($flop_x > $x ? 500 : -500)}]
-      set net [gate buffer output_disable_${bit}_line_[expr {int($x)}] $x $flop_y [list A $net]]
+      set net [gate buffer output_disable_${bit}_line_[expr {int($x)}] $x $flop_y [list A $net] 250]
     }
     lappend flops_here $flop
     attach [$flop findITerm D] $net
@@ -607,7 +663,7 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
     dict set copies $copy $bit $output
     puts "eco: output_disable_core\[$bit\] ($copy) on [$flop getName]"
     if {$copy eq "west"} {
-      dict set line $bit [list [gate buffer output_disable_${bit}_onward $flop_x $flop_y [list A $net]] $flop_x]
+      dict set line $bit [list [gate buffer output_disable_${bit}_onward $flop_x $flop_y [list A $net] 250] $flop_x]
     }
   }
 
@@ -639,8 +695,8 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
     [lmap flop $flops_here {$flop findITerm SCE}]
 
   # the copy feeds its inputs nearest first, in a branch each way from a
-  # buffer beside each bit's flip-flop, with a buffer at each input that
-  # drives the next stretch
+  # buffer halfway between each bit's flip-flop and the branch's first input,
+  # with a buffer at each input that drives the next stretch
   set west_inputs [lsort -integer -decreasing [lsearch -all -inline -not [lmap input $inputs {
     expr {[lindex [centre [instance "g_input\[$input\].u_ingress.beat_enable\$_DFF_PN0_"]] 0] < $copy_x ? $input : -1}
   }] -1]]
@@ -649,17 +705,22 @@ foreach {copy inputs} {west {0 1 2 3} east {4 5 6 7}} {
   }] -1]]
   foreach branch [list $west_inputs $east_inputs] side {west east} {
     set bus {}
+    if {$branch eq {}} {
+      continue
+    }
+    lassign [centre [instance "g_input\[[lindex $branch 0]\].u_ingress.beat_enable\$_DFF_PN0_"]] first_x first_y
     for {set bit 0} {$bit < 8} {incr bit} {
       set copy_q [dict get $copies $copy $bit]
-      dict set bus $bit [gate buffer output_disable_${bit}_${copy}_$side {*}[centre [[$copy_q getFirstOutput] getInst]] \
-        [list A $copy_q]]
+      lassign [centre [[$copy_q getFirstOutput] getInst]] qx qy
+      dict set bus $bit [gate buffer output_disable_${bit}_${copy}_$side [expr {($qx + $first_x) / 2.0}] \
+        [expr {($qy + $first_y) / 2.0}] [list A $copy_q] 250]
     }
     foreach input $branch {
       select_input $input $bus
       if {$input ne [lindex $branch end]} {
         for {set bit 0} {$bit < 8} {incr bit} {
           lassign [dict get $gate_places input_${input}_pair_[expr {$bit / 2}]] px py
-          dict set bus $bit [gate buffer output_disable_${bit}_input_$input $px $py [list A [dict get $bus $bit]]]
+          dict set bus $bit [gate buffer output_disable_${bit}_input_$input $px $py [list A [dict get $bus $bit]] 250]
         }
       }
     }
