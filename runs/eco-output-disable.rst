@@ -376,6 +376,82 @@ The runs of this form to global route (4 to 6 minutes each on 8 threads, beside 
 
 Run 16's worst setup path, -0.049 ns into ``spare_column_5_8_flop`` (the east copy), is timed
 at global route with a capture clock of 1.722 ns, where the release's extraction gives that
-leaf 2.883 ns: the global route's estimate of the clock nets, not a miss. Its form is the one
-committed, and its routed result is that of the record clone (below).
+leaf 2.883 ns: the global route's estimate of the clock nets, not a miss.
+
+A second review, of the clock and scan structure of this form (design review O20 to O22),
+found that the second clock buffer stood in another group, so that the clock went out and
+back past the register, and that the arrivals had been read with the new nets' pins alone. The
+routed attempts that followed ran in the record clone (``make eco-final``, 8 threads):
+
+- Each ``beat_enable`` took at most its nearest buffer, its arrival read with 0.25 fF for each
+  um of the new net. Input 5's nearest ``buf_2`` gave 3.607 ns against the bound of 3.627 ns,
+  and the stage stopped, as it now does outside the window.
+- Each register tried its four nearest buffers within 200 um, each taken out again, and kept
+  the one nearest 40% into the window. A net made and destroyed for each trial left its load
+  in the timer, which then read an infinite hold at global route; the trials now use the
+  register's final clock net.
+- The same form routed, then stopped in the third antenna round: a gate on the east copy's
+  scan-enable net needed a diode, and the net already had eight loads. The copies' scan enable
+  and the register file bits' reset and scan enable now reach their flip-flops in two halves,
+  and a violation on a net at the fanout limit is left to the checks.
+- That form routed clean (764 nets rerouted, no antenna left), and its final extraction read
+  setup -0.733 ns::
+
+     spare_column_6_5_flop/D (sg13g2_sdfrbpq_1)    9.056    9.788   -0.733 (VIOLATED)
+     spare_column_5_8_flop/D (sg13g2_sdfrbpq_1)    9.036    9.270   -0.233 (VIOLATED)
+     g_input[1].u_ingress.beat_enable$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   10.084   10.124   -0.040 (VIOLATED)
+     u_mbist_ctrl.bist_fail[7]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   10.054   10.055   -0.001 (VIOLATED)
+
+  The lines into the east copy had taken ``buf_1`` cells that drove up to 0.285 pF (1.538 ns),
+  since a buffer had become the largest within 100 um of the nearest. The ``tdest`` bits passed
+  the pin's delay cell (0.585 ns) and the port's input buffer (0.370 ns) before four mux
+  levels. Input 7's ``beat_enable`` starts the paths to the memory test's status, which had
+  +0.267 ns on release 1.2, and its clock now arrives later (design review O21).
+
+The form that followed (runs 17 to 19 to global route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - run
+     - change
+     - global route
+   * - 17
+     - lines of OUTPUT_DISABLE take the largest buffer within 250 um; the clock buffer nearest
+       the window's middle where the paths from the register keep 0.2 ns, else the one that
+       leaves them the most; on the worst such path the longest wire on a weak driver hangs
+       on a spare buffer (``place45093``'s 898 um at input 7); the clearing mux tried as a
+       ``nand2`` between two inverters
+     - setup -0.101 ns at input 2's ``beat_enable``; the inverters stood in other groups, and
+       the three cells took 0.544 ns against the mux's 0.516 ns
+   * - 18
+     - the clearing mux back; each ``tdest`` bit from a spare buffer of its own beside the pin,
+       beside the pin's delay cell
+     - setup +0.425 ns; 0.37 pF on a branch buffer of the west copy, a ``buf_1`` taken 300 um
+       off its flip-flop
+   * - 19
+     - branch buffers halfway between each copy flip-flop and its branch's first input
+     - setup +0.428 ns; no slew, load or fanout miss; hold of the ``beat_enable`` registers'
+       data pins +0.199 ns at the fast corner
+
+Run 19's form is the one committed, and its routed result is that of the record clone (below).
+
+Mutants in the change's logic
+=============================
+
+Sign-off's default draw places no mutant in the change's logic. Draws with seeds 4 and 5 on the
+patched RTL (``signoff run signoff/shadbush_voq_output_disable.toml --only mutants --seed N``,
+6 jobs) placed three there, and the bench caught each::
+
+   10,all,caught,"test=registers,seed=6","...rtl/shadbush_voq.sv:267: output_disable_core[7] stuck at 0"
+   107,control,caught,"test=registers,seed=6","...rtl/ingress_port.sv:54: 'output_disable[tdest]' stuck at 0
+       in '~output_disable[tdest]', in the logic of g_input[5].u_ingress.port_accepts"
+   3,all,caught,"test=enables,seed=5","...rtl/csr.sv:222: bit 2 of the value after
+       'output_disable <= write_data[7:0];' stuck at 1 in 'WRITE_ACCEPT: begin'"
+
+Over all modules those draws caught 20 and 25 of 30 (against the bar of 26), and 19 of 20 and
+16 of 20 in control logic (against 14); the survivors lie in the queue manager, the scheduler, the cell
+buffer, the memory test engine and the clock gates, as with seeds 2 and 3. That weakness of the
+bench stands; sign-off judges the default draw.
 
