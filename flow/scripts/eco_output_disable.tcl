@@ -168,10 +168,11 @@ proc gate_on {inst name inputs} {
   return $net
 }
 
-# pins spread over a stretch take a net in two halves, each from a buffer at
-# its middle, so that no net reaches the fanout limit of 8 and a diode can
-# still join it
+# pins spread over a stretch take a net in two halves, each from a buffer
+# beside the source net's driver, so that the source net stays short and no
+# net reaches the fanout limit of 8, where no diode could join it
 proc drive_in_halves {name source pins} {
+  lassign [centre [[$source getFirstOutput] getInst]] source_x source_y
   set xs [lmap pin $pins {lindex [centre [$pin getInst]] 0}]
   set ys [lmap pin $pins {lindex [centre [$pin getInst]] 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
@@ -182,10 +183,7 @@ proc drive_in_halves {name source pins} {
     if {$half eq {}} {
       continue
     }
-    set hx [lmap entry $half {lindex [centre [[lindex $entry 0] getInst]] 0}]
-    set hy [lmap entry $half {lindex [centre [[lindex $entry 0] getInst]] 1}]
-    set net [gate buffer ${name}_$side [expr {([tcl::mathfunc::min {*}$hx] + [tcl::mathfunc::max {*}$hx]) / 2.0}] \
-      [expr {([tcl::mathfunc::min {*}$hy] + [tcl::mathfunc::max {*}$hy]) / 2.0}] [list A $source]]
+    set net [gate buffer ${name}_$side $source_x $source_y [list A $source]]
     foreach entry $half {
       attach [lindex $entry 0] $net
     }
