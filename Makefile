@@ -25,7 +25,8 @@ COMMON = flow/scripts/common.tcl
 ECO = output_disable
 ECO_ROOT = build/$(ECO)
 ECO_SOURCE = $(ECO_ROOT)/source
-ECO_DIR = $(ECO_ROOT)/flow
+ECO_STAGE_DIR = $(ECO_ROOT)/flow
+ECO_DIR = $(ECO_ROOT)/final
 ECO_PATCH = eco/$(ECO).patch
 ECO_TREE = design.json rtl tb model doc tests constraints flow scripts signoff
 ECO_SYNTH = $(abspath $(ECO_ROOT))/orfs/results/ihp-sg13g2/shadbush_voq/base/1_synth.v
@@ -202,6 +203,7 @@ handoff: $(BUILD_DIR)/6_final.odb $(VIEWS) $(MODE_SDC) $(SIGNOFF_REPORT) $(ECO_V
 $(eval $(call stamp,eco_source,$(ECO_PATCH) $(shell git ls-files $(ECO_TREE) 2> /dev/null)))
 $(eval $(call stamp,eco_synth,,$(ECO_ROOT)/source.sha256))
 $(eval $(call stamp,eco_stage,$(COMMON) $(FLOW_SDC) flow/scripts/eco_$(ECO).tcl flow/scripts/stored_wires.tcl,$(BUILD_DIR)/6_final.odb))
+$(eval $(call stamp,eco_antenna,$(COMMON) $(FLOW_SDC) flow/scripts/eco_$(ECO)_antenna.tcl flow/scripts/stored_wires.tcl,$(ECO_STAGE_DIR)/5_eco.odb))
 $(eval $(call stamp,eco_final,$(COMMON) $(FLOW_SDC) flow/scripts/final.tcl,$(ECO_DIR)/5_eco.odb))
 
 .PHONY: eco-source eco-synth eco-$(subst _,-,$(ECO)) eco-final
@@ -235,10 +237,17 @@ $(ECO_SYNTH): $(STAMP_DIR)/eco_synth.sha256
 
 eco-$(subst _,-,$(ECO)): $(ECO_DIR)/5_eco.odb
 
-$(ECO_DIR)/5_eco.odb: $(STAMP_DIR)/eco_stage.sha256
-	@mkdir -p $(ECO_DIR) $(LOG_DIR)
-	FLOW_DIR=$(ECO_DIR) RELEASE_DB=$(BUILD_DIR)/6_final.odb \
+$(ECO_STAGE_DIR)/5_eco.odb: $(STAMP_DIR)/eco_stage.sha256
+	@mkdir -p $(ECO_STAGE_DIR) $(LOG_DIR)
+	FLOW_DIR=$(ECO_STAGE_DIR) RELEASE_DB=$(BUILD_DIR)/6_final.odb \
 	  $(OPENROAD) flow/scripts/eco_$(ECO).tcl 2>&1 | tee $(LOG_DIR)/eco_$(ECO).log; exit $${PIPESTATUS[0]}
+
+# gates that the stage's antenna rounds left over the rule hang on a spare
+# buffer each, in a stage of their own on the stage's routed database
+$(ECO_DIR)/5_eco.odb: $(STAMP_DIR)/eco_antenna.sha256
+	@mkdir -p $(ECO_DIR) $(LOG_DIR)
+	ECO_STAGE_DIR=$(ECO_STAGE_DIR) FLOW_DIR=$(ECO_DIR) \
+	  $(OPENROAD) flow/scripts/eco_$(ECO)_antenna.tcl 2>&1 | tee $(LOG_DIR)/eco_$(ECO)_antenna.log; exit $${PIPESTATUS[0]}
 
 eco-final: $(ECO_DIR)/6_final.odb
 

@@ -335,3 +335,21 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - router 0 violations; antenna rounds 28, 3, 0 pins
      - 248 spares, 708 nets rerouted, 0 cells added, removed, resized or moved; electrical 16 of
        28; port-register skew 162 ps
+   * - :doc:`eco-output-disable` (runs 13 to 19, global route, 8 threads)
+     - patch of be49a60
+     - global route
+     - -0.124 to +0.428 (global route's estimate)
+     - not read
+     - -0.465 (global route's clock estimate)
+     - none
+     - not routed
+     - run 19: no slew, load or fanout miss; 282 spares, 589 nets changed
+   * - :doc:`eco-output-disable` (thirteenth form, first routed attempt, record clone)
+     - patch of be49a60
+     - final
+     - -0.733 (flow)
+     - -1.007 (flow)
+     - +0.034 (flow, fast)
+     - none
+     - router 0 violations; antenna rounds to 0 pins
+     - 764 nets rerouted; lines into the east copy on ``buf_1`` cells

@@ -60,7 +60,7 @@ made_by() {
   fi
 }
 stages="synth floorplan scan pdn place cts route eco final"
-[ -z "$eco" ] || stages="$stages eco_source eco_stage eco_final"
+[ -z "$eco" ] || stages="$stages eco_source eco_stage eco_antenna eco_final"
 for stage in $stages ${eco:+eco_}views ${eco:+eco_}modes; do
   [ -f "$stamp_dir/$stage.sha256" ] || fail "no stamp of the $stage stage in $stamp_dir"
 done
@@ -132,10 +132,14 @@ manifest+=("reports/integration_tables.rst|scripts/integration_tables.* on the f
 # the layers whose shapes the ECO stage changed, as its log gives them
 if [ -n "$eco" ]; then
   eco_log=build/flow/logs/eco_$eco.log
+  antenna_log=build/flow/logs/eco_${eco}_antenna.log
   masks=$(grep -m 1 "^eco: shapes changed by layer: " "$eco_log") || fail "$eco_log has no list of changed layers"
   spares=$(grep -m 1 "^eco: [0-9]* spares used" "$eco_log") || fail "$eco_log has no count of spares"
-  printf "%s\n%s\n" "${masks#eco: }" "${spares#eco: }" > "$handoff_dir/reports/masks.txt"
-  manifest+=("reports/masks.txt|the ECO stage's log, $layout_commit")
+  repair=$(grep -m 1 "^eco antenna: shapes changed by layer: " "$antenna_log") \
+    || fail "$antenna_log has no list of changed layers"
+  printf "%s\n%s\n%s\n" "${masks#eco: }" "${spares#eco: }" "antenna stage: ${repair#eco antenna: }" \
+    > "$handoff_dir/reports/masks.txt"
+  manifest+=("reports/masks.txt|the logs of the ECO stage and its antenna stage, $layout_commit")
 fi
 
 # exit criteria on the final netlist

@@ -4,8 +4,8 @@ design = "build/output_disable/design.json"
 
 [files]
 synth = "build/output_disable/orfs/results/ihp-sg13g2/shadbush_voq/base/1_2_yosys.v"
-odb = "build/output_disable/flow/6_final.odb"
-gds = "build/output_disable/flow/6_final.gds"
+odb = "build/output_disable/final/6_final.odb"
+gds = "build/output_disable/final/6_final.gds"
 
 # a metal-only change of release 1.2: every cell keeps its master and place, and
 # the new function uses spare cells alone
