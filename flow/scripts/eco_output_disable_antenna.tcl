@@ -40,19 +40,49 @@ set violations [antenna_violations $report_dir/eco_antenna_before.rpt]
 puts "eco antenna: [dict size $violations] gate pins over the limit after the ECO stage"
 
 # free spares
-# a spare buffer that the ECO stage left unused drives nothing
-set free_buffers {}
+# a spare inverter that the ECO stage left unused drives nothing
+set free_inverters {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_.*_buffer$} [$inst getName]] && [[$inst findITerm X] getNet] eq "NULL"} {
-    lappend free_buffers $inst
+  if {[regexp {^spare_.*_inverter$} [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+    lappend free_inverters $inst
   }
+}
+proc take_inverter {master x y reach} {
+  set best {}
+  foreach inst $::free_inverters {
+    lassign [centre $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $reach && ($master eq "" || [[$inst getMaster] getName] eq $master)} {
+      lappend best [list $distance $inst]
+    }
+  }
+  if {$best eq {}} {
+    error "eco antenna: no free spare inverter [string trim "$master"] within $reach um of $x $y"
+  }
+  set inst [lindex [lsort -real -index 0 $best] 0 1]
+  set ::free_inverters [lsearch -all -inline -not -exact $::free_inverters $inst]
+  $inst setDoNotTouch 0
+  return $inst
+}
+proc hang {inst input output} {
+  set pin [$inst findITerm A]
+  set tie [$pin getNet]
+  if {$tie ne "NULL"} {
+    dict set ::changed [$tie getName] 1
+    $pin disconnect
+  }
+  $pin connect $input
+  [$inst findITerm Y] connect $output
+  dict set ::changed [$input getName] 1
+  dict set ::changed [$output getName] 1
 }
 
 # repair
 # the stage's diodes stand far from these gates, since the nearer ones went
-# to earlier violations. Each gate now hangs on a spare buffer beside it, of a
-# larger gate area than a mux input where one is within 150 um, so that the
-# long wire ends at that buffer's input and the gate keeps a short net
+# to earlier violations, and no spare buffer is left near them. Each gate now
+# hangs on two spare inverters in series beside it: the long wire ends at the
+# first, an inv_2 whose gate area is twice a mux input's, and the gate keeps
+# a short net from the second
 set routed_shapes [wire_prints]
 set changed {}
 set_global_routing_rules
@@ -63,37 +93,16 @@ dict for {name net_name} $violations {
     error "eco antenna: no pin $name of the antenna report"
   }
   lassign [centre [$iterm getInst]] x y
-  set best {}
-  foreach inst $free_buffers {
-    lassign [centre $inst] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    set size [regexp -inline {\d+$} [[$inst getMaster] getName]]
-    if {$distance < 150} {
-      lappend best [list [expr {-$size * 1000 + $distance}] $inst $distance]
-    }
-  }
-  if {$best eq {}} {
-    error "eco antenna: no spare buffer within 150 um of $name"
-  }
-  lassign [lindex [lsort -real -index 0 $best] 0] cost buffer distance
-  set free_buffers [lsearch -all -inline -not -exact $free_buffers $buffer]
-  $buffer setDoNotTouch 0
+  set first [take_inverter sg13g2_inv_2 $x $y 200]
+  set second [take_inverter "" $x $y 150]
   set net [$iterm getNet]
-  set input_pin [$buffer findITerm A]
-  set tie [$input_pin getNet]
-  set short [odb::dbNet_create $block eco_antenna_[$buffer getName]]
-  [$buffer findITerm X] connect $short
+  set middle [odb::dbNet_create $block eco_antenna_[$first getName]]
+  set short [odb::dbNet_create $block eco_antenna_[$second getName]]
   $iterm disconnect
   $iterm connect $short
-  $input_pin disconnect
-  $input_pin connect $net
-  foreach touched [list $net $short $tie] {
-    if {$touched ne "NULL"} {
-      dict set changed [$touched getName] 1
-    }
-  }
-  puts [format "eco antenna: %s on %s now hangs on %s (%s, %.0f um)" $name $net_name [$buffer getName] \
-    [[$buffer getMaster] getName] $distance]
+  hang $first $net $middle
+  hang $second $middle $short
+  puts [format "eco antenna: %s on %s now hangs on %s and %s" $name $net_name [$first getName] [$second getName]]
 }
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
