@@ -93,7 +93,7 @@ dict for {name net_name} $violations {
     error "eco antenna: no pin $name of the antenna report"
   }
   lassign [centre [$iterm getInst]] x y
-  set first [take_inverter sg13g2_inv_2 $x $y 200]
+  set first [take_inverter sg13g2_inv_2 $x $y 300]
   set second [take_inverter "" $x $y 150]
   set net [$iterm getNet]
   set middle [odb::dbNet_create $block eco_antenna_[$first getName]]
