@@ -242,8 +242,9 @@ $(ECO_STAGE_DIR)/5_eco.odb: $(STAMP_DIR)/eco_stage.sha256
 	FLOW_DIR=$(ECO_STAGE_DIR) RELEASE_DB=$(BUILD_DIR)/6_final.odb \
 	  $(OPENROAD) flow/scripts/eco_$(ECO).tcl 2>&1 | tee $(LOG_DIR)/eco_$(ECO).log; exit $${PIPESTATUS[0]}
 
-# gates that the stage's antenna rounds left over the rule hang on a spare
-# buffer each, in a stage of their own on the stage's routed database
+# gates that the stage's antenna rounds left over the rule, and new drivers
+# that its extraction finds over the load limit, hang on spare inverters, in a
+# stage of their own on the stage's routed database
 $(ECO_DIR)/5_eco.odb: $(STAMP_DIR)/eco_antenna.sha256
 	@mkdir -p $(ECO_DIR) $(LOG_DIR)
 	ECO_STAGE_DIR=$(ECO_STAGE_DIR) FLOW_DIR=$(ECO_DIR) \

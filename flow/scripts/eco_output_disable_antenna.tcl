@@ -39,6 +39,27 @@ proc antenna_violations {file} {
 set violations [antenna_violations $report_dir/eco_antenna_before.rpt]
 puts "eco antenna: [dict size $violations] gate pins over the limit after the ECO stage"
 
+# loads
+# the stage's own extraction finds the new drivers over the load limit of
+# 300 fF at the slow corner, whose long nets the global route's estimate read
+# under it
+extract_corners 5_eco_stage
+utl::redirectStringBegin
+report_check_types -max_capacitance -violators
+set report [utl::redirectStringEnd]
+set overloaded {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit load slack]} {
+    if {![string match eco_* [[[$block findITerm $pin] getNet] getName]]} {
+      error "eco antenna: $pin drives [format %.0f [expr {$load * 1000}]] fF on a net that the ECO did not make"
+    }
+    dict set overloaded $pin $load
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco antenna: unread load line: $line"
+  }
+}
+puts "eco antenna: [dict size $overloaded] new drivers over the load limit: $overloaded"
+
 # free spares
 # a spare inverter that the ECO stage left unused drives nothing
 set free_inverters {}
@@ -77,7 +98,7 @@ proc hang {inst input output} {
   dict set ::changed [$output getName] 1
 }
 
-# repair
+# antennas
 # the stage's diodes stand far from these gates, since the nearer ones went
 # to earlier violations, and no spare buffer is left near them. Each gate now
 # hangs on two spare inverters in series beside it: the long wire ends at the
@@ -103,6 +124,28 @@ dict for {name net_name} $violations {
   hang $first $net $middle
   hang $second $middle $short
   puts [format "eco antenna: %s on %s now hangs on %s and %s" $name $net_name [$first getName] [$second getName]]
+}
+
+# each overloaded driver keeps its scan input load and hands the rest of its
+# net to two spare inverters in series beside it, the second an inv_2
+dict for {name load} $overloaded {
+  set iterm [$block findITerm $name]
+  set net [$iterm getNet]
+  lassign [centre [$iterm getInst]] x y
+  set first [take_inverter "" $x $y 150]
+  set second [take_inverter sg13g2_inv_2 $x $y 300]
+  set middle [odb::dbNet_create $block eco_load_[$first getName]]
+  set far [odb::dbNet_create $block eco_load_[$second getName]]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+      $load disconnect
+      $load connect $far
+    }
+  }
+  hang $first $net $middle
+  hang $second $middle $far
+  puts [format "eco antenna: %s drove %.0f fF, its loads now hang on %s and %s" $name [expr {$load * 1000}] \
+    [$first getName] [$second getName]]
 }
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
