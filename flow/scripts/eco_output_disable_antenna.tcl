@@ -128,7 +128,7 @@ dict for {name net_name} $violations {
 
 # each overloaded driver keeps its scan input load and hands the rest of its
 # net to two spare inverters in series beside it, the second an inv_2
-dict for {name load} $overloaded {
+dict for {name capacitance} $overloaded {
   set iterm [$block findITerm $name]
   set net [$iterm getNet]
   lassign [centre [$iterm getInst]] x y
@@ -144,7 +144,7 @@ dict for {name load} $overloaded {
   }
   hang $first $net $middle
   hang $second $middle $far
-  puts [format "eco antenna: %s drove %.0f fF, its loads now hang on %s and %s" $name [expr {$load * 1000}] \
+  puts [format "eco antenna: %s drove %.0f fF, its loads now hang on %s and %s" $name [expr {$capacitance * 1000}] \
     [$first getName] [$second getName]]
 }
 foreach name [dict keys $changed] {
