@@ -36,29 +36,44 @@ proc antenna_violations {file} {
   close $source
   return $found
 }
+# loads
+# an extraction of the stage's layout finds the new drivers over the load
+# limit of 300 fF at the slow corner, whose long nets the global route's
+# estimate read under it. It runs in a session of its own, since extraction
+# drops the router's patches, which detailed routing then takes for
+# non-orthogonal wires
+if {[info exists ::env(ECO_LOADS)]} {
+  extract_corners 5_eco_stage
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators
+  set report [utl::redirectStringEnd]
+  set list [open $::env(ECO_LOADS) w]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit load slack]} {
+      if {![string match eco_* [[[$block findITerm $pin] getNet] getName]]} {
+        error "eco antenna: $pin drives [format %.0f [expr {$load * 1000}]] fF on a net that the ECO did not make"
+      }
+      puts $list "$pin $load"
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco antenna: unread load line: $line"
+    }
+  }
+  close $list
+  exit
+}
+set ::env(ECO_LOADS) $report_dir/eco_loads.txt
+exec openroad -exit -no_init -threads 4 [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_LOADS)
+set overloaded {}
+set list [open $report_dir/eco_loads.txt]
+while {[gets $list line] >= 0} {
+  dict set overloaded {*}$line
+}
+close $list
+puts "eco antenna: [dict size $overloaded] new drivers over the load limit: $overloaded"
+
 set violations [antenna_violations $report_dir/eco_antenna_before.rpt]
 puts "eco antenna: [dict size $violations] gate pins over the limit after the ECO stage"
-
-# loads
-# the stage's own extraction finds the new drivers over the load limit of
-# 300 fF at the slow corner, whose long nets the global route's estimate read
-# under it
-extract_corners 5_eco_stage
-utl::redirectStringBegin
-report_check_types -max_capacitance -violators
-set report [utl::redirectStringEnd]
-set overloaded {}
-foreach line [split $report "\n"] {
-  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit load slack]} {
-    if {![string match eco_* [[[$block findITerm $pin] getNet] getName]]} {
-      error "eco antenna: $pin drives [format %.0f [expr {$load * 1000}]] fF on a net that the ECO did not make"
-    }
-    dict set overloaded $pin $load
-  } elseif {[regexp {VIOLATED} $line]} {
-    error "eco antenna: unread load line: $line"
-  }
-}
-puts "eco antenna: [dict size $overloaded] new drivers over the load limit: $overloaded"
 
 # free spares
 # a spare inverter that the ECO stage left unused drives nothing
