@@ -119,12 +119,8 @@ proc hang {inst input output} {
 # hangs on two spare inverters in series beside it: the long wire ends at the
 # first, an inv_2 whose gate area is twice a mux input's, and the gate keeps
 # a short net from the second
-set routed_shapes [wire_prints]
-set changed {}
-set_global_routing_rules
-global_route -start_incremental
-dict for {name net_name} $violations {
-  set iterm [$block findITerm $name]
+proc hang_gate {name net_name} {
+  set iterm [$::block findITerm $name]
   if {$iterm eq "NULL"} {
     error "eco antenna: no pin $name of the antenna report"
   }
@@ -132,17 +128,37 @@ dict for {name net_name} $violations {
   set first [take_inverter sg13g2_inv_2 $x $y 300]
   set second [take_inverter "" $x $y 150]
   set net [$iterm getNet]
-  set middle [odb::dbNet_create $block eco_antenna_[$first getName]]
-  set short [odb::dbNet_create $block eco_antenna_[$second getName]]
+  set middle [odb::dbNet_create $::block eco_antenna_[$first getName]]
+  set short [odb::dbNet_create $::block eco_antenna_[$second getName]]
   $iterm disconnect
   $iterm connect $short
   hang $first $net $middle
   hang $second $middle $short
   puts [format "eco antenna: %s on %s now hangs on %s and %s" $name $net_name [$first getName] [$second getName]]
 }
+proc route_changed {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_routing_rules
+  set start [clock seconds]
+  detailed_route -droute_end_iter 30 -output_drc $::report_dir/eco_antenna_drc.rpt -verbose 1
+  puts "eco antenna: detailed route took [expr {[clock seconds] - $start}] s"
+}
+set routed_shapes [wire_prints]
+set changed {}
+set_global_routing_rules
+global_route -start_incremental
+dict for {name net_name} $violations {
+  hang_gate $name $net_name
+}
 
-# each overloaded driver keeps its scan input load and hands the rest of its
-# net to two spare inverters in series beside it, the second an inv_2
+# each overloaded driver hands its net's loads to two spare inverters in
+# series beside it, the second an inv_2
 dict for {name capacitance} $overloaded {
   set iterm [$block findITerm $name]
   set net [$iterm getNet]
@@ -152,7 +168,7 @@ dict for {name capacitance} $overloaded {
   set middle [odb::dbNet_create $block eco_load_[$first getName]]
   set far [odb::dbNet_create $block eco_load_[$second getName]]
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+    if {[$load isInputSignal]} {
       $load disconnect
       $load connect $far
     }
@@ -162,17 +178,26 @@ dict for {name capacitance} $overloaded {
   puts [format "eco antenna: %s drove %.0f fF, its loads now hang on %s and %s" $name [expr {$capacitance * 1000}] \
     [$first getName] [$second getName]]
 }
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+route_changed [dict keys $changed]
+
+# a gate that the new routes put over the rule hangs on two inverters in turn,
+# in up to two more rounds
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [antenna_violations $report_dir/eco_antenna_$round.rpt]
+  puts "eco antenna: round $round, [dict size $violations] gate pins over the limit"
+  if {[dict size $violations] == 0} {
+    break
   }
+  set before [dict keys $changed]
+  set_global_routing_rules
+  global_route -start_incremental
+  dict for {name net_name} $violations {
+    hang_gate $name $net_name
+  }
+  route_changed [lmap name [dict keys $changed] {
+    expr {$name ni $before || $name in [dict values $violations] ? $name : [continue]}
+  }]
 }
-global_route -end_incremental
-set_routing_rules
-set start [clock seconds]
-detailed_route -droute_end_iter 30 -output_drc $report_dir/eco_antenna_drc.rpt -verbose 1
-puts "eco antenna: detailed route took [expr {[clock seconds] - $start}] s"
 
 # wires kept and masks
 set kept 0
