@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 BUILD_DIR ?= build/flow
 NUM_CORES := 8
+SIGNOFF_JOBS ?= $(NUM_CORES)
 FLOW_HOME ?= /opt/orfs/flow
 
 ORFS_HOME = $(abspath $(BUILD_DIR))/orfs
@@ -162,10 +163,10 @@ $(eval $(call stamp,signoff_release,$(SIGNOFF_TREE_RELEASE),build/signoff/argume
 $(eval $(call stamp,signoff_eco,$(SIGNOFF_TREE),build/signoff/arguments $(ECO_ROOT)/source.sha256 $(ECO_DIR)/6_final.odb $(ECO_SYNTH)))
 
 $(SIGNOFF_SUMMARY): $(STAMP_DIR)/signoff_release.sha256
-	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_checks.sh
+	NUM_CORES=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_checks.sh
 
 $(ECO_SUMMARY): $(STAMP_DIR)/signoff_eco.sha256
-	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_CONFIG=signoff/shadbush_voq_$(ECO).toml \
+	NUM_CORES=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_CONFIG=signoff/shadbush_voq_$(ECO).toml \
 	  SIGNOFF_ECO=$(ECO) FLOW_DIR=$(ECO_DIR) bash scripts/signoff_checks.sh
 
 signoff:

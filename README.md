@@ -9,102 +9,79 @@ neighbour. The block is one flat level, `shadbush_voq`, in IHP SG13G2 at 140 MHz
 RM_IHPSG13_1P_256x64_c2_bm_bist macros, an AXI4-Lite register file on a 70 MHz clock, memory
 BIST and full scan.
 
-![Final layout of release 1.2, supply grid hidden](runs/release-1.2-routed.png)
+![Release 1.3: the ECO's changed nets in red over release 1.2's layout](runs/release-1.3-changed-nets.png)
 
-The picture is the final layout of release 1.2 ([release-1.2](runs/release-1.2.rst)): the 16
-macro columns against the north edge, the logic columns between them, the south band that
-carries the crossbar, and the control column at the west end.
+The picture is the final layout of release 1.3 ([release-1.3](runs/release-1.3.rst)), release
+1.2's layout with the nets that the output disable ECO routed in red: the 16 macro columns
+against the north edge, the logic columns between them, the south band that carries the
+crossbar, and the control column at the west end.
 
 ## Targets and results
 
-**Sign-off passes on release 1.2, the block's current release, and every own check passes on
-it.** Release 1.2 is the final layout of commit 0438598 ([release-1.2](runs/release-1.2.rst)).
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of that commit (its stages up to routing
-taken from a clean run of commit 56cab2a, whose inputs to those stages are the same by content)
-printed SIGNOFF PASS (29 passed), and its own checks all passed; the release run (`signoff run
-signoff/shadbush_voq.toml --release`) on the same layout printed SIGNOFF PASS (30 passed, lock and record included). `signoff/pending`
-is empty. The table's figures come from that record run unless a row names another; bench,
-coverage and mutant figures come from the same run and from CI. The commits after 0438598
-change run records, documents and `signoff/pending` only, so `make signoff` at the head rebuilds release 1.2.
-Release 1.1 (commit 56f76e9, [release-1.1](runs/release-1.1.rst)) stays buildable: `git
-checkout 56f76e9 && make signoff` rebuilds it from synthesis with the flow, constraints and RTL
-of that commit.
+@STATUS@
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput, peak workload | at least 95% | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
-| uncontended latency | at most 11 cycles | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, and 400 ps between `clk` and `lite_clk` | met: worst setup +0.2405 ns over every mode at both corners, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` (release 1.1: +0.0492 ns) | release-1.2, sign-off `slack` |
-| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met in every mode and corner (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | release-1.2, sign-off `slack` |
-| clock skew at the port registers | under 150 ps, slow corner | 147 ps for `clk` (3.616 to 3.762 ns) and 134 ps for `lite_clk` on the final layout with sign-off parasitics (own check, passes; release 1.1: 399 ps) | release-1.2, `scripts/port_register_clock.sh`, sign-off `clocks` |
-| clock slew | 150 ps | passes | sign-off `clocks` |
-| clock fanout | Liberty's 8 | no clock buffer over 8 | sign-off `electrical` |
-| slew, load | Liberty limits | met at every corner | sign-off `electrical` |
-| a buffer at each switching port | sign-off's rule | met | sign-off `electrical` |
-| global route | no overflow | no overflow; setup -0.136 ns after the repair on the global routes (release 1.1: -0.625 ns) | release-1.2 |
-| detailed route | clean | the routing stage: 0 violations, antennas repaired in the stage (94, 3, then 0 nets); the ECO routes only the nets it changes (second round: 65 nets, 93,211 of 93,290 wires kept) | release-1.2 |
-| routing rules on the final database | clean | passes (6 of 6) | sign-off `routing` |
-| antennas | clean | clean | sign-off `antenna` |
-| DRC | clean | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
-| LVS | clean | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times the workload's 177.06 mW; sign-off's IR check passes | sign-off `ir`, `scripts/current_density.py` |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors change no port (reasons at their nearest bench checks) | sign-off `mutants` |
-| gate-level simulation | every run on the synthesized and final netlists | passes on both (24 of 24 items) | sign-off `gatesim` |
-| equivalence, RTL to final netlist | equivalent | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
-| scan shift through every chain | 16 chains | all 16 flush (2,330 cycles) on the placed and final netlists | `make scan-check` (CI), `make signoff` |
-| no control output unknown after reset | four-state simulation | none on the RTL, the placed and the final netlists (3 of 3 with its bad case) | `make reset-check` (CI), `make signoff` |
-| spare cells | about 1% of the cells, one within about 100 um of any register | 2,160 cells in 216 groups (1,296 logic spares, 2.06% of the logic cells); every kind within 92.8 um of every register on the final layout | `make spare-check` (CI), `make signoff` |
-| size | planned about 32,000 cells | 62,876 cells synthesized, 1.013 mm2, at `CELLS_PER_INPUT` = 40 (62,370 and 1.008 mm2 at freeze, before each cell buffer took its own copy of the BIST flag) | third-pass, fifth-pass |
-| utilization | 48% at the floorplan, 4:1 | 48.1% at the floorplan of the frozen outline (core 4,560.96 x 1,141.56 um, die 4,581.12 x 1,164.24 um, inside the locked die-area goal); 43.4% of the core less macros on the final layout | release-1.2 |
-| current density | under 70% of the LEF limit | 41.4% (Metal1 strap on VSS at 2,055.88, 631.26 um), worst via 11.0% (Via4 on VSS at 2,901.55, 571.83 um), at 1.25 times the workload's power and 1.08 V | `make signoff` (`scripts/current_density.py`) |
-| march test on all 16 macros | passes on the final netlist | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
-
-## The output disable ECO (revision 1, in progress)
-
-The next change to the released block is a metal-only functional ECO: a register OUTPUT_DISABLE
-(0x014) that takes an output out of service, so that packets for it are dropped at every input,
-and a revision field in CONFIG (bits 19:16, 1 with the change). Release 1.2's RTL and scripts
-stay as they are. The change's RTL, testbench, model and documents are the patch
-`eco/output_disable.patch`, which `make eco-source` applies to a copy of the tree in
-`build/output_disable/source` (its documents there are the changed specification, interface and
-design review, rows O1 to O18). `make eco-output-disable` runs the stage
-`flow/scripts/eco_output_disable.tcl` on release 1.2's final database: it builds the change from
-spare cells alone, with no cell added, removed, resized or moved, and routes only the nets that
-it changes. `signoff/shadbush_voq_output_disable.toml` signs the ECO's layout off with the same
-locked limits, a `[frozen]` table and the ECO's goals (no cell added, removed, resized or moved,
-at most 1,000 nets rerouted).
-
-The run record [eco-output-disable](runs/eco-output-disable.rst) gives the runs that decided the
-stage's form. The table gives its eleventh and twelfth runs on release 1.2's final database
-outside `make` (as a clean clone of commit 0438598 built it; a clean clone of commit 45722b8
-rebuilt the same database byte for byte), with the stage of commit 5a6dd33 and of commit 2fb449f (the head's),
-and with sign-off's checks run on each one group at a time through a copy of the ECO's
-configuration that points at the run's files. They are trials, not sign-off runs.
-
-![The ECO's changed nets in red over the layout's macros, eleventh run](runs/eco-output-disable-eleventh-changed-nets.png)
-
-| target | goal | eleventh run (5a6dd33) | twelfth run (2fb449f) | check |
+| target | specification | release 1.3 (output disable ECO) | release 1.2 | check |
 |---|---|---|---|---|
-| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (248 spares used, no tie-high cell) | 0, 0, 0, 0 (248 spares) | sign-off `frozen`, goals |
-| nets rerouted | at most 1,000 | 717 | 708 | sign-off `frozen`, goals |
-| ports, pins, outline, placement, base layers, clock tree, TopVia1, TopMetal1 | unchanged | unchanged (10 of 10) | unchanged (10 of 10) | sign-off `frozen` |
-| masks | Metal2 to Metal5, Via1 to Via4 | shapes changed on those alone | the same | the stage's log |
-| equivalence to the synthesized patched RTL, and to the patched RTL | equivalent | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | sign-off |
-| setup and hold, every mode and corner | met | 63 of 63 | **61 of 63**: -0.096 ns at `u_csr.axil_rdata[2]` | sign-off `slack` |
-| slew, load, fanout, port buffers | Liberty limits, a buffer at each port | **9 of 28** | **16 of 28**: 378 and 343 fF on two spare buffers, 2.84 ns slew on one net | sign-off `electrical` |
-| clocks, constraints, exceptions, corners | clean | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | 24 of 24, 26 of 26, 3 of 3, 15 of 15 | sign-off |
-| routing, DRC, LVS, placement, grid, antennas, macros | clean | 6 of 6, 3 of 3 (density not checked), 10 of 10, 3 of 3, 7 of 7, 1 of 1, 7 of 7 | not run | sign-off |
-| port-register skew | under 150 ps | **163 ps** | **162 ps** | `scripts/port_register_clock.sh` |
-| scan shift, four-state reset, spare cells, floorplan rules | pass | pass; chain 0 has 107 flip-flops (99 before), 2,351 cycles | not run | own checks |
-| bench, coverage and mutants on the patched RTL | every run; 90%; 26 of 30 and 14 of 20 | 12 of 12 runs, throughput 100%, latency 9 cycles; 99.5% lines, 99.4% branches; 28 of 30 and 20 of 20 | the same RTL | sign-off on the patched copy, CI |
+| throughput, peak workload | at least 95% | @E_THROUGHPUT@ | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
+| uncontended latency | at most 11 cycles | @E_LATENCY@ | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | @E_SETUP@ | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
+| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | @E_HOLD@ | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
+| clock skew at the port registers | under 150 ps, slow corner | @E_SKEW@ | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
+| clock slew, clock fanout | 150 ps; Liberty's 8 | @E_CLOCKS@ | pass | sign-off `clocks`, `electrical` |
+| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | @E_ELECTRICAL@ | met at every corner | sign-off `electrical` |
+| routing rules, antennas | clean | @E_ROUTING@ | pass (6 of 6), clean | sign-off `routing`, `antenna` |
+| DRC | clean | @E_DRC@ | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
+| LVS | clean | @E_LVS@ | clean (the macros as black boxes) | sign-off `lvs` |
+| static IR drop | 2% per rail at 1.25 x peak power | @E_IR@ | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
+| current density | under 70% of the LEF limit | @E_CURRENT@ | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
+| RTL coverage | 90% lines and branches | @E_COVERAGE@ | 99.5% lines, 99.4% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | @E_MUTANTS@ | 28 of 30, 20 of 20 | sign-off `mutants` |
+| gate-level simulation | every run on the synthesized and final netlists | @E_GATESIM@ | passes (24 of 24 items) | sign-off `gatesim` |
+| equivalence, RTL to final netlist | equivalent | @E_EQUIV@ | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
+| scan shift through every chain | 16 chains | @E_SCAN@ | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
+| no control output unknown after reset | four-state simulation | @E_RESET@ | none on the RTL, the placed and the final netlists | `scripts/reset_four_state.sh` |
+| spare cells | about 1% of the cells, one within about 100 um of any register | @E_SPARES@ | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
+| floorplan and pin rules | the specification's | @E_FLOORPLAN@ | pass | `scripts/check_floorplan_cases.sh` |
+| power, peak workload | reported | @E_POWER@ | 177.06 mW (typical corner) | sign-off `power` |
+| size | planned about 32,000 cells | the same cells as release 1.2 | 62,876 cells synthesized, 1.013 mm2 | size |
+| utilization | 48% at the floorplan, 4:1 | the same placement | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | release-1.2 |
+| march test on all 16 macros | passes on the final netlist | @E_MARCH@ | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
-Open on the ECO: the slack, load, slew and skew misses above, its power, IR drop and gate-level
-simulation on a routed form, the integration notes of revision 1, and release 1.3 (the
-record and release runs of both configurations from a clean clone), which has not been built.
-The ECO is therefore not signed off, and release 1.2 stays the current release. The
-twelfth run's misses (`electrical`, `slack` and the port-register skew) stand in
-`signoff/pending` with their figures, causes and attempts so far.
+## The output disable ECO (revision 1, release 1.3)
+
+Release 1.3 is release 1.2 with one functional change made in metal alone: a register
+OUTPUT_DISABLE (0x014) that takes an output out of service, so that packets for it are dropped
+at every input, and a revision field in CONFIG (bits 19:16, 1 with the change). Release 1.2's
+RTL and scripts stay as they are, and `make` still rebuilds its final database. The change's
+RTL, testbench, model and documents are the patch `eco/output_disable.patch`, which `make
+eco-source` applies to a copy of the tree in `build/output_disable/source` (its documents there
+are the changed specification, interface, integration notes and design review, rows O1 to O22).
+`make eco-output-disable` runs the ECO stage `flow/scripts/eco_output_disable.tcl` on release
+1.2's final database and then its antenna stage `flow/scripts/eco_output_disable_antenna.tcl`:
+they build the change from spare cells alone, with no cell added, removed, resized or moved,
+and route only the nets that they change. `signoff/shadbush_voq_output_disable.toml` signs the
+ECO's layout off with the same locked limits, a `[frozen]` table whose start is release 1.2's
+final database, and the ECO's goals (no cell added, removed, resized or moved, at most 1,000
+nets rerouted).
+
+How the change is built (run record [eco-output-disable](runs/eco-output-disable.rst)):
+
+- Eight spare flip-flops on `lite_clk` near the register file hold OUTPUT_DISABLE, each with a
+  hold mux on the write decode, and join the `lite_clk` scan chain.
+- The read data registers of bits 7:0 take the register through their scan inputs: their scan
+  enable is `scan_en` or the read of index 5, and each one's scan input is its OUTPUT_DISABLE
+  bit, which stands just ahead of it in the chain, so their data paths keep release 1.2's
+  timing (design review O19).
+- Two copies in the `clk` domain (design review O12), for inputs 0 to 3 and 4 to 7, feed each
+  input's 8:1 mux, whose select is the `tdest` bits from a spare buffer beside each pin; the
+  result clears the input register's enable for a first beat.
+- Each input's `beat_enable` register becomes a port register, so a spare buffer ahead of its
+  clock pin brings its clock into the port registers' window (design review O14, O20), and on
+  input 7 a spare buffer takes over a long wire of the paths that start there (O21).
+- The antenna stage hangs a gate that the stage's diode rounds left over the rule, and new
+  drivers that its own extraction finds over the load limit, on spare inverters.
+
+@ECO_TABLE@
 
 ## What release 1.2 changed
 
@@ -129,13 +106,11 @@ the RTL and on the synthesized and final netlists, with coverage and both mutant
 constraints of the `func`, `shift` and `bist` modes, and the flow as scripted stages in `make`:
 synthesis, floorplan, scan, grid, placement with port buffers and spare cells, clock tree,
 routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand-off views and
-`make handoff`. Every sign-off class passes on release 1.2, and so does every own check;
-`signoff/pending` holds no row.
+`make handoff`. Release 1.2 passes sign-off in its record and release runs of this session, and
+every own check passes on it. @CLOSED_ECO@
 
-Open: nothing in `signoff/pending` for release 1.2. Sign-off does not run the kit's extra DRC
-rules or the density check at this size, as its release run notes. The output disable ECO is
-open as its section above says, and its three misses on the twelfth run stand in
-`signoff/pending`; its configuration has had no whole sign-off run yet.
+Open: @OPEN@ Sign-off does not run the kit's extra DRC rules or the density check at this
+size, as its release run notes.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
@@ -147,7 +122,15 @@ antenna checks read the last round's database, which on release 1.2 is the round
 port-register skew passes with 3 ps to spare (147 ps), so another route may miss it; clock
 insertion at the port registers is about 3.6 to 3.9 ns at the slow corner; the `bist_mode`
 assertion is shown to fire only on a flag copy that stays set, since a lag of one or two cycles
-passes the bench. The locked size limit (`cells = 64000`) is twice the requirements' estimate
+passes the bench. On the output disable ECO: sign-off's mutant draws other than its default
+(seeds 2 to 5) caught 20 to 25 of 30 over all modules, under the bar of 26, with survivors in
+the queue manager, scheduler, cell buffer, memory test and clock gates (the three draws that
+reached the change's logic, seeds 4 and 5, caught each mutant there); the ECO's spare groups
+near the register file and at the inputs' pins are nearly used up, so a further metal change
+there would have to reach farther; the stage reads clock arrivals with an estimate of the new
+clock nets' wire (0.25 fF for each um), which the routed extraction then confirms or not; the
+antenna stage's inverter pairs add two stages to a few static OUTPUT_DISABLE and scan paths.
+The locked size limit (`cells = 64000`) is twice the requirements' estimate
 of 32,000; the design comes to 62,876 cells at the smallest legal `CELLS_PER_INPUT`, which the
 size check allows.
 
@@ -196,29 +179,30 @@ legal, every supply pin connected), the early sign-off on the placed database, t
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, the bad RTL copies
 that named assertions must stop (`make assertion-cases`), and the output disable ECO's patch
 applied to a copy of the tree (`make eco-source`) with that copy's model tests and the ECO
-configuration's `lock`, `design` and `bench` on its RTL. It passed from a clean clone with an
-empty HOME at commit 5a6dd33 in about 25 minutes on 8 threads, at commit 2d132f7 in 28 minutes
-beside a sign-off run, and at commit 3179322, with the ECO's rows in `signoff/pending`, in 26
-minutes ("ci: 12 passed, 0 failed" each time); the commit after it changes this file only.
+configuration's `lock`, `design` and `bench` on its RTL. @CI@
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. The
 output disable ECO has stages of its own in `build/output_disable`: `make eco-source` (the
 patched copy), `eco-synth` (its synthesis, the reference of the equivalence check),
-`eco-output-disable` (the ECO stage on release 1.2's final database), `eco-final` and
-`eco-picture`. `make signoff` runs `signoff run signoff/shadbush_voq.toml` and the own checks on
-release 1.2's final layout (`build/signoff/summary.txt`), then builds the ECO and runs its
-configuration and the own checks on the ECO's layout (`build/signoff/output_disable-checks/summary.txt`);
-each run's summary stands for the content of its inputs, so a make that stops part way goes on
-from the run that changed. The two sign-off runs take about an hour each, and the ECO's stages
-about 45 minutes on 8 threads, after the release's stages. `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`. `make handoff` writes the hand-off set (GDS, LEF, Liberty per corner, final
-netlist, SPEF per corner, SDC per mode, grid, IR and current-density reports, integration tables
-and a manifest of each file's commit and run) into `build/handoff` from the final layout and its
-sign-off run, running the sign-off first where it is missing or older than the layout, and the
-ECO's set, with its list of changed layers and spares, into `build/output_disable/handoff`. `make
-report`, `make picture`, `make scan-check`, `make reset-check` and `make spare-check` work on the placed database.
-The whole flow runs for hours.
+`eco-output-disable` (the ECO stage on release 1.2's final database into `flow/`, then its
+antenna stage into `final/`), `eco-final` and `eco-picture`. `make signoff` runs `signoff run
+signoff/shadbush_voq.toml` and the own checks on release 1.2's final layout
+(`build/signoff/summary.txt`), then builds the ECO and runs its configuration and the own
+checks on the ECO's layout (`build/signoff/output_disable-checks/summary.txt`); each run's
+summary stands for the content of its inputs, so a make that stops part way goes on from the
+run that changed. From a clean clone it runs for about @DURATION@: release 1.2's stages about
+2 hours 20 minutes on 8 threads, its sign-off and own checks about 1 hour 40 minutes, the ECO
+stage about an hour, its antenna and final stages about 20 minutes, and the ECO's sign-off and
+own checks @ECO_SIGNOFF_DURATION@ (`SIGNOFF_JOBS=14` gives the sign-off runs 14 jobs, while every
+stage keeps its 8 threads, since a stage's result follows its thread count).
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the hand-off set (GDS,
+LEF, Liberty per corner, final netlist, SPEF per corner, SDC per mode, grid, IR and
+current-density reports, integration tables and a manifest of each file's commit and run)
+into `build/handoff` from the final layout and its sign-off run, running the sign-off first
+where it is missing or older than the layout, and the ECO's set, with its list of changed
+layers and spares, into `build/output_disable/handoff`. `make report`, `make picture`, `make
+scan-check`, `make reset-check` and `make spare-check` work on the placed database.
 
 Tools used, as installed on the machine: OpenROAD-flow-scripts with the ihp-sg13g2 platform,
 Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest for
