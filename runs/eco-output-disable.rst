@@ -435,7 +435,52 @@ The form that followed (runs 17 to 19 to global route):
      - setup +0.428 ns; no slew, load or fanout miss; hold of the ``beat_enable`` registers'
        data pins +0.199 ns at the fast corner
 
-Run 19's form is the one committed, and its routed result is that of the record clone (below).
+Run 19's form routed in the record clone (8 threads): 590 changed nets and 199 other wires
+routed again, 92,783 other wires kept, antenna rounds of 49, 6 and 1 gate pins, and a final
+extraction of setup +0.152 ns and hold +0.048 ns at the fast corner. Its first record run was
+stopped after sign-off's ``antenna`` check had failed on one net::
+
+   fail nets: 1 nets break an antenna rule: eco_output_disable_7_east_west on Metal4 at
+   spare_column_5_12_mux/A1 (ratio 201.37, at most 200.00)
+
+The three diodes that the stage's rounds joined to that net stood 226 to 400 um from the gate,
+since the nearer ones had gone to earlier violations, and no spare buffer was left within
+150 um. Its second record run was stopped after ``electrical`` had failed: two copy
+flip-flops drove 342.6 and 321.5 fF to branch buffers halfway to their first inputs, which the
+global route's estimate had read under 300 fF.
+
+Antenna stage
+=============
+
+Both are mended in a stage of its own on the ECO stage's routed database
+(``flow/scripts/eco_output_disable_antenna.tcl``, ``make eco-output-disable`` runs it after
+the stage), so that the hour of the ECO stage does not run again for them:
+
+- A session of its own extracts the stage's layout and lists the new drivers over the load
+  limit. (Extracting in the repair session itself dropped the router's patches, and detailed
+  routing then stopped on them as non-orthogonal wires, DRT-1010.) Each such driver hands all
+  its loads to two spare inverters in series beside it, the second an ``inv_2``.
+- Each gate over the antenna rule hangs on two spare inverters in series: the long wire ends
+  at an ``inv_2``, whose gate area (0.4836 um2) is twice a mux input's (0.2262 um2), and the gate
+  keeps a short net from the second. The nearest free ``inv_2`` to ``spare_column_5_12_mux``
+  stood 230 um off. The first try left the scan inputs on the copy flip-flops' nets, which then
+  broke the rule at two scan inputs; an overloaded driver now hands over its scan load too, and
+  gates that the new routes put over the rule get the same repair in up to two more rounds.
+
+::
+
+   eco antenna: 2 new drivers over the load limit: spare_column_2_7_flop/Q 0.34 spare_column_5_8_flop/Q 0.32
+   eco antenna: 1 gate pins over the limit after the ECO stage
+   eco antenna: spare_column_5_12_mux/A1 on eco_output_disable_7_east_west now hangs on
+       spare_column_5_8_inverter and spare_column_5_12_inverter
+   eco antenna: detailed route took 396 s
+   eco antenna: round 1, 0 gate pins over the limit
+   eco antenna: 15 changed nets routed, 93558 other wires kept, 5 other wires changed
+   eco antenna: 0 gate pins over the antenna limit
+   final: slow setup WNS 0.152 TNS 0.000 hold WNS 0.219 TNS 0.000
+   final: fast setup WNS 2.330 TNS 0.000 hold WNS 0.048 TNS 0.000
+
+That layout is release 1.3's (run record *Release 1.3*).
 
 Mutants in the change's logic
 =============================
