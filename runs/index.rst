@@ -353,3 +353,13 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - none
      - router 0 violations; antenna rounds to 0 pins
      - 764 nets rerouted; lines into the east copy on ``buf_1`` cells
+   * - :doc:`release-1.3` (record run of the ECO's configuration, record clone)
+     - patch of be49a60 and later documents
+     - final, sign-off
+     - +0.1517 (sign-off)
+     - 0
+     - +0.0478 (sign-off, fast)
+     - none
+     - sign-off DRC, LVS, antenna pass
+     - 797 nets rerouted, 0 cells added, removed, resized or moved; 344 spares in use;
+       SIGNOFF PASS (30 passed)

@@ -7,7 +7,8 @@ queues in two SRAM macros. A scheduler matches inputs to outputs once per cycle,
 crossbar of 72-bit words sends each output one word per cycle against credits from its egress
 neighbour. The block is one flat level, `shadbush_voq`, in IHP SG13G2 at 140 MHz, with 16
 RM_IHPSG13_1P_256x64_c2_bm_bist macros, an AXI4-Lite register file on a 70 MHz clock, memory
-BIST and full scan.
+BIST and full scan. Revision 1 (release 1.3) adds OUTPUT_DISABLE, which takes an output out of
+service, as a metal-only change of release 1.2's layout.
 
 ![Release 1.3: the ECO's changed nets in red over release 1.2's layout](runs/release-1.3-changed-nets.png)
 
@@ -18,34 +19,46 @@ crossbar, and the control column at the west end.
 
 ## Targets and results
 
-@STATUS@
+**Release 1.3 (revision 1, the output disable ECO) passes sign-off in its record run, and
+every own check passes on its layout (run on the same final layout outside `make`, and in the
+record run's own checks as far as they had come at this commit); its release run was not made, so release 1.2, which
+passes both, stays the block's current release.** Release 1.3's layout is the ECO's, built by
+`make` at commit 09cb9ba from release 1.2's final database ([release-1.3](runs/release-1.3.rst)).
+In one clone, `make signoff SIGNOFF_ARGS=--record` printed `SIGNOFF PASS shadbush_voq: 29 passed`
+for release 1.2 and `SIGNOFF PASS shadbush_voq-output_disable: 30 passed` for the ECO, and the
+release run of release 1.2's configuration printed `SIGNOFF PASS shadbush_voq: 30 passed` (lock
+and record included). The release run of the ECO's configuration (`--release`) needs about 80
+minutes after the record run and did not fit this session. `signoff/pending` is empty. The
+table's figures come from those record runs; bench, coverage and mutant figures from the same
+runs and from CI. Release 1.2 stays buildable from its commit 0438598, and `make` at the head
+still rebuilds its final database.
 
 | target | specification | release 1.3 (output disable ECO) | release 1.2 | check |
 |---|---|---|---|---|
-| throughput, peak workload | at least 95% | @E_THROUGHPUT@ | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
-| uncontended latency | at most 11 cycles | @E_LATENCY@ | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | @E_SETUP@ | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
-| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | @E_HOLD@ | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
-| clock skew at the port registers | under 150 ps, slow corner | @E_SKEW@ | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
-| clock slew, clock fanout | 150 ps; Liberty's 8 | @E_CLOCKS@ | pass | sign-off `clocks`, `electrical` |
-| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | @E_ELECTRICAL@ | met at every corner | sign-off `electrical` |
-| routing rules, antennas | clean | @E_ROUTING@ | pass (6 of 6), clean | sign-off `routing`, `antenna` |
-| DRC | clean | @E_DRC@ | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
-| LVS | clean | @E_LVS@ | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | @E_IR@ | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
-| current density | under 70% of the LEF limit | @E_CURRENT@ | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
-| RTL coverage | 90% lines and branches | @E_COVERAGE@ | 99.5% lines, 99.4% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | @E_MUTANTS@ | 28 of 30, 20 of 20 | sign-off `mutants` |
-| gate-level simulation | every run on the synthesized and final netlists | @E_GATESIM@ | passes (24 of 24 items) | sign-off `gatesim` |
-| equivalence, RTL to final netlist | equivalent | @E_EQUIV@ | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
-| scan shift through every chain | 16 chains | @E_SCAN@ | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
-| no control output unknown after reset | four-state simulation | @E_RESET@ | none on the RTL, the placed and the final netlists | `scripts/reset_four_state.sh` |
-| spare cells | about 1% of the cells, one within about 100 um of any register | @E_SPARES@ | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
-| floorplan and pin rules | the specification's | @E_FLOORPLAN@ | pass | `scripts/check_floorplan_cases.sh` |
-| power, peak workload | reported | @E_POWER@ | 177.06 mW (typical corner) | sign-off `power` |
+| throughput, peak workload | at least 95% | 100.0% on the patched RTL and on the final netlist | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
+| uncontended latency | at most 11 cycles | 9 cycles on the patched RTL and on the final netlist | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | met: worst setup +0.1517 ns, `g_input[7].u_ingress.beat_enable` to `g_input[7].u_queues.in_flight[5]` | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
+| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met (worst +0.0478 ns, fast corner, a copy flip-flop into the next one's scan input) | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
+| clock skew at the port registers | under 150 ps, slow corner | 147 ps for `clk` (3.618 to 3.765 ns, the eight `beat_enable` registers included), 134 ps for `lite_clk` | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
+| clock slew, clock fanout | 150 ps; Liberty's 8 | pass (24 of 24); the eight new clock buffers drive one register each | pass | sign-off `clocks`, `electrical` |
+| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | met at every corner (28 of 28) | met at every corner | sign-off `electrical` |
+| routing rules, antennas | clean | pass (6 of 6); antennas clean after the antenna stage (1 of 1) | pass (6 of 6), clean | sign-off `routing`, `antenna` |
+| DRC | clean | passes (3 of 3, 862 rules, 4,477 s; as release 1.2) | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
+| LVS | clean | clean (10 of 10, the macros as black boxes) | clean (the macros as black boxes) | sign-off `lvs` |
+| static IR drop | 2% per rail at 1.25 x peak power | 5.08 mV worst in sign-off's IR run (0.42%) at the workload's 177.52 mW; 6.31 mV on VDD and 7.03 mV on VSS (0.58% and 0.65% of 1.08 V) at 1.25 times the workload's 177.5 mW; current density 41.4% (strap), 11.0% (via) | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
+| current density | under 70% of the LEF limit | 6.31 mV on VDD and 7.03 mV on VSS (0.58% and 0.65% of 1.08 V) at 1.25 times the workload's 177.5 mW; current density 41.4% (strap), 11.0% (via) | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
+| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches of the patched RTL | 99.5% lines, 99.4% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (default draw, none in the change's logic) | 28 of 30, 20 of 20 | sign-off `mutants` |
+| gate-level simulation | every run on the synthesized and final netlists | passes on the synthesized patched RTL and the final netlist (24 of 24 items) | passes (24 of 24 items) | sign-off `gatesim` |
+| equivalence, RTL to final netlist | equivalent | passes against the synthesized patched RTL and the patched RTL (6 of 6 each, `scan_en` low) | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
+| scan shift through every chain | 16 chains | all 16 flush (2,351 cycles; chain 0 107 flip-flops, chains 3 and 10 773) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
+| no control output unknown after reset | four-state simulation | none on the final netlist | none on the RTL, the placed and the final netlists | `scripts/reset_four_state.sh` |
+| spare cells | about 1% of the cells, one within about 100 um of any register | 344 spares in use (168 buffers, 90 mux2, 24 flip-flops, 56 diodes, 6 inverters); no region without a kind | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
+| floorplan and pin rules | the specification's | pass (with its three bad cases failing as expected) | pass | `scripts/check_floorplan_cases.sh` |
+| power, peak workload | reported | 177.52 mW (typical corner) | 177.06 mW (typical corner) | sign-off `power` |
 | size | planned about 32,000 cells | the same cells as release 1.2 | 62,876 cells synthesized, 1.013 mm2 | size |
 | utilization | 48% at the floorplan, 4:1 | the same placement | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | release-1.2 |
-| march test on all 16 macros | passes on the final netlist | @E_MARCH@ | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
+| march test on all 16 macros | passes on the final netlist | passes on the final netlist | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
 ## The output disable ECO (revision 1, release 1.3)
 
@@ -81,7 +94,15 @@ How the change is built (run record [eco-output-disable](runs/eco-output-disable
 - The antenna stage hangs a gate that the stage's diode rounds left over the rule, and new
   drivers that its own extraction finds over the load limit, on spare inverters.
 
-@ECO_TABLE@
+| ECO target | goal | release 1.3 | check |
+|---|---|---|---|
+| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | sign-off `frozen`, goals |
+| nets rerouted | at most 1,000 | 797 | sign-off `frozen`, goals |
+| ports, pins, pin order, outline, placement, base layers, clock tree, TopVia1, TopMetal1 | unchanged (clock tree: the spare flip-flops and the eight clock buffers under `except`) | unchanged (10 of 10) | sign-off `frozen` |
+| masks | metal and via layers only | Metal2 to Metal5 and Via1 to Via4 (shapes changed by the ECO stage and its antenna stage) | the stages' logs, `make handoff` |
+| spares used | from the groups within reach | 344 (168 buffers, 90 mux2, 24 flip-flops, 56 diodes, 6 inverters; no nand2 or delay cell) | `scripts/spare_cells.sh` |
+| bench's throughput and latency on the ECO's netlist | as the locked limits | 100.0% and 9 cycles | sign-off `gatesim` |
+| mutants in the change's logic | caught | three drawn with seeds 4 and 5 (the default draw places none there), each caught | `signoff run ... --only mutants --seed N` |
 
 ## What release 1.2 changed
 
@@ -107,9 +128,14 @@ constraints of the `func`, `shift` and `bist` modes, and the flow as scripted st
 synthesis, floorplan, scan, grid, placement with port buffers and spare cells, clock tree,
 routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand-off views and
 `make handoff`. Release 1.2 passes sign-off in its record and release runs of this session, and
-every own check passes on it. @CLOSED_ECO@
+every own check passes on it. Release 1.3's layout, the output disable ECO on release 1.2's,
+passes sign-off in its record run (30 passed), with every own check passing on it, the
+port-register skew included (147 ps).
 
-Open: @OPEN@ Sign-off does not run the kit's extra DRC rules or the density check at this
+Open: the release run of the ECO's configuration, which makes release 1.3 the current release;
+the integration notes of revision 1 carry release 1.2's tables of pins, timing and supply
+with the change's register, masks and scan chains, and `make handoff` for the ECO's layout,
+which writes revision 1's tables, was not run this session. Sign-off does not run the kit's extra DRC rules or the density check at this
 size, as its release run notes.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
@@ -129,7 +155,10 @@ reached the change's logic, seeds 4 and 5, caught each mutant there); the ECO's 
 near the register file and at the inputs' pins are nearly used up, so a further metal change
 there would have to reach farther; the stage reads clock arrivals with an estimate of the new
 clock nets' wire (0.25 fF for each um), which the routed extraction then confirms or not; the
-antenna stage's inverter pairs add two stages to a few static OUTPUT_DISABLE and scan paths.
+antenna stage's inverter pairs add two stages to a few static OUTPUT_DISABLE and scan paths;
+the worst clock slew rose from 98.0 to 145.9 ps (against 150 ps) at the new clock buffers of
+the `beat_enable` registers, and the worst setup is now +0.152 ns on a path from input 7's
+`beat_enable`, whose clock the ECO delays.
 The locked size limit (`cells = 64000`) is twice the requirements' estimate
 of 32,000; the design comes to 62,876 cells at the smallest legal `CELLS_PER_INPUT`, which the
 size check allows.
@@ -179,7 +208,11 @@ legal, every supply pin connected), the early sign-off on the placed database, t
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, the bad RTL copies
 that named assertions must stop (`make assertion-cases`), and the output disable ECO's patch
 applied to a copy of the tree (`make eco-source`) with that copy's model tests and the ECO
-configuration's `lock`, `design` and `bench` on its RTL. @CI@
+configuration's `lock`, `design` and `bench` on its RTL. It passed from a clean clone with an
+empty HOME at commit e3d1146 in about 32 minutes on 8 threads beside an ECO stage run, and at
+commit 1decaed in about 31 minutes beside another ("ci: 12 passed, 0 failed" each time); the
+commits after 1decaed change the ECO's stages, the Makefile's sign-off jobs, run records and
+documents, none of which CI runs except the Makefile, whose `ci` target is unchanged.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. The
@@ -191,10 +224,10 @@ signoff/shadbush_voq.toml` and the own checks on release 1.2's final layout
 (`build/signoff/summary.txt`), then builds the ECO and runs its configuration and the own
 checks on the ECO's layout (`build/signoff/output_disable-checks/summary.txt`); each run's
 summary stands for the content of its inputs, so a make that stops part way goes on from the
-run that changed. From a clean clone it runs for about @DURATION@: release 1.2's stages about
+run that changed. From a clean clone it runs for about seven hours: release 1.2's stages about
 2 hours 20 minutes on 8 threads, its sign-off and own checks about 1 hour 40 minutes, the ECO
 stage about an hour, its antenna and final stages about 20 minutes, and the ECO's sign-off and
-own checks @ECO_SIGNOFF_DURATION@ (`SIGNOFF_JOBS=14` gives the sign-off runs 14 jobs, while every
+own checks about 1 hour 30 minutes with 14 sign-off jobs (`SIGNOFF_JOBS=14` gives the sign-off runs 14 jobs, while every
 stage keeps its 8 threads, since a stage's result follows its thread count).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the hand-off set (GDS,
 LEF, Liberty per corner, final netlist, SPEF per corner, SDC per mode, grid, IR and
