@@ -34,7 +34,7 @@ every stage:
    ran from release 1.2's final database (07:10 to 07:50), and at commit 1decaed its antenna
    stage and the final stage (08:49 to 09:01). No later commit changes their scripts.
 4. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`` at commit 09cb9ba (09:02 to
-   10:18 for the sign-off, its own checks after that) found release 1.2's summary and every ECO stage current by content, made the
+   10:18 for the sign-off, 10:35 with its own checks) found release 1.2's summary and every ECO stage current by content, made the
    patched copy and its synthesis again, and ran the ECO's sign-off (14 jobs, 4,477 s of it in
    DRC) and own checks.
 5. ``signoff run signoff/shadbush_voq.toml --release --out build/signoff/release -j 6`` on
@@ -52,9 +52,16 @@ As printed, last lines:
 - Release 1.2 release run: ``SIGNOFF PASS shadbush_voq: 30 passed; not applicable: frozen,
   rebuilt, levels, faults``.
 - ECO record run: ``SIGNOFF PASS shadbush_voq-output_disable: 30 passed; not applicable:
-  rebuilt, levels, faults, record``, with its own checks then running; scan shift (2,351 cycles, 0 of 16 chains failing, its three
-  bad cases failing as expected) and the four-state reset (3 passed, 0 failed) had passed when
-  this record was written.
+  rebuilt, levels, faults, record``, and its own checks' summary (10:35)::
+
+     commit 09cb9ba
+     SIGNOFF PASS shadbush_voq-output_disable: 30 passed; not applicable: rebuilt, levels, faults, record
+     scan_shift_output_disable pass
+     reset_four_state_output_disable pass
+     port_register_skew_output_disable pass
+     current_density_output_disable pass
+     floorplan_final_output_disable pass
+     spare_cells_output_disable pass
 - ECO release run: not run.
 
 Frozen figures and masks
@@ -211,9 +218,9 @@ layout, the ECO's on release 1.3's), as ``report.json`` gives them:
 Own checks
 ==========
 
-Each own check also ran on the same final layout outside ``make`` (the scripts of this commit,
-with the record run's sign-off extraction where a check reads one), while the record run's own
-checks were still going:
+Each own check passed in the record run (summary above); the figures are from the same checks
+run on the same final layout outside ``make`` while the record run's own checks were going,
+with the record run's sign-off extraction where a check reads one:
 
 .. list-table::
    :header-rows: 1

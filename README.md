@@ -20,12 +20,13 @@ crossbar, and the control column at the west end.
 ## Targets and results
 
 **Release 1.3 (revision 1, the output disable ECO) passes sign-off in its record run, and
-every own check passes on its layout (run on the same final layout outside `make`, and in the
-record run's own checks as far as they had come at this commit); its release run was not made, so release 1.2, which
+every own check passes on its layout in the same run; its release run was not made, so release 1.2, which
 passes both, stays the block's current release.** Release 1.3's layout is the ECO's, built by
-`make` at commit 09cb9ba from release 1.2's final database ([release-1.3](runs/release-1.3.rst)).
+`make` from release 1.2's final database (the ECO stage at commit e3d1146, its antenna and final
+stages at 1decaed, whose scripts no later commit changes; [release-1.3](runs/release-1.3.rst)).
 In one clone, `make signoff SIGNOFF_ARGS=--record` printed `SIGNOFF PASS shadbush_voq: 29 passed`
-for release 1.2 and `SIGNOFF PASS shadbush_voq-output_disable: 30 passed` for the ECO, and the
+for release 1.2 and `SIGNOFF PASS shadbush_voq-output_disable: 30 passed` for the ECO, each
+with all six own checks passing (`build/signoff/output_disable-checks/summary.txt`), and the
 release run of release 1.2's configuration printed `SIGNOFF PASS shadbush_voq: 30 passed` (lock
 and record included). The release run of the ECO's configuration (`--release`) needs about 80
 minutes after the record run and did not fit this session. `signoff/pending` is empty. The
