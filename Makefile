@@ -219,9 +219,10 @@ $(ECO_SOURCE)/.applied: $(STAMP_DIR)/eco_source.sha256
 	cp $< $@
 
 # the parts of the patched copy that its synthesis and its sign-off read (its
-# RTL, bench, model, tests, constraints and synthesis settings); the
-# integration notes of the change take figures from the ECO's sign-off, and
-# neither a new copy of them nor a change of the ECO stage reruns those two
+# RTL, bench, model, tests, constraints and synthesis settings), and its copy
+# of signoff/, which neither reads; the integration notes of the change take
+# figures from the ECO's sign-off, and neither a new copy of them nor a change
+# of the ECO stage reruns those two
 $(ECO_ROOT)/source.sha256: FORCE $(ECO_SOURCE)/.applied
 	@cd $(ECO_SOURCE) && find design.json rtl tb model tests constraints signoff flow/config.mk \
 	  flow/scripts/synth_registers.tcl flow/scripts/synth_post.tcl -type f | LC_ALL=C sort \

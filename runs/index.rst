@@ -363,3 +363,13 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - sign-off DRC, LVS, antenna pass
      - 797 nets rerouted, 0 cells added, removed, resized or moved; 344 spares in use;
        SIGNOFF PASS (30 passed)
+   * - :doc:`release-1.3` (release 1.2's record and release runs, record clone)
+     - 45722b8 (release 1.2's RTL)
+     - final, sign-off
+     - +0.2405 (sign-off)
+     - 0
+     - +0.0617 (sign-off, fast)
+     - none
+     - sign-off DRC, LVS, antenna pass
+     - SIGNOFF PASS in the record run (29 passed, every own check passing) and the release run
+       (30 passed)
