@@ -211,9 +211,9 @@ that named assertions must stop (`make assertion-cases`), and the output disable
 applied to a copy of the tree (`make eco-source`) with that copy's model tests and the ECO
 configuration's `lock`, `design` and `bench` on its RTL. It passed from a clean clone with an
 empty HOME at commit e3d1146 in about 32 minutes on 8 threads beside an ECO stage run, and at
-commit 1decaed in about 31 minutes beside another ("ci: 12 passed, 0 failed" each time); the
-commits after 1decaed change the ECO's stages, the Makefile's sign-off jobs, run records and
-documents, none of which CI runs except the Makefile, whose `ci` target is unchanged.
+commit 1decaed in about 31 minutes beside another, and at commit 1fe0720 in about 30 minutes
+("ci: 12 passed, 0 failed" each time); the commits after 1fe0720 change a Makefile comment,
+the run table and this file.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. The
