@@ -262,8 +262,9 @@ The chip's test controller drives the scan pins, the resets and both clocks in t
 mode. It holds ``test_mode`` high, which bypasses both reset synchronizers so that ``rst_n`` and
 ``lite_rst_n`` act on their domains directly, and ``scan_en`` high, which selects the scan input
 of every flip-flop and opens every clock gate. Both clocks run in phase at 20 MHz, within the
-same 200 ps window as in operation, every input and output other than the clocks is constrained
-at 20 ns against the 50 ns cycle, and the tester strobes at 40% of the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
+same 200 ps window as in operation, every input and output other than the clocks, ``test_mode``
+and ``scan_en`` is constrained at 20 ns against the 50 ns cycle, and the tester strobes at 40% of
+the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
 .. list-table:: Scan chains of release 1.2
    :header-rows: 1

@@ -190,8 +190,8 @@ before the next edge. Both count from the mean clock arrival at the port registe
    * - ``scan_en``
      - input
      - 1
-     - shift
-     - input delay 20 ns at 50 ns
+     - none
+     - static in each mode: high in shift, low in functional use
    * - ``scan_in``
      - input
      - 16
@@ -203,8 +203,9 @@ before the next edge. Both count from the mean clock arrival at the port registe
      - shift
      - output delay 20 ns at 50 ns
 
-In shift mode every data port is constrained at 20 ns input and output delay against the 50 ns
-shift clock, with the tester strobing at 40% of the cycle.
+In shift mode every port other than the clocks, ``test_mode`` and ``scan_en`` is constrained at
+20 ns input and output delay against the 50 ns shift clock, with the tester strobing at 40% of
+the cycle.
 
 Clocks and timing
 =================
@@ -306,15 +307,16 @@ TREADY
 
 - While the core is in reset (see Resets) and during the memory test (see Memory test).
 - At a beat that would start a cell, including the first beat of a packet at a disabled port,
-  when the token level is below 9.
+  when the token level is below 9. No later beat of a dropped packet starts a cell.
 - At a beat that would start a cell, including the first beat of a packet at a disabled port,
   at the two edges after a kept cell started.
 
 It is also low in these cases, which depend on state inside the block:
 
 - At a beat that would start a cell, including the first beat of a packet at a disabled port,
-  when the input has no free slot, or while the scheduler holds the input under its service
-  limit. The hold is a register, and TREADY follows it one edge later.
+  when OCCUPANCY[*i*] shows no free slot in the cycle that ends at the edge before the beat, or
+  while the scheduler holds the input under its service limit. The hold is a register, and
+  TREADY follows it one edge later.
 - At any beat while the write buffer is close to full, by the count given in *Shadbush-VOQ
   Specification*, section Writing a cell. The beats of a packet being dropped write nothing,
   so only words left from earlier cells can hold them.
@@ -364,9 +366,10 @@ Cells can follow each other with no idle cycle.
      - even parity of ``out{j}_data``, so the 65 bits hold an even number of ones
 
 While ``out{j}_valid`` is low, ``out{j}_sop``, ``out{j}_eoc``, ``out{j}_last``, ``out{j}_src``
-and ``out{j}_par`` are zero, and ``out{j}_data`` holds the last word sent. The data register
-has no reset, so it holds that word through a core reset as well, and its value is undefined
-only until the first word after power-up.
+and ``out{j}_par`` are zero, and ``out{j}_data`` holds the last word that the output register
+took. After a core reset that cuts a cell, that is the word due at edge *A* + 1 (see Resets),
+which is never shown with ``out{j}_valid`` high. The data register has no reset, and its value
+is undefined only until the first word after power-up.
 
 The latency of a cell, and how a testbench measures it from the edge of its last beat, are given
 in *Shadbush-VOQ Specification*, section Latency. Uncontended it is 9 cycles, against the bound
@@ -549,7 +552,8 @@ while the block is idle, which needs all of these:
 - No memory test is running.
 
 BVALID rises at edge *L* + 2 with OKAY when the start is accepted and with SLVERR, and no effect,
-when it is refused. After an accepted start BIST_STATUS reads busy, with done, pass and the fail
+when it is refused. A start that transfers while the core is in reset is answered at its transfer
+edge with SLVERR. After an accepted start BIST_STATUS reads busy, with done, pass and the fail
 bits clear. A first beat that transfers at edge *L* + 1 or *L* + 2, at a disabled port, starts a
 packet that is dropped and stays in drop mode through the test. No beat transfers at edges
 *L* + 3 to *L* + 2579, no cell leaves, and credit pulses are still counted.
@@ -578,8 +582,8 @@ high again, with ``rst_n`` changing between edges. The core is in reset at edges
        *B* + 3. Beats that transfer at *A* and *A* + 1 are lost with every cell in the block.
    * - ``out{j}_valid`` and sideband
      - low at edges *A* + 2 to *B* + 1. A cell being sent is cut short without ``eoc``, and the
-       next word with ``valid`` high is a word 0 with ``sop``. ``out{j}_data`` holds its last
-       word.
+       next word with ``valid`` high is a word 0 with ``sop``. ``out{j}_data`` holds the word
+       due at edge *A* + 1.
    * - ``out{j}_credit``
      - pulses sampled at edges up to *B* + 1 are lost, and every counter is zero after the reset.
        A pulse sampled at *B* + 2 or later counts. Since *B* is the first or second edge after
@@ -647,7 +651,8 @@ Requests that meet
    * - release and allocation of slots in one cycle
      - both take effect. A released slot can be allocated from the next cycle on, and OCCUPANCY
        counts it as free from the edge that ends its release cycle. A release that must extend
-       a non-empty free list while a link extends a non-empty queue joins one cycle later.
+       a non-empty free list while a link extends a non-empty queue joins one or two cycles
+       later.
    * - core reset against an AXI4-Lite access
      - SLVERR inside the window given in Resets, a normal access outside it
    * - lite reset while a packet is in progress

@@ -191,13 +191,14 @@ An assertion checks that no read addresses a word still waiting in the write buf
 Reading a cell
 --------------
 
-The scheduler registers a grant at edge *g*. The read port registers it at *g* + 1, dequeues the
-head of the granted queue and presents the address of word 0, which the macro latches at
-*g* + 2. Words 1 to 7 follow on consecutive edges, so the banks alternate every cycle. Each
-bank's read data is captured beside its macro one edge after its address, the read port selects
-the bank, and word *w* stands in the input's crossbar bus register at *g* + 4 + *w* and in the
-output register at *g* + 5 + *w*. The next grant of a continuing pair comes at *g* + 8, so its
-word 0 is addressed right after word 7 and back-to-back cells leave with no idle cycle.
+The scheduler registers a grant at edge *g*. The read port registers it at *g* + 1 and presents
+the address of word 0 of the head cell of the granted queue, which the macro latches at
+*g* + 2. The dequeue takes effect, and the queued count of OCCUPANCY falls, at *g* + 2. Words 1
+to 7 follow on consecutive edges, so the banks alternate every cycle. Each bank's read data is
+captured beside its macro one edge after its address, the read port selects the bank, and word
+*w* stands in the input's crossbar bus register at *g* + 4 + *w* and in the output register at
+*g* + 5 + *w*. The next grant of a continuing pair comes at *g* + 8, so its word 0 is addressed
+right after word 7 and back-to-back cells leave with no idle cycle.
 
 The read port sets every payload byte beyond the header's length to zero in all eight words,
 keeping the header, before it computes the parity. Unwritten words therefore never leave the
@@ -225,11 +226,14 @@ cells not yet dequeued), and its free count is the length of its free list. Once
 drained the two add up to *C*.
 
 The next pointers have one write port. A release that must extend a non-empty free list in a
-cycle in which a link extends a non-empty queue is held for one cycle in a holding register.
-Releases of one input come at least 8 cycles apart, so one register is enough. A released slot
-joins the free list at the edge that ends its release cycle, or at the next edge when it was
-held. It can be allocated from the cycle after that edge, never in the cycle of its release, and
-the free count of OCCUPANCY includes it from the same edge.
+cycle in which a link extends a non-empty queue is held in a holding register. A queue that
+holds a cell at the start of the cycle counts as non-empty even when that cell is dequeued in
+the cycle, and a free list whose last slot is allocated in the cycle counts as empty. Releases
+of one input come at least 8 cycles apart, so one register is enough. A released slot joins the
+free list at the edge that ends its release cycle, or, when it was held, one or two edges later
+(two when links extend non-empty queues in two consecutive cycles). It can be allocated from
+the cycle after that edge, never in the cycle of its release, and the free count of OCCUPANCY
+includes it from the same edge.
 
 Scheduler
 =========
@@ -324,9 +328,9 @@ Latency
    * - 4
      - matching round, grant registered
    * - 5
-     - grant registered at the read port, queue head dequeued, word 0 address presented
+     - grant registered at the read port, word 0 address presented
    * - 6
-     - macro latches the word 0 address
+     - macro latches the word 0 address, queue head dequeued
    * - 7
      - read data captured beside the macro
    * - 8
@@ -466,9 +470,11 @@ Cases run in the reference model
 --------------------------------
 
 In each case every neighbour not named has four buffers and returns a credit one cycle after a
-cell's last word. A time is the first ``clk`` edge at which the packet's first beat is offered.
-The testbench has a run of the same name for each case, which asserts the bound, except that
-slow_stream runs inside the slow_egress run once its own traffic has drained.
+cell's last word. The reference model returns each cell's credit at the later of one cycle after
+the cell's last word and *T* cycles after its previous return. A time is the first ``clk`` edge
+at which the packet's first beat is offered. The testbench has a run of the same name for each
+case, which asserts the bound, except that slow_stream runs inside the slow_egress run once its
+own traffic has drained.
 
 .. list-table::
    :header-rows: 1
@@ -489,17 +495,17 @@ slow_stream runs inside the slow_egress run once its own traffic has drained.
      - 4,807 (no service limit)
    * - slow_egress
      - Output 3's neighbour has four buffers and drains one cell per 16 cycles. Inputs 0 and 1
-       send 60-byte packets to output 3 back to back.
+       send 60-byte packets to output 3 back to back, from cycles 0 and 4.
      - 15,240
      - 2,091
-     - input 0 served 4 cells in 14,000 cycles (no service limit)
+     - input 1 served 4 cells in 14,000 cycles (no service limit)
    * - streams
      - Every neighbour has 15 buffers. Input 1 sends 4-byte packets to output 0 at cycles
        40 + 9 *k*. Input 0 sends a 4-byte packet to output 0 at cycle 43 and 4-byte packets to
        output 1 at cycles 44 + 9 *k*.
      - 100,336
      - 275
-     - never served (no wait limit)
+     - not served in 3,000 cycles (no wait limit)
    * - slow_stream
      - Output 3's neighbour has four buffers and drains one cell per 16 cycles. Input 0 sends
        60-byte packets to output 3 back to back from cycle 0, with one 60-byte packet to output
@@ -697,8 +703,7 @@ Test access
 
 Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), each within one clock domain.
 The flops of the ``lite_clk`` domain form one chain, and the core flops are balanced over the
-other fifteen. With about 9,000 scan flops a core chain holds about 600. The chains are stitched
-in the flow, and the RTL ties ``scan_out`` low.
+other fifteen. The chains are stitched in the flow, and the RTL ties ``scan_out`` low.
 
 ``scan_en`` high selects the scan input of every scan flop and enables every clock gate through
 its test pin. ``test_mode`` high bypasses both reset synchronizers, so ``rst_n`` and

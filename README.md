@@ -46,8 +46,8 @@ still rebuilds its final database.
 | routing rules, antennas | clean | pass (6 of 6); antennas clean after the antenna stage (1 of 1) | pass (6 of 6), clean | sign-off `routing`, `antenna` |
 | DRC | clean | passes (3 of 3, 862 rules, 4,477 s; as release 1.2) | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
 | LVS | clean | clean (10 of 10, the macros as black boxes) | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | 5.08 mV worst in sign-off's IR run (0.42%) at the workload's 177.52 mW; 6.31 mV on VDD and 7.03 mV on VSS (0.58% and 0.65% of 1.08 V) at 1.25 times the workload's 177.5 mW; current density 41.4% (strap), 11.0% (via) | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
-| current density | under 70% of the LEF limit | 6.31 mV on VDD and 7.03 mV on VSS (0.58% and 0.65% of 1.08 V) at 1.25 times the workload's 177.5 mW; current density 41.4% (strap), 11.0% (via) | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
+| static IR drop | 2% per rail at 1.25 x peak power | 5.08 mV worst in sign-off's IR run (0.42%) at the workload's 177.52 mW; 6.31 mV on VDD and 7.03 mV on VSS (0.58% and 0.65% of 1.08 V) at 1.25 times the workload's 177.5 mW | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
+| current density | under 70% of the LEF limit | 41.4% (Metal1 strap on VSS), worst via 11.0% (Via4 on VSS) at 1.25 times the workload's 177.5 mW | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches of the patched RTL | 99.5% lines, 99.4% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (default draw, none in the change's logic) | 28 of 30, 20 of 20 | sign-off `mutants` |
 | gate-level simulation | every run on the synthesized and final netlists | passes on the synthesized patched RTL and the final netlist (24 of 24 items) | passes (24 of 24 items) | sign-off `gatesim` |
