@@ -703,3 +703,198 @@ c9a7b1e) takes them up.
        the reach, so moving them would take a third column of groups in those logic columns.
      - none
 
+Review of the output disable change
+===================================
+
+The specification and interface of the output disable change were reviewed from the
+requirements and the changed documents by a reviewer who had written neither, against the RTL
+as it stood at three points: the first form, which sampled OUTPUT_DISABLE at the inputs straight
+from the register file, the form with the core's copy of the register, and the final form, whose
+ready decision reads PORT_ENABLE alone. The review ran its own pin-level simulations of each form
+and of the reference model. O1 to O11 are its findings. O12 and O13 are the two timing cases of
+the ECO's placement runs that led to the second and the final form, and O14 to O19 were found by
+the own checks and sign-off's checks on the ECO's routed layouts (run record *Output disable
+ECO*). O20 to O22 are the findings of a second review, of the clock and scan structure of the
+ECO's thirteenth form, from the requirements, the ECO stage and the patched documents by a
+reviewer who had written none of them; it read netlists, Liberty tables and run logs and ran no
+tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - O1
+     - Output 3's neighbour stops returning credits while input 0 is matched to it with cells
+       queued, and the pair has had its 64 grants. The service-limit hold then stays up, so input
+       0 takes no first beat at all, dropped or kept, though it has free slots. The text
+       promised that packets for a disabled output are dropped at every input.
+     - serious
+     - Not changed in the design, which builds the change in metal alone. Admission states the
+       limit: a pair is not released, and such an input takes no first beat until credits return
+       or the core is reset.
+     - model case ``test_stalled_output_keeps_its_pair_and_the_input_slots``
+   * - O2
+     - A lite reset comes while a packet for a disabled output is being dropped. The text said
+       that a packet that started earlier is delivered intact, but it stays dropped.
+     - minor
+     - Resets and Lite reset alone: a packet keeps the outcome of its first beat.
+     - review simulation only
+   * - O3
+     - The edge at which the inputs see a lite reset was not stated: PORT_ENABLE and
+       OUTPUT_DISABLE clear through the asynchronous clear just after ``lite_clk`` edge *A* + 1,
+       an arc that the timer does not time (V14).
+     - minor
+     - Resets gives old values up to *A* + 1, either at the next ``clk`` edge, and cleared values
+       from *A* + 2.
+     - review simulation only
+   * - O4
+     - After a lite reset firmware enables a port again, and packets for the output that it had
+       disabled are queued again, since OUTPUT_DISABLE cleared too.
+     - minor
+     - Resets and Lite reset alone: firmware writes OUTPUT_DISABLE before PORT_ENABLE.
+     - none (a rule for firmware)
+   * - O5
+     - With the core's copy OUTPUT_DISABLE reaches the inputs one edge after PORT_ENABLE, so
+       the text that both reach the sampling with the same delay was false. The freedom at
+       *L* + 1 that the text gave PORT_ENABLE also broke the claim that the token level can be
+       tracked exactly.
+     - moderate
+     - Requests that meet: PORT_ENABLE's new value from *L* + 1, OUTPUT_DISABLE's old value at
+       *L* + 1 and new value from *L* + 2. Admission gives the reason for the copy.
+     - ``+test=output_disable``, model case ``test_output_disable_is_sampled_at_the_first_beat``
+   * - O6
+     - In the final form, after a one-beat packet at an enabled port that is dropped for its
+       output, TREADY is low for one edge, while the text said that such packets meet the same
+       TREADY as at a disabled port.
+     - minor
+     - TREADY and Writing a cell state the case and its reason (O13).
+     - ``+test=output_disable``, model case
+       ``test_one_beat_packet_dropped_for_its_output_holds_tready_one_edge``
+   * - O7
+     - A neighbour that failed is reset alone while the output is disabled. It advertises its
+       buffers again on top of the credits that the counter still holds, and after the bit is
+       cleared it can be overrun.
+     - moderate
+     - Admission: a failed neighbour is recovered only by a core reset together with its own,
+       and firmware clears the bit after that reset.
+     - none (a rule for integration)
+   * - O8
+     - The starvation bound was stated without its condition, though a stalled output holds a
+       matched input's other cells for as long as it stalls.
+     - minor
+     - Egress states the bound while every neighbour returns credits at full rate.
+     - none
+   * - O9
+     - DROP_COUNT was said to count exactly the packets dropped up to an edge, which saturation
+       and core resets contradict.
+     - minor
+     - Port enable and drop: min(*n*, 0xFFFF) since the last core reset.
+     - model case ``test_drop_count_saturates_for_a_disabled_output``
+   * - O10
+     - OCCUPANCY's reset value was given only at *C* = 64, though the block is built at 40.
+     - minor
+     - The register map gives both.
+     - none
+   * - O11
+     - A new reference model reads PORT_ENABLE as 0xFF, against the register map's reset value.
+     - minor
+     - Reference model says so: the model starts enabled so that traffic runs without a write.
+     - none
+   * - O12
+     - OUTPUT_DISABLE sampled at the inputs straight from the register file, at the west end, as
+       PORT_ENABLE is: the path to input 7 through spare buffers and the select muxes read
+       -5.126 ns at the placement run's global route, and no choice of spares gives the 4.1 mm
+       and four mux levels the 5.6 ns that the ``lite_clk`` to ``clk`` path leaves.
+     - serious
+     - A copy of OUTPUT_DISABLE in the ``clk`` domain, as two clones near the middle of inputs
+       0 to 3 and of inputs 4 to 7, with the write delay of O5.
+     - run record *Output disable ECO*, sign-off's slack check
+   * - O13
+     - ``tdest`` selecting the bit for the ready decision: the path from the pins, after their
+       3.2 ns input delay and hold cells, through the select muxes to the TREADY register read
+       -2.830 ns at global route.
+     - serious
+     - The ready decision reads PORT_ENABLE alone (O6). The input register's enable still takes
+       the bit, through muxes on the way from the pins to the register, which take the
+       ``tdest`` bits after the port's input buffer.
+     - run record *Output disable ECO*, sign-off's slack check
+   * - O14
+     - Each input's ``beat_enable`` register follows the ``tdest`` pins through the new muxes, so
+       it is a port register, clocked up to 174 ps before the earliest port register of the
+       release: the port-register skew read 325 ps against 150 ps.
+     - serious
+     - Each ``beat_enable`` keeps its leaf and takes the spare buffer nearest it between the
+       leaf and its clock pin, which brings its arrival into the port registers' window; no cell
+       is added, and ``[frozen]`` lists the eight buffers under ``except``.
+     - ``scripts/port_register_clock.sh`` on the ECO's layout
+   * - O15
+     - The spare-cell check failed four regions that hold no unused spare of a kind after the
+       ECO used them, though each group still holds every kind.
+     - minor
+     - A kind that an ECO used up is reported, as a register whose nearest spare was used is; a
+       region that holds none of a kind still fails.
+     - ``make spare-check`` and its bad cases
+   * - O16
+     - A mux on ``axil_bresp``'s next state made it differ from the synthesized patched netlist
+       in states of the one-hot state register with more than one bit set, where the synthesized
+       logic ors the states' branches.
+     - moderate
+     - The ECO changes the decode of a mapped write address and of a core-side one, which the
+       response and the write enables share.
+     - sign-off's ``equiv``
+   * - O17
+     - Sign-off's ``frozen`` counted three cells as added: the tie-high cells that gave the ECO a
+       constant 1 and so gained their first net.
+     - minor
+     - The ECO takes no constant 1: CONFIG's bit 16 is its old next state or'ed with the CONFIG
+       read, and the read decode uses buffers instead of inverters.
+     - sign-off's ``frozen`` and goals
+   * - O18
+     - Sign-off's ``rtl`` found 25 registers of ``u_mbist_ctrl`` whose next states differ from
+       the patched RTL, on the routed form whose ``equiv`` found O16.
+     - serious
+     - The cause was not traced. The next routed form, with O14, O16 and O17 mended and the read
+       decode taken through buffers, passes ``rtl`` (6 of 6) and ``equiv`` (6 of 6).
+     - sign-off's ``rtl``
+   * - O19
+     - A mux at the data pin of each read data register of bits 7:0, which sit at the west end
+       where the spare groups hold one mux each, stood up to 330 um from its register: the path
+       from ``g_input[7].u_queues.queued_cells[2]`` to ``u_csr.axil_rdata[2]`` read -0.096 ns at
+       sign-off.
+     - serious
+     - The eight registers take OUTPUT_DISABLE through their scan inputs. Their scan enable is
+       ``scan_en`` or'ed with the read of index 5, and each one's scan input is its
+       OUTPUT_DISABLE bit, whose flip-flop joins the ``lite_clk`` chain just ahead of it. Their
+       data paths stay as they were. Test access states it.
+     - sign-off's ``equiv`` and ``slack``, the bench's ``+test=registers``, the own scan check
+   * - O20
+     - The thirteenth form's first routed attempt gave a ``beat_enable`` that arrived early two
+       spare buffers in series, the second in another group, so that the clock went out to the
+       first and back past the register. The stage read the arrival with the new nets' pins
+       only, which left out 25 to 35 fF of wire on each and would have put four registers 30 to
+       100 ps after the window's bound.
+     - serious
+     - Each register takes at most its nearest buffer, its arrival is read with 0.25 fF for
+       each um of the new net, and the stage stops if it lands outside the window.
+     - ``scripts/port_register_clock.sh`` on the ECO's layout
+   * - O21
+     - A later clock at ``beat_enable`` shortens the paths that start there. The path from input
+       7's ``beat_enable`` to ``u_mbist_ctrl.bist_fail[7]`` had +0.267 ns on release 1.2 and
+       +0.111 ns on the twelfth run, whose register arrived 0.2 ns later.
+     - moderate
+     - The registers land near the window's lower bound, and the stage reports the paths from
+       each ``beat_enable``.
+     - sign-off's ``slack``
+   * - O22
+     - The patched documents still described the twelfth run's form (O13, O14), and Test access
+       said that ``scan_en`` alone selects every scan input.
+     - minor
+     - O13 and O14 describe the thirteenth form, O19 to O21 add its cases, and Test access names
+       the eight read data registers.
+     - none
+

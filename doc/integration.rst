@@ -10,8 +10,12 @@ built, 4,581.12 um by 1,164.24 um with a slot pitch of 557.76 um (see *Shadbush-
 Specification*, section Floorplan). Ports, budgets and protocols are given in *Shadbush-VOQ
 Interface*.
 
-The figures below come from the final layout of release 1.2, built and signed off at commit
-0438598 (record and release runs pass, run record *Release 1.2*). The tables of outline, pins, layers,
+This is revision 1 of the notes, for release 1.3, which is release 1.2's layout with the output
+disable change made in metal alone (section Revision 1), built at commit 09cb9ba and passing
+its sign-off record run (run record *Release 1.3*). Sections Revision 1 and Test give revision
+1's figures. The other figures and tables below are still those of release 1.2's final layout,
+built and signed off at commit 0438598; ``make handoff`` writes revision 1's tables from the
+ECO's layout, and its manifest says which of them differ from these. The tables of outline, pins, layers,
 supply pads, clock arrival and port timing are written by ``scripts/integration_tables.py``
 (with ``scripts/integration_tables.tcl`` for the timing) from the final database and the
 sign-off run of the same layout. ``make handoff`` writes them again for each run, and its
@@ -25,6 +29,27 @@ manifest says whether this document still holds them.
    die  4,581.12 by 1,164.24 (0.00, 0.00)           5.334
    core 4,560.96 by 1,141.56 (10.08, 11.34)         5.207
    ==== ==================== ====================== ============
+
+Revision 1
+==========
+
+Revision 1 adds the register OUTPUT_DISABLE at 0x014 and the revision field in bits 19:16 of
+CONFIG, which reads 1 (0 on release 1.2). Bit *j* of OUTPUT_DISABLE set drops, at every
+input, each packet whose first beat carries ``tdest`` *j*, as a disabled port drops it, and
+counts it in that input's DROP_COUNT; the register and its timing are given in *Shadbush-VOQ
+Interface*, section Register map. Firmware writes OUTPUT_DISABLE before PORT_ENABLE after a
+``lite_clk`` reset.
+
+The change was made in metal alone on release 1.2's final layout, with spare cells and no
+cell added, removed, resized or moved. Its masks are those of Metal2 to Metal5 and Via1 to
+Via4; Metal1, TopVia1, TopMetal1 and every layer below Metal1 are release 1.2's. The pins,
+their order, the outline, the placement and the supply grid are unchanged, so the LEF abstract
+is the same. Sign-off's frozen check found 0 cells added, removed, resized or moved and 797
+nets routed again, against the change's goal of at most 1,000.
+
+Each input's ``beat_enable`` register now depends on its ``tdest`` pins, so it is a port
+register of those pins and appears in the clock arrival table below. The timing tables of this
+document are those of revision 1.
 
 Pins and edges
 ==============
@@ -187,8 +212,10 @@ The spread of ``clk`` is 147 ps, within the specification's 150 ps, with the sig
 extraction. The tree stage balances those registers on estimated clock wires, which the routed
 wires reach earlier at some taps (218 ps on the routed extraction of release 1.2 before its
 ECO); the ECO then puts ``buf_2`` cells ahead of the clock pins of the earliest port registers
-(515 on release 1.2) and routes only the nets it changes. The spread has 3 ps to spare, so a
-later layout may need another balance round. The Liberty models carry the earliest and the
+(515 on release 1.2) and routes only the nets it changes. In revision 1 the eight
+``beat_enable`` registers, which became port registers of the ``tdest`` pins, each take a spare
+buffer ahead of their clock pins that brings them inside that spread. The spread has 3 ps to
+spare, so a later layout may need another balance round. The Liberty models carry the earliest and the
 latest arrival over every register of each clock, not the mean at the port registers, so the
 chip's tree is matched to the table above.
 
@@ -266,7 +293,7 @@ same 200 ps window as in operation, every input and output other than the clocks
 and ``scan_en`` is constrained at 20 ns against the 50 ns cycle, and the tester strobes at 40% of
 the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains of release 1.2
+.. list-table:: Scan chains of release 1.3
    :header-rows: 1
    :widths: 25 25 50
 
@@ -275,13 +302,18 @@ the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
      - flip-flops
    * - 0
      - ``lite_clk``
-     - 99
-   * - 1 to 15
+     - 107 (99 on release 1.2, and the eight bits of OUTPUT_DISABLE)
+   * - 3 and 10
+     - ``clk``
+     - 773 each (765 on release 1.2, and one copy of OUTPUT_DISABLE each)
+   * - the other thirteen
      - ``clk``
      - 765 or 766 each
 
-A flush of all 16 chains, 2,330 shift cycles, passes on the final netlist of release 1.2
-(``scripts/scan_shift.sh``); the 216 unused spare flip-flops stand outside the chains. Sign-off times the ``func``, ``shift`` and ``bist`` modes. A
+A flush of all 16 chains, 2,351 shift cycles, passes on the final netlist of release 1.3
+(``scripts/scan_shift.sh``); the 192 unused spare flip-flops stand outside the chains. In chain
+0 each bit of OUTPUT_DISABLE stands just ahead of the read data register of the same bit,
+whose scan input carries it in a read (*Shadbush-VOQ Specification*, section Test access). Sign-off times the ``func``, ``shift`` and ``bist`` modes. A
 capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a mode of its own, and
 no test patterns are delivered with the block.
 
@@ -292,7 +324,7 @@ OKAY when the test starts and with SLVERR, and no effect, while the block is not
 BIST_STATUS (0x010) reads busy for 2,577 ``clk`` cycles and then done, with pass set when no
 macro failed and bit 16 + 2\ *i* + *b* set for a fault in bank *b* of input *i*. The registers,
 the idle rule and the timing are given in *Shadbush-VOQ Interface*, section Memory test. The
-march over all 16 macros passes on the final netlist of release 1.2 in the sign-off run's
+march over all 16 macros passes on the final netlist of release 1.3 in the sign-off run's
 gate-level simulation.
 
 Hand-off set
@@ -303,7 +335,7 @@ the sign-off run of the same layout, and runs the whole sign-off first when that
 or older than the database. It stops when the sign-off run read another database or when a file
 is missing or empty. Its ``manifest.txt`` lists every file with the commit and the run that made
 it, gives the sign-off verdict, and quotes the exit-criteria lines of the final netlist with
-their logs: the peak workload's throughput (100.0% on release 1.2), the uncontended latency (9
+their logs: the peak workload's throughput (100.0% on release 1.3), the uncontended latency (9
 cycles), the march test and the scan flush.
 
 .. list-table::

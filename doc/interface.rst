@@ -293,12 +293,15 @@ its byte count, and the last flag on the packet's final cell. The cell format is
 Port enable and drop
 --------------------
 
-The port's enable (bit *i* of PORT_ENABLE) and ``in{i}_tdest`` are sampled at the edge at which
-the packet's first beat transfers, and hold for the whole packet. A packet whose first beat
-transfers while the port is disabled is accepted beat by beat and discarded whole. It takes no
-slot and no token. DROP_COUNT[*i*] counts it, saturating at 0xFFFF, at the ``clk`` edge after
-its first beat transfers. A read of DROP_COUNT[*i*] that transfers at edge *T* therefore counts
-exactly the dropped packets whose first beat transferred at edge *T* - 2 or earlier.
+An input keeps a packet when bit *i* of PORT_ENABLE is set and bit *d* of OUTPUT_DISABLE is
+clear, where *d* is the ``in{i}_tdest`` of the packet's first beat. Both bits and ``tdest`` are
+sampled at the edge at which the first beat transfers, OUTPUT_DISABLE through the core's copy,
+which is one ``clk`` edge behind the register. The outcome holds for the whole packet. Any other
+packet is accepted beat by beat and discarded whole, whether its input or its output is disabled. It takes no slot and no token. DROP_COUNT[*i*] counts it, saturating at
+0xFFFF, at the ``clk`` edge after its first beat transfers. A read of DROP_COUNT[*i*] that
+transfers at edge *T* therefore returns min(*n*, 0xFFFF), where *n* counts the dropped packets
+since the last core reset whose first beat transferred at edge *T* - 2 or earlier. The first beats that see a write of either register are given in
+Requests that meet.
 
 TREADY
 ------
@@ -306,14 +309,18 @@ TREADY
 ``in{i}_tready`` is a register. It is low in these cases, which a testbench can check:
 
 - While the core is in reset (see Resets) and during the memory test (see Memory test).
-- At a beat that would start a cell, including the first beat of a packet at a disabled port,
+- At a beat that would start a cell, including the first beat of a packet that is dropped,
   when the token level is below 9. No later beat of a dropped packet starts a cell.
-- At a beat that would start a cell, including the first beat of a packet at a disabled port,
+- At a beat that would start a cell, including the first beat of a packet that is dropped,
   at the two edges after a kept cell started.
+- At the edge after a one-beat packet at an enabled port transfers, when the packet is dropped
+  because its output is disabled. The decision at the transfer edge reads PORT_ENABLE but not
+  OUTPUT_DISABLE, so it takes the beat for a kept one-beat cell. In every other case a packet
+  dropped for its output meets the same TREADY as one at a disabled port.
 
 It is also low in these cases, which depend on state inside the block:
 
-- At a beat that would start a cell, including the first beat of a packet at a disabled port,
+- At a beat that would start a cell, including the first beat of a packet that is dropped,
   when OCCUPANCY[*i*] shows no free slot in the cycle that ends at the edge before the beat, or
   while the scheduler holds the input under its service limit. The hold is a register, and
   TREADY follows it one edge later.
@@ -373,8 +380,8 @@ is undefined only until the first word after power-up.
 
 The latency of a cell, and how a testbench measures it from the edge of its last beat, are given
 in *Shadbush-VOQ Specification*, section Latency. Uncontended it is 9 cycles, against the bound
-of 11. No cell waits longer than the starvation bound of *Shadbush-VOQ Specification*, section
-Starvation bounds.
+of 11. While every neighbour returns credits at full rate, no cell waits longer than the
+starvation bound of *Shadbush-VOQ Specification*, section Starvation bounds.
 
 Credits
 -------
@@ -423,9 +430,9 @@ The slave serves one transaction at a time and drives every output from a regist
    * - DECERR (11)
      - the address is unmapped. A read returns 0, and a write has no effect.
    * - SLVERR (10)
-     - the register is core-side (every register except CONFIG and PORT_ENABLE) and the core is
-       in reset at the transfer edge, or a memory test start is refused. A read returns 0, and a
-       write has no effect.
+     - the register is core-side (every register except CONFIG, PORT_ENABLE and OUTPUT_DISABLE)
+       and the core is in reset at the transfer edge, or a memory test start is refused. A read
+       returns 0, and a write has no effect.
    * - OKAY (00)
      - every other access. A write to a read-only field, or with ``wstrb[0]`` low, has no
        effect.
@@ -445,7 +452,7 @@ Register map
    * - 0x000
      - CONFIG
      - RO
-     - 0x0000_0840 at *C* = 64
+     - 0x0001_0828 at *C* = 40, 0x0001_0840 at *C* = 64
      - constant
    * - 0x004
      - PORT_ENABLE
@@ -467,6 +474,11 @@ Register map
      - RO
      - 0x0000_0000
      - core reset
+   * - 0x014
+     - OUTPUT_DISABLE
+     - RW
+     - 0x0000_0000
+     - lite reset
    * - 0x020 + 4\ *i*
      - DROP_COUNT[*i*]
      - RO
@@ -475,7 +487,7 @@ Register map
    * - 0x040 + 4\ *i*
      - OCCUPANCY[*i*]
      - RO
-     - 0x0040_0000 at *C* = 64
+     - 0x0028_0000 at *C* = 40, 0x0040_0000 at *C* = 64
      - core reset
    * - 0x060 + 4\ *j*
      - CREDIT[*j*]
@@ -483,7 +495,7 @@ Register map
      - 0x0000_0000
      - core reset
 
-Every other address, including 0x014 to 0x01C and everything from 0x080, is unmapped. The whole
+Every other address, including 0x018, 0x01C and everything from 0x080, is unmapped. The whole
 of ``addr[11:2]`` is decoded, so the map does not repeat higher up (0x104 is unmapped). *i* and
 *j* run from 0 to 7. Bits not listed below read as zero.
 
@@ -500,6 +512,9 @@ of ``addr[11:2]`` is decoded, so the map does not repeat higher up (0x104 is unm
    * - CONFIG
      - 15:8
      - ports, 8
+   * - CONFIG
+     - 19:16
+     - revision of the register map, 1
    * - PORT_ENABLE
      - 7:0
      - bit *i* enables input *i*
@@ -522,9 +537,12 @@ of ``addr[11:2]`` is decoded, so the map does not repeat higher up (0x104 is unm
      - 31:16
      - bit 16 + 2\ *i* + *b* is set when the last memory test found a fault in bank *b* of
        input *i*
+   * - OUTPUT_DISABLE
+     - 7:0
+     - bit *j* disables output *j* at every input
    * - DROP_COUNT[*i*]
      - 15:0
-     - packets dropped at disabled input *i*, saturating at 0xFFFF
+     - packets dropped at input *i*, saturating at 0xFFFF
    * - OCCUPANCY[*i*]
      - 6:0
      - cells queued at input *i* (linked and not yet read)
@@ -539,6 +557,10 @@ When traffic has drained, the two fields of OCCUPANCY[*i*] add up to *C*. A writ
 CREDIT_ERROR bit clears it within two ``clk`` cycles of the transfer edge, so a read that follows
 the clearing write sees the bit clear unless a new error has set it again.
 
+OUTPUT_DISABLE and the revision field of CONFIG come with the output disable change, which is
+revision 1. Revision 0 is the design without it, in which CONFIG bits 19:16 read 0, 0x014 is
+unmapped and only a disabled input drops packets.
+
 Memory test
 ===========
 
@@ -550,6 +572,9 @@ while the block is idle, which needs all of these:
 - Every queue is empty, no pair is matched, and the write buffers, read ports and outputs are
   empty.
 - No memory test is running.
+
+OUTPUT_DISABLE does not enter this condition, so an enabled input is not idle even when every
+output is disabled.
 
 BVALID rises at edge *L* + 2 with OKAY when the start is accepted and with SLVERR, and no effect,
 when it is refused. A start that transfers while the core is in reset is answered at its transfer
@@ -591,23 +616,27 @@ high again, with ``rst_n`` changing between edges. The core is in reset at edges
    * - AXI4-Lite
      - an access to a core-side register that transfers at a ``lite_clk`` edge from *A* + 2 to
        *B* + 1 completes with SLVERR, no effect and read data 0. A memory test start still
-       waiting for the core's answer completes with SLVERR. CONFIG and PORT_ENABLE work as usual,
-       and PORT_ENABLE keeps its value.
+       waiting for the core's answer completes with SLVERR. CONFIG, PORT_ENABLE and
+       OUTPUT_DISABLE work as usual, and PORT_ENABLE and OUTPUT_DISABLE keep their values.
 
-After a core reset the registers read as in the register map, except PORT_ENABLE. The first beat
-to transfer at an input starts a packet. An upstream neighbour that was not reset together with
-the core continues its packet, and the tail is then taken as a packet of its own, with the
-``tdest`` of its first beat.
+After a core reset the registers read as in the register map, except PORT_ENABLE and
+OUTPUT_DISABLE. The first beat to transfer at an input starts a packet. An upstream neighbour
+that was not reset together with the core continues its packet, and the tail is then taken as a
+packet of its own, with the ``tdest`` of its first beat.
 
 For ``lite_rst_n``, let *A* and *B* be the corresponding ``lite_clk`` edges, with the offsets
 below counted in ``lite_clk`` cycles. The register file is in reset at edges *A* + 2 to *B* + 1.
-AWREADY, WREADY, BVALID, ARREADY and RVALID
-are low at those edges, with BRESP, RRESP and RDATA zero, and a transaction in progress is
-abandoned. PORT_ENABLE reads 0 from edge *A* + 2, so every packet whose first beat transfers
-after that edge is dropped until a port is enabled again. Packets that started earlier, and all
-cells in the block, are delivered intact. A running memory test goes on, and BIST_STATUS shows
-its result afterwards. The first request after the reset transfers at edge *B* + 4 at the
-earliest.
+AWREADY, WREADY, BVALID, ARREADY and RVALID are low at those edges, with BRESP, RRESP and RDATA
+zero, and a transaction in progress is abandoned. PORT_ENABLE and OUTPUT_DISABLE clear just after
+edge *A* + 1, through the register file's asynchronous clear. A first beat at a ``clk`` edge up to
+*A* + 1 uses the old values, one at the ``clk`` edge between *A* + 1 and *A* + 2 either, and one at
+*A* + 2 or later finds every port disabled, so it is dropped until a port is enabled again. A
+packet that started earlier keeps the outcome of its first beat: a kept packet is delivered whole
+and a dropped one is discarded whole. Every cell in the block is delivered intact. After a lite
+reset, firmware writes OUTPUT_DISABLE before PORT_ENABLE, or packets for an output that was
+disabled are queued again. A
+running memory test goes on, and BIST_STATUS shows its result afterwards. The first request
+after the reset transfers at edge *B* + 4 at the earliest.
 
 The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``lite_clk`` cycles for
 ``lite_rst_n``, as derived in *Shadbush-VOQ Specification*, section Resets. The two may be
@@ -631,10 +660,15 @@ Requests that meet
    * - counter read while it counts
      - the value that the counter holds in the cycle that ends at the transfer edge, before that
        edge updates it. All fields of the read come from that cycle.
-   * - PORT_ENABLE written while a packet is in progress
-     - the packet keeps the mode sampled at its first beat. A first beat at a ``clk`` edge up to
-       the write's transfer edge *L* uses the old enable, one at *L* + 2 or later the new one,
-       and one at *L* + 1 either. The order is free there.
+   * - PORT_ENABLE or OUTPUT_DISABLE written while a packet is in progress
+     - the packet keeps the outcome sampled at its first beat. For PORT_ENABLE, a first beat at a
+       ``clk`` edge up to the write's transfer edge *L* uses the old value and one at *L* + 1 or
+       later the new one. For
+       OUTPUT_DISABLE, a first beat at an edge up to *L* + 1 uses the old value and one at
+       *L* + 2 or later the new one.
+   * - OUTPUT_DISABLE bit *j* set while cells for output *j* are queued
+     - the queued cells, and every cell of a packet whose first beat was kept, leave on
+       ``out{j}`` as credits allow. Nothing is flushed.
    * - memory test start against traffic
      - refused with SLVERR and no effect unless the block is idle. Beats at *L* + 1 and *L* + 2
        behave as Memory test says.
@@ -656,8 +690,8 @@ Requests that meet
    * - core reset against an AXI4-Lite access
      - SLVERR inside the window given in Resets, a normal access outside it
    * - lite reset while a packet is in progress
-     - the packet and every cell in flight are delivered intact, and later packets are dropped
-       until a port is enabled again
+     - the packet keeps the outcome of its first beat, every cell in flight is delivered intact,
+       and later packets are dropped until a port is enabled again
    * - lite reset while a memory test start waits for its answer
      - the start may run or not, and the order is free. BIST_STATUS tells which.
    * - core reset during a memory test

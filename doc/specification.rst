@@ -42,7 +42,7 @@ Beat *b* of a cell (0 to 14) carries payload bytes 4\ *b* to 4\ *b* + 3, with ``
 the first. Beat 0 fills bits 63:32 of word 0, beat 2\ *k* - 1 fills bits 31:0 of word *k* and
 beat 2\ *k* fills bits 63:32 of word *k*. A cell closes after its fifteenth beat or at a TLAST
 beat. The byte count of each beat, the zero-length final cell and the handling of disabled
-ports are given in *Shadbush-VOQ Interface*, section Ingress.
+ports and outputs are given in *Shadbush-VOQ Interface*, section Ingress.
 
 .. list-table:: Rates
    :header-rows: 1
@@ -144,6 +144,38 @@ managers' next pointers.
 Queueing and buffer access
 ==========================
 
+Admission
+---------
+
+An input keeps a packet when its bit of PORT_ENABLE is set and the bit of OUTPUT_DISABLE for the
+packet's ``tdest`` is clear, both sampled at the first beat. Any other packet is discarded whole
+and counted in the input's DROP_COUNT. The inputs read OUTPUT_DISABLE through a copy in the
+``clk`` domain, which takes the register at every ``clk`` edge, so a write of OUTPUT_DISABLE
+reaches the inputs one ``clk`` edge after a write of PORT_ENABLE would. A path from the register
+file to the far input within one edge does not fit the period. The timing is given in
+*Shadbush-VOQ Interface*, section Requests that meet.
+
+OUTPUT_DISABLE is there for an egress neighbour that fails or stalls. Such a neighbour stops
+returning credits, and the cells for its output then collect in every input's queue for that
+output. The *C* slots of an input are shared by its eight queues, so each input that sends to
+that output runs out of slots and stops all its traffic. Firmware sets the output's bit so that
+no new packet is kept for it.
+
+The bit stops admission only, and nothing is flushed. Cells already queued for the output, and
+every cell of a packet whose first beat transferred before the bit took effect, stay queued and
+leave on that output as credits allow. A stalled neighbour's cells therefore keep their slots
+until it returns credits or the core is reset. The bit does not release a pair either. An input
+that is matched to the stalled output when the output's credit counter runs out, with cells still
+queued for it, stays matched, so its queues for other outputs are not served and its slots can
+still run out. If the pair has had its 64 grants, the service-limit hold then stays up, so the
+input takes no first beat, kept or dropped, until credits return or the core is reset. An input
+with no free slot also holds TREADY low at every first beat, including one that would be dropped.
+
+A failed neighbour is recovered only by a core reset together with its own reset, as the
+integration notes require for every neighbour. A neighbour reset alone advertises its buffers
+again on top of the credits that the counter still holds, which can overrun it. Its queued cells
+stay until that reset, and firmware clears the output's bit after it.
+
 Addressing
 ----------
 
@@ -180,6 +212,13 @@ the buffer writes in this cycle, so the limit is three rather than two. With the
 at most three words wait, one fewer than the buffer holds, and an assertion checks that it never
 overflows. The reference model finds at most one word waiting, both in the peak workload and in
 bursts of one-beat packets during reads.
+
+Of the beat at the pins, only ``tvalid`` and ``tlast`` enter the decision, and everything else
+comes from registers. The decision at a first beat's transfer edge therefore reads PORT_ENABLE but
+not OUTPUT_DISABLE, because ``tdest`` would add a path from the pins through the output's bit
+that the period does not leave room for. A one-beat packet at an enabled port that is dropped
+for its output is taken there for a kept one-beat cell, so TREADY is low at the next edge. Every
+other beat of a packet dropped for its output meets the same TREADY as at a disabled port.
 
 A cell is linked to the tail of its queue (its destination) in the cycle after its last words
 enter the write buffer, which is edge 2 of the latency table. Word 0 and the last word are then
@@ -570,21 +609,24 @@ Core reset alone
 A core reset clears every queue, the cell state of every input, the token buckets (to full), the
 scheduler with its credit counters (to zero) and credit error flags, the drop counters and the
 memory test status. It lowers every TREADY and ``out{j}_valid``. Cells in flight are lost, and a
-cell being sent is cut short. The register file keeps the port enables. While the core is in
-reset, an AXI4-Lite access to a core-side register completes with SLVERR and has no effect. The
-register file takes the core's synchronized reset directly at each ``lite_clk`` edge, with no
-further register, so a pending core-side access or memory test start is answered with SLVERR at
-the first ``lite_clk`` edge inside the reset, and its request to the core is withdrawn before
-the core leaves reset.
+cell being sent is cut short. The register file keeps PORT_ENABLE and OUTPUT_DISABLE. While the
+core is in reset, an AXI4-Lite access to a core-side register completes with SLVERR and has no
+effect, and CONFIG, PORT_ENABLE and OUTPUT_DISABLE answer as usual. The register file takes the
+core's synchronized reset directly at each ``lite_clk`` edge, with no further register, so a
+pending core-side access or memory test start is answered with SLVERR at the first ``lite_clk``
+edge inside the reset, and its request to the core is withdrawn before the core leaves reset.
 
 Lite reset alone
 ----------------
 
-A lite reset returns the register file to its reset values, all ports disabled, and holds every
-AXI4-Lite ready and valid low. It does not touch a cell in flight, because the enables are
-sampled only at the first beat of a packet. A packet that started before the reset is delivered
-whole, and packets that start after it are dropped until a port is enabled again. A memory test
-that is running goes on, and its status stays readable in the core domain.
+A lite reset returns the register file to its reset values, with every port disabled and no
+output disabled, and holds every AXI4-Lite ready and valid low. It does not touch a cell in
+flight, because PORT_ENABLE and OUTPUT_DISABLE are sampled only at the first beat of a packet. A
+packet that started before the reset keeps the outcome of its first beat, delivered whole when it
+was kept and discarded whole when it was dropped, and packets that start after it are dropped
+until a port is enabled again. Firmware then writes OUTPUT_DISABLE before PORT_ENABLE, or
+packets for an output that was disabled are queued again. A memory test that is running goes on, and its status
+stays readable in the core domain.
 
 Minimum lengths
 ---------------
@@ -635,10 +677,10 @@ Memory test
 
 A write of 1 to bit 0 of BIST_CONTROL requests a start. The register file raises a request to
 ``mbist_ctrl``, which answers at one ``clk`` edge. It accepts only while the block is idle:
-every input disabled and at a packet boundary, every queue empty, no pair matched, and the write
-buffers, read ports and outputs empty, with no test already running. Otherwise the write
-completes with SLVERR and no effect, so a test can never overwrite queued cells or a read in
-flight.
+every input disabled in PORT_ENABLE and at a packet boundary, whatever OUTPUT_DISABLE holds,
+every queue empty, no pair matched, and the write buffers, read ports and outputs empty, with no
+test already running. Otherwise the write completes with SLVERR and no effect, so a test can
+never overwrite queued cells or a read in flight.
 
 The read ports are not asked. Counted from the cycle in which the scheduler grants a cell, its
 pair stays matched in cycles 1 to 7, the read port is busy in cycles 1 to 11, and the output
@@ -706,7 +748,10 @@ The flops of the ``lite_clk`` domain form one chain, and the core flops are bala
 other fifteen. The chains are stitched in the flow, and the RTL ties ``scan_out`` low.
 
 ``scan_en`` high selects the scan input of every scan flop and enables every clock gate through
-its test pin. ``test_mode`` high bypasses both reset synchronizers, so ``rst_n`` and
+its test pin. In revision 1 the read data registers of bits 7:0 also select their scan input
+when a read of OUTPUT_DISABLE is accepted, and each one's scan input is its OUTPUT_DISABLE bit,
+which stands just ahead of it in the ``lite_clk`` chain; that is how the metal-only change
+returns the register's value. ``test_mode`` high bypasses both reset synchronizers, so ``rst_n`` and
 ``lite_rst_n`` drive their domains directly and the tester controls every reset. The macros are
 tested by the memory test, not by scan.
 
@@ -1492,10 +1537,16 @@ Reference model
 ===============
 
 The reference model (``model/shadbush_model.py``) follows this specification cycle by cycle at
-the level of the latency table: segmentation and headers, the token bucket, slot allocation and
-the write buffer, queue occupancy, the scheduler with its credit rules and both guards, the read
-and output timing, and egress neighbours with a number of buffers, a drain period and a credit
-delay. Its commands compute the figures of this document:
+the level of the latency table: segmentation and headers, admission and drop by PORT_ENABLE and
+OUTPUT_DISABLE, the token bucket, slot allocation and the write buffer, queue occupancy, the
+scheduler with its credit rules and both guards, the read and output timing, and egress
+neighbours with a number of buffers, a drain period and a credit delay. It also answers register
+reads and writes with the responses of the register map, and clears its state as a core reset
+and a lite reset do, without the edge timing of the synchronizers. A register write takes effect
+between two edges, OUTPUT_DISABLE reaching the inputs one edge later through the core's copy, and
+the model runs no memory test. A new model starts with every port enabled, unlike the register
+map's reset value, so that traffic runs without a register write. Its commands compute the figures of this
+document:
 
 .. list-table::
    :header-rows: 1

@@ -52,6 +52,16 @@ DIE_MARGIN_Y_UM = 11.34
 SUPPLY_TAPS = 12
 WORKLOAD_POWER_W = 0.130
 
+# register map
+REGISTERS = {"CONFIG": 0x000, "PORT_ENABLE": 0x004, "CREDIT_ERROR": 0x008, "BIST_CONTROL": 0x00C,
+             "BIST_STATUS": 0x010, "OUTPUT_DISABLE": 0x014}
+REGISTER_ARRAYS = {"DROP_COUNT": 0x020, "OCCUPANCY": 0x040, "CREDIT": 0x060}
+LITE_SIDE = ("CONFIG", "PORT_ENABLE", "OUTPUT_DISABLE")
+REVISION = 1
+OKAY = 0b00
+SLVERR = 0b10
+DECERR = 0b11
+
 
 # cell format
 
@@ -109,6 +119,18 @@ def segment(beats, source, destination):
             count = 0
     return [dict(length=length, last=last, source=source, destination=destination, payload=data)
             for length, last, data in cells]
+
+
+def decode(address):
+    """Register name and array index of an AXI4-Lite address, or None when it is unmapped."""
+    offset = address & 0xFFC
+    for name, base in REGISTERS.items():
+        if offset == base:
+            return name, None
+    for name, base in REGISTER_ARRAYS.items():
+        if base <= offset < base + 4 * PORTS:
+            return name, (offset - base) // 4
+    return None
 
 
 # traffic and neighbours
@@ -202,6 +224,7 @@ class Input:
         self.beat = 0
         self.tready = False
         self.token = TOKEN_DEPTH
+        # start enabled, unlike the register file, so that traffic runs without a register write
         self.enable = True
         self.in_packet = False
         self.drop = False
@@ -209,6 +232,7 @@ class Input:
         self.cell = None
         self.beat_in_cell = 0
         self.drop_count = 0
+        self.held_after_drop = None
         self.free = collections.deque(range(cells_per_input))
         self.fresh = cells_per_input
         self.release_offer = None
@@ -340,6 +364,10 @@ class Switch:
         self.driven = [None] * PORTS
         self.delivered = []
         self.edge = 0
+        self.output_disable = 0
+        # the inputs read OUTPUT_DISABLE through a copy one clk edge behind the register
+        self.output_disable_core = 0
+        self.core_in_reset = False
 
     def add(self, source, packet):
         self.inputs[source].source.append(packet)
@@ -360,10 +388,14 @@ class Switch:
         # packet start
         if not port.in_packet:
             port.in_packet = True
-            port.drop = not port.enable
+            port.drop = not port.enable or bool(self.output_disable_core >> packet.destination & 1)
             port.destination = packet.destination
             if port.drop:
                 port.drop_count = min(port.drop_count + 1, DROP_COUNT_MAX)
+            # the ready decision at this edge reads PORT_ENABLE alone, so a one-beat packet
+            # dropped for its output is taken there for a kept one-beat cell
+            if port.enable and port.drop and beat.last:
+                port.held_after_drop = edge
 
         if port.drop:
             if beat.last:
@@ -409,6 +441,8 @@ class Switch:
         # words held or pushed this cycle, from the beat in the input register, and from this beat
         if port.words_counted + len(port.next_pushes) > WRITE_LIMIT:
             return False
+        if port.held_after_drop == self.edge:
+            return False
         if port.in_packet and (port.drop or port.cell is not None):
             return True
         started = bool(port.starts) and port.starts[-1] >= self.edge - 1
@@ -416,6 +450,12 @@ class Switch:
 
     def step(self):
         edge = self.edge
+        if self.core_in_reset:
+            self._clear_core()
+            for neighbour in self.neighbours:
+                neighbour.credit(edge)
+            self.edge += 1
+            return
         scheduler = self.scheduler
         nonempty = [[len(queue) > 0 for queue in port.queues] for port in self.inputs]
         releases = []
@@ -514,6 +554,7 @@ class Switch:
         # ready for the next edge
         for port in self.inputs:
             port.tready = self._next_tready(port, scheduler.hold[port.index])
+        self.output_disable_core = self.output_disable
         for port, slot in released:
             port.free.append(slot)
         scheduler.hold = hold
@@ -526,10 +567,98 @@ class Switch:
         return self
 
     def idle(self):
-        return (all(not port.source and not port.in_packet and not port.closing and not port.reads
-                    and not port.write_buffer and port.grant is None and port.release_offer is None
-                    and not any(port.queues) for port in self.inputs)
+        return all(not port.source for port in self.inputs) and self._drained()
+
+    def _drained(self):
+        return (all(not port.in_packet and not port.closing and not port.reads and not port.write_buffer
+                    and port.grant is None and port.release_offer is None and not any(port.queues)
+                    for port in self.inputs)
                 and not self.outputs)
+
+    def memory_test_allowed(self):
+        """Whether a memory test start would be accepted. OUTPUT_DISABLE does not enter it."""
+        return (all(not port.enable for port in self.inputs) and self._drained()
+                and all(partner is None for partner in self.scheduler.partner))
+
+    # resets
+
+    def _clear_core(self):
+        # the register file keeps PORT_ENABLE and OUTPUT_DISABLE, and a packet that was cut
+        # by the reset continues upstream, so its tail arrives as a packet of its own
+        scheduler = self.scheduler
+        inputs = self.inputs
+        self.inputs = [Input(i, self.cells_per_input) for i in range(PORTS)]
+        for port, old in zip(self.inputs, inputs):
+            port.enable = old.enable
+            port.source = old.source
+            port.beat = old.beat
+        self.scheduler = Scheduler(scheduler.service_limit, scheduler.wait_limit, scheduler.hold_for_urgent)
+        self.credit_register = [0] * PORTS
+        self.outputs.clear()
+        self.driven = [None] * PORTS
+        self.output_disable_core = 0
+
+    def lite_reset(self):
+        for port in self.inputs:
+            port.enable = False
+        self.output_disable = 0
+
+    # register file
+
+    def read(self, address):
+        """Response and data of an AXI4-Lite read."""
+        decoded = decode(address)
+        if decoded is None:
+            return DECERR, 0
+        name, index = decoded
+        if self.core_in_reset and name not in LITE_SIDE:
+            return SLVERR, 0
+        return OKAY, self._register_value(name, index)
+
+    def _register_value(self, name, index):
+        if name == "CONFIG":
+            return self.cells_per_input | PORTS << 8 | REVISION << 16
+        if name == "PORT_ENABLE":
+            return sum(int(port.enable) << i for i, port in enumerate(self.inputs))
+        if name == "OUTPUT_DISABLE":
+            return self.output_disable
+        if name == "CREDIT_ERROR":
+            return sum(int(flag) << j for j, flag in enumerate(self.scheduler.credit_error))
+        if name == "DROP_COUNT":
+            return self.inputs[index].drop_count
+        if name == "OCCUPANCY":
+            queued, free = self.inputs[index].occupancy()
+            return queued | free << 16
+        if name == "CREDIT":
+            return self.scheduler.credit[index]
+        # BIST_CONTROL reads 0, and BIST_STATUS keeps its reset value since no test runs here
+        return 0
+
+    def write(self, address, data, strobe=0xF):
+        """Response of an AXI4-Lite write. Every writable field lies in byte 0."""
+        decoded = decode(address)
+        if decoded is None:
+            return DECERR
+        name, _ = decoded
+        if self.core_in_reset and name not in LITE_SIDE:
+            return SLVERR
+        if not strobe & 1:
+            return OKAY
+        value = data & 0xFF
+        if name == "PORT_ENABLE":
+            for i, port in enumerate(self.inputs):
+                port.enable = bool(value >> i & 1)
+        elif name == "OUTPUT_DISABLE":
+            self.output_disable = value
+        elif name == "CREDIT_ERROR":
+            for j in range(PORTS):
+                if value >> j & 1:
+                    self.scheduler.credit_error[j] = False
+        elif name == "BIST_CONTROL" and value & 1:
+            if not self.memory_test_allowed():
+                return SLVERR
+            raise NotImplementedError("the model does not run the memory test")
+        return OKAY
 
 
 # derived figures

@@ -25,6 +25,7 @@ module csr #(
   output logic            axil_rvalid,
   input  logic            axil_rready,
   output logic [7:0]      port_enable,
+  output logic [7:0]      output_disable,
   input  logic [7:0]      credit_error,
   output logic            credit_error_clear_valid,
   output logic [7:0]      credit_error_clear,
@@ -50,6 +51,10 @@ module csr #(
   localparam logic [2:0] CREDIT_ERROR = 3'd2;
   localparam logic [2:0] BIST_CONTROL = 3'd3;
   localparam logic [2:0] BIST_STATUS  = 3'd4;
+  localparam logic [2:0] OUTPUT_DISABLE = 3'd5;
+
+  // the revision of the register map: 1 from the output disable change on
+  localparam logic [3:0] REVISION = 4'd1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -105,8 +110,9 @@ module csr #(
 
   assign write_base = write_address[11:5] == '0;
   assign write_index = write_address[4:2];
-  assign write_mapped = (write_address[11:7] == '0) & (~write_base | (write_index <= BIST_STATUS));
-  assign write_core_side = write_address[11:2] > 10'(PORT_ENABLE);
+  assign write_mapped = (write_address[11:7] == '0) & (~write_base | (write_index <= OUTPUT_DISABLE));
+  // OUTPUT_DISABLE is a lite-side register like PORT_ENABLE
+  assign write_core_side = (write_address[11:2] > 10'(PORT_ENABLE)) & (write_address[11:2] != 10'(OUTPUT_DISABLE));
 
   always_comb begin
     if (!write_mapped) begin
@@ -137,6 +143,7 @@ module csr #(
           CONFIG: begin
             read_value[7:0] = 8'(CELLS_PER_INPUT);
             read_value[15:8] = 8'd8;
+            read_value[19:16] = REVISION;
           end
           PORT_ENABLE: begin
             read_value[7:0] = port_enable;
@@ -152,6 +159,9 @@ module csr #(
             read_value[1] = bist_done;
             read_value[2] = bist_pass;
             read_value[31:16] = bist_fail;
+          end
+          OUTPUT_DISABLE: begin
+            read_value[7:0] = output_disable;
           end
           default: begin
             read_mapped = 1'b0;
@@ -172,7 +182,7 @@ module csr #(
         read_mapped = 1'b0;
       end
     endcase
-    read_core_side = read_address[11:2] > 10'(PORT_ENABLE);
+    read_core_side = (read_address[11:2] > 10'(PORT_ENABLE)) & (read_address[11:2] != 10'(OUTPUT_DISABLE));
   end
 
   // transaction sequence
@@ -188,6 +198,7 @@ module csr #(
       axil_rresp <= OKAY;
       axil_rdata <= '0;
       port_enable <= '0;
+      output_disable <= '0;
       credit_error_clear_valid <= 1'b0;
       credit_error_clear <= '0;
       bist_request <= 1'b0;
@@ -216,6 +227,9 @@ module csr #(
           axil_bresp <= write_response;
           if (write_low_byte && write_index == PORT_ENABLE) begin
             port_enable <= write_data[7:0];
+          end
+          if (write_low_byte && write_index == OUTPUT_DISABLE) begin
+            output_disable <= write_data[7:0];
           end
           if (write_low_byte && write_index == CREDIT_ERROR) begin
             credit_error_clear_valid <= 1'b1;

@@ -13,6 +13,7 @@ module ingress_port #(
   input  logic        tlast,
   input  logic [2:0]  tdest,
   input  logic        port_enable,
+  input  logic [7:0]  output_disable,
   input  logic        bist_active,
   input  logic        bist_reinit,
   input  logic        hold,
@@ -45,6 +46,13 @@ module ingress_port #(
   logic [2:0]  beat_dest;
   logic        beat_enable;
 
+  // a first beat is kept when its port is enabled and its output is not disabled, both
+  // sampled at the edge at which the beat transfers; the core's copy of the output
+  // disable bits is one clk edge behind the register file
+  logic        port_accepts;
+
+  assign port_accepts = port_enable & ~output_disable[tdest];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -57,7 +65,7 @@ module ingress_port #(
       beat_keep <= tkeep;
       beat_last <= tlast;
       beat_dest <= tdest;
-      beat_enable <= port_enable;
+      beat_enable <= port_accepts;
     end
   end
 
@@ -295,7 +303,9 @@ module ingress_port #(
   // ready
   // tready is a register, so it is set for the beat that follows the one now at the
   // pins. Only tvalid and tlast of that beat enter the decision, through the final
-  // select, and the rest comes from registers.
+  // select, and the rest comes from registers. A first beat counts as kept here
+  // when its port is enabled, whether or not its output is disabled, since tdest
+  // would add a path from the pins that the period does not leave room for.
   logic       transfer;
   logic       ends_cell;
   logic       presented_kept;

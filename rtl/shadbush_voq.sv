@@ -202,6 +202,8 @@ module shadbush_voq #(
 
   // register file
   logic [PORTS-1:0]       port_enable;
+  logic [PORTS-1:0]       output_disable;
+  logic [PORTS-1:0]       output_disable_core;
   logic [PORTS-1:0]       credit_error;
   logic                   credit_error_clear_valid;
   logic [PORTS-1:0]       credit_error_clear;
@@ -241,6 +243,7 @@ module shadbush_voq #(
     .axil_rvalid              (axil_rvalid),
     .axil_rready              (axil_rready),
     .port_enable              (port_enable),
+    .output_disable           (output_disable),
     .credit_error             (credit_error),
     .credit_error_clear_valid (credit_error_clear_valid),
     .credit_error_clear       (credit_error_clear),
@@ -256,6 +259,18 @@ module shadbush_voq #(
     .free_cells               (free_cells),
     .credit_count             (credit_count)
   );
+
+  // output disable in the core clock domain
+  // the inputs take OUTPUT_DISABLE one clk edge after it is written, since a
+  // path from the register file to the far input in one edge does not fit the
+  // period; a first beat at the edge after the write still sees the old value
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      output_disable_core <= '0;
+    end else begin
+      output_disable_core <= output_disable;
+    end
+  end
 
   // memory test sequencer
   logic             bist_active;
@@ -375,6 +390,7 @@ module shadbush_voq #(
       .tlast              (in_tlast[i]),
       .tdest              (in_tdest[i]),
       .port_enable        (port_enable[i]),
+      .output_disable     (output_disable_core),
       .bist_active        (bist_active),
       .bist_reinit        (bist_reinit),
       .hold               (ingress_hold[i]),

@@ -5,6 +5,7 @@ package shadbush_tb_pkg;
   localparam int CELL_BEATS = 15;
   localparam int CREDIT_MAXIMUM = 15;
   localparam int DROP_COUNT_MAXIMUM = 16'hFFFF;
+  localparam logic [3:0] REVISION = 4'd1;
 
   // register map
   localparam logic [11:0] CONFIG = 12'h000;
@@ -12,6 +13,7 @@ package shadbush_tb_pkg;
   localparam logic [11:0] CREDIT_ERROR = 12'h008;
   localparam logic [11:0] BIST_CONTROL = 12'h00C;
   localparam logic [11:0] BIST_STATUS = 12'h010;
+  localparam logic [11:0] OUTPUT_DISABLE = 12'h014;
   localparam logic [11:0] DROP_COUNT = 12'h020;
   localparam logic [11:0] OCCUPANCY = 12'h040;
   localparam logic [11:0] CREDIT = 12'h060;
@@ -27,6 +29,20 @@ package shadbush_tb_pkg;
     CREDIT_SLOW
   } credit_mode_t;
 
+  typedef enum int {
+    PACKET_KEPT,
+    PACKET_DROPPED,
+    PACKET_EITHER
+  } admission_t;
+
+  // a value of PORT_ENABLE or OUTPUT_DISABLE as the inputs sample it from first_edge on; with
+  // either_before set, a first beat at the edge before may already see it
+  typedef struct {
+    longint first_edge;
+    bit either_before;
+    logic [7:0] value;
+  } admission_entry_t;
+
   class stream_packet;
     int destination;
     logic [31:0] data [$];
@@ -35,6 +51,7 @@ package shadbush_tb_pkg;
     int gap [$];
     int identity;
     bit dropped;
+    bit undecided;
     longint earliest;
   endclass
 
@@ -46,6 +63,7 @@ package shadbush_tb_pkg;
     logic [63:0] words [8];
     int packet_identity;
     int cell_index;
+    bit undecided;
     longint last_beat_edge;
   endclass
 
@@ -60,12 +78,16 @@ package shadbush_tb_pkg;
   bit present_in_reset [PORTS];
   bit packet_open [PORTS];
   bit master_busy [PORTS];
-  bit enable_model [PORTS];
+  admission_entry_t enable_history [$];
+  admission_entry_t disable_history [$];
   int dropped_packets [PORTS];
   bit recording_transfers = 0;
   longint transfer_edges [$];
   longint kept_packets = 0;
   int next_identity = 0;
+  int undecided_kept = 0;
+  int undecided_dropped = 0;
+  int undecided_count = 0;
 
   // egress neighbours
   credit_mode_t credit_mode [PORTS];
@@ -245,12 +267,107 @@ package shadbush_tb_pkg;
     end
   endfunction
 
+  function automatic void record_admission(bit output_side, longint first_edge, bit either_before, logic [7:0] value);
+    admission_entry_t entry;
+    entry.first_edge = first_edge;
+    entry.either_before = either_before;
+    entry.value = value;
+    if (output_side)
+      disable_history.push_back(entry);
+    else
+      enable_history.push_back(entry);
+  endfunction
+
+  function automatic logic [7:0] sampled_value(const ref admission_entry_t history [$], input longint at_edge);
+    logic [7:0] value = 8'h00;
+    foreach (history[k])
+      if (history[k].first_edge <= at_edge)
+        value = history[k].value;
+    return value;
+  endfunction
+
+  function automatic bit allows_either(const ref admission_entry_t history [$], input longint at_edge);
+    foreach (history[k])
+      if (history[k].either_before && history[k].first_edge == at_edge + 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit kept_at(int source, int destination, longint at_edge);
+    logic [7:0] enables = sampled_value(enable_history, at_edge);
+    logic [7:0] disables = sampled_value(disable_history, at_edge);
+    return enables[source] && !disables[destination];
+  endfunction
+
+  // the fate of a packet whose first beat transfers at this edge
+  function automatic admission_t admission(int source, int destination);
+    bit kept = kept_at(source, destination, edge_count);
+    bit either = allows_either(enable_history, edge_count) || allows_either(disable_history, edge_count);
+    if (either && kept_at(source, destination, edge_count + 1) != kept)
+      return PACKET_EITHER;
+    return kept ? PACKET_KEPT : PACKET_DROPPED;
+  endfunction
+
+  function automatic void count_drop(int source);
+    if (dropped_packets[source] < DROP_COUNT_MAXIMUM)
+      dropped_packets[source]++;
+  endfunction
+
+  // cells that must leave; those of an undecided packet may never come
   function automatic int outstanding_cells();
     int count = 0;
     for (int source = 0; source < PORTS; source++)
       for (int output_index = 0; output_index < PORTS; output_index++)
         count += expected[source][output_index].size();
-    return count;
+    return count - undecided_count;
+  endfunction
+
+  // an undecided packet at the head of a queue is dropped when the cell that arrived is not its first
+  function automatic void settle_head(int source, int output_index, logic [63:0] words [8]);
+    stream_cell entry;
+    bit same;
+    while (expected[source][output_index].size() != 0 && expected[source][output_index][0].undecided) begin
+      entry = expected[source][output_index][0];
+      same = 1'b1;
+      for (int word = 0; word < 8; word++)
+        same &= (words[word] === entry.words[word]);
+      if (same) begin
+        foreach (expected[source][output_index][k])
+          if (expected[source][output_index][k].packet_identity == entry.packet_identity) begin
+            expected[source][output_index][k].undecided = 1'b0;
+            undecided_count--;
+          end
+        kept_packets++;
+        undecided_kept++;
+        return;
+      end
+      while (expected[source][output_index].size() != 0 && expected[source][output_index][0].packet_identity == entry.packet_identity) begin
+        void'(expected[source][output_index].pop_front());
+        undecided_count--;
+      end
+      count_drop(source);
+      undecided_dropped++;
+    end
+  endfunction
+
+  // once traffic has drained, an undecided packet that has not left was dropped
+  function automatic void settle_undecided();
+    int identity;
+    for (int source = 0; source < PORTS; source++)
+      for (int output_index = 0; output_index < PORTS; output_index++)
+        while (expected[source][output_index].size() != 0) begin
+          if (!expected[source][output_index][0].undecided) begin
+            bench_fail($sformatf("input %0d: a cell for output %0d is still expected behind undecided ones", source, output_index));
+            break;
+          end
+          identity = expected[source][output_index][0].packet_identity;
+          while (expected[source][output_index].size() != 0 && expected[source][output_index][0].packet_identity == identity) begin
+            void'(expected[source][output_index].pop_front());
+            undecided_count--;
+          end
+          count_drop(source);
+          undecided_dropped++;
+        end
   endfunction
 
   function automatic bit stimulus_done();
@@ -262,6 +379,7 @@ package shadbush_tb_pkg;
 
   // a core reset loses every queued cell and clears the drop counters
   function automatic void forget_core_state();
+    undecided_count = 0;
     for (int source = 0; source < PORTS; source++) begin
       dropped_packets[source] = 0;
       drop_edges[source].delete();
@@ -276,6 +394,7 @@ package shadbush_tb_pkg;
     longint latency;
     longint wait_start;
     longint cell_wait;
+    settle_head(source, output_index, words);
     if (expected[source][output_index].size() == 0) begin
       bench_fail($sformatf("output %0d: unexpected cell from input %0d, header %08h", output_index, source, words[0][31:0]));
       return;

@@ -414,19 +414,32 @@ module shadbush_voq_tb;
       start_hold[i] = 1'b0;
   endtask
 
-  // a first beat from two edges after the write transfers sees the new enables
-  task automatic set_enables(input logic [7:0] mask);
-    hold_starts();
+  // a first beat sees a write of PORT_ENABLE from the edge after the write's transfer edge, and
+  // one of OUTPUT_DISABLE an edge later. With hold set, first beats wait until both apply.
+  task automatic write_admission(input logic [11:0] address, input logic [7:0] mask, input bit hold = 1);
+    if (hold)
+      hold_starts();
     fork
-      write_register(PORT_ENABLE, {24'd0, mask});
+      write_register(address, {24'd0, mask});
       begin
         @(u_axil.write_taken);
+        if (address == PORT_ENABLE)
+          record_admission(0, u_axil.write_handshake_edge + 1, 0, mask);
+        else
+          record_admission(1, u_axil.write_handshake_edge + 2, 0, mask);
         #(0.5);
-        foreach (enable_model[i])
-          enable_model[i] = mask[i];
-        release_starts();
+        if (hold)
+          release_starts();
       end
     join
+  endtask
+
+  task automatic set_enables(input logic [7:0] mask);
+    write_admission(PORT_ENABLE, mask);
+  endtask
+
+  task automatic set_output_disable(input logic [7:0] mask, input bit hold = 1);
+    write_admission(OUTPUT_DISABLE, mask, hold);
   endtask
 
   task automatic send(input int source, input stream_packet packet);
@@ -449,6 +462,13 @@ module shadbush_voq_tb;
     end
     // the last cells' credits return and the buffers settle
     wait_edges(settle);
+  endtask
+
+  // undecided cells still queued once the others have left belong to dropped packets
+  task automatic drain_undecided();
+    wait_for_drain();
+    wait_edges(400);
+    settle_undecided();
   endtask
 
   task automatic wait_for_stimulus(input int limit = 20000);
@@ -489,13 +509,32 @@ module shadbush_voq_tb;
     forget_core_state();
   endtask
 
-  task automatic lite_reset(input int lite_cycles, input real offset, input bit align = 1);
+  task automatic clear_admission();
+    record_admission(0, edge_count, 0, 8'h00);
+    record_admission(1, edge_count, 0, 8'h00);
+  endtask
+
+  // a first beat at the clk edge after lite edge A + 1 may see the registers cleared, and every
+  // later one does
+  task automatic clear_admission_after_lite_edge();
+    @(posedge lite_clk);
+    record_admission(0, edge_count + 4, 1, 8'h00);
+    record_admission(1, edge_count + 4, 1, 8'h00);
+  endtask
+
+  // with in_traffic set, first beats run on and the registers clear at the edges that the
+  // interface gives, and otherwise the caller holds first beats back
+  task automatic lite_reset(input int lite_cycles, input real offset, input bit align = 1, input bit in_traffic = 0);
     if (align)
       @(posedge lite_clk);
     #(offset);
     lite_rst_n = 1'b0;
-    foreach (enable_model[i])
-      enable_model[i] = 1'b0;
+    if (in_traffic)
+      fork
+        clear_admission_after_lite_edge();
+      join_none
+    else
+      clear_admission();
     #(lite_cycles * 2.0 * period_ns);
     lite_rst_n = 1'b1;
   endtask
@@ -519,8 +558,7 @@ module shadbush_voq_tb;
         if (lite_delay > 0.0)
           #(lite_delay);
         lite_rst_n = 1'b0;
-        foreach (enable_model[i])
-          enable_model[i] = 1'b0;
+        clear_admission();
         #(lite_cycles * 2.0 * period_ns);
         lite_rst_n = 1'b1;
       end
@@ -531,7 +569,9 @@ module shadbush_voq_tb;
     logic [31:0] data;
     read_register(CONFIG, data);
     cells_per_input = int'(data[7:0]);
-    if (data[31:8] != 24'd8)
+    if (data[19:16] != REVISION)
+      bench_fail($sformatf("CONFIG reads %08h, revision %0d, expected %0d", data, data[19:16], REVISION));
+    if (data[31:20] != 12'd0 || data[15:8] != 8'd8)
       bench_fail($sformatf("CONFIG reads %08h", data));
     if (cells_per_input < 40 || cells_per_input > 64)
       bench_fail($sformatf("CONFIG reports %0d cells per input", cells_per_input));
@@ -547,14 +587,19 @@ module shadbush_voq_tb;
     end
   endtask
 
-  task automatic check_quiescent();
+  task automatic check_drops();
     logic [31:0] data;
-    check_occupancy();
     for (int i = 0; i < PORTS; i++) begin
       read_register(DROP_COUNT + 12'(4 * i), data);
       if (data != 32'(dropped_packets[i]))
         bench_fail($sformatf("input %0d: DROP_COUNT %0d, expected %0d", i, data[15:0], dropped_packets[i]));
     end
+  endtask
+
+  task automatic check_quiescent();
+    logic [31:0] data;
+    check_occupancy();
+    check_drops();
     for (int j = 0; j < PORTS; j++)
       if (neighbour_occupancy[j] == 0 && neighbour_pending[j] == 0) begin
         read_register(CREDIT + 12'(4 * j), data);
@@ -1128,7 +1173,7 @@ module shadbush_voq_tb;
     bit read_aborted;
     longint handshake;
     int counted;
-    logic [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h01C, 12'h080, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h080, 12'h0FC, 12'h100, 12'h114, 12'h800, 12'hFFC};
     watchdog_limit = 20000;
     advertise_after_reset[0] = 1'b0;
     buffer_cells[0] = 3;
@@ -1165,9 +1210,9 @@ module shadbush_voq_tb;
     // address bits 1:0 are ignored
     write_register(PORT_ENABLE + 12'd3, 32'h0000_0042);
     expect_register(PORT_ENABLE + 12'd1, 32'h42);
-    expect_register(CONFIG + 12'd2, {16'd0, 8'd8, 8'(cells_per_input)});
+    expect_register(CONFIG + 12'd2, {12'd0, REVISION, 8'd8, 8'(cells_per_input)});
     expect_register(OCCUPANCY + 12'd7, 32'(cells_per_input) << 16);
-    read_register(12'h015, data, DECERR);
+    read_register(12'h01A, data, DECERR);
     write_register(PORT_ENABLE, 32'h0000_0000);
 
     // read-only registers take writes without effect
@@ -1258,8 +1303,7 @@ module shadbush_voq_tb;
     read_register(12'h018, data, DECERR);
     rst_n = 1'b1;
     forget_core_state();
-    foreach (enable_model[i])
-      enable_model[i] = (8'h33 >> i) & 1'b1;
+    record_admission(0, edge_count, 0, 8'h33);
     wait_edges(10);
     expect_register(PORT_ENABLE, 32'h33);
     expect_register(DROP_COUNT + 12'd8, 0);
@@ -1633,6 +1677,390 @@ module shadbush_voq_tb;
     wait_for_drain();
   endtask
 
+  // the edges, counted from the first, at which the beats of a row of short packets transfer at an
+  // idle input with free slots. A first beat waits for nine tokens and three edges after a kept
+  // start, and cannot follow a one-beat packet dropped for its output at the next edge.
+  function automatic void predict_transfers(input bit kept [$], input int beats [$], output longint offsets [$]);
+    int level = 18;
+    longint last_kept = -100;
+    longint blocked = -100;
+    longint offset = 0;
+    offsets.delete();
+    foreach (kept[k]) begin
+      while (level < 9 || offset - last_kept < 3 || offset == blocked) begin
+        level = (level + 1 > 18) ? 18 : level + 1;
+        offset++;
+      end
+      for (int beat = 0; beat < beats[k]; beat++) begin
+        offsets.push_back(offset);
+        level = ((level + 1 > 18) ? 18 : level + 1) - ((kept[k] && beat == 0) ? 9 : 0);
+        offset++;
+      end
+      if (kept[k])
+        last_kept = offset - beats[k];
+      else if (beats[k] == 1)
+        blocked = offset;
+    end
+  endfunction
+
+  function automatic string edge_list(longint edges [$]);
+    string text = "";
+    foreach (edges[k])
+      text = {text, (k == 0) ? "" : " ", $sformatf("%0d", edges[k])};
+    return text;
+  endfunction
+
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [1:0] response;
+  } register_step_t;
+
+  // a write, or a read that must return data
+  task automatic run_steps(input register_step_t steps [$]);
+    logic [31:0] data;
+    foreach (steps[k])
+      if (steps[k].write) begin
+        write_register(steps[k].address, steps[k].data, steps[k].response, steps[k].strobe);
+      end else begin
+        read_register(steps[k].address, data, steps[k].response);
+        if (data !== steps[k].data)
+          bench_fail($sformatf("register %03h reads %08h, expected %08h", steps[k].address, data, steps[k].data));
+      end
+  endtask
+
+  function automatic register_step_t register_access(bit write, logic [11:0] address, logic [31:0] data,
+                                                     logic [1:0] response = OKAY, logic [3:0] strobe = 4'hF);
+    register_step_t entry;
+    entry.write = write;
+    entry.address = address;
+    entry.data = data;
+    entry.strobe = strobe;
+    entry.response = response;
+    return entry;
+  endfunction
+
+  task automatic send_to_every_output();
+    for (int i = 0; i < PORTS; i++)
+      for (int j = 0; j < PORTS; j++)
+        send(i, make_packet((i + j) % PORTS, random_range(0, 130), random_range(0, 1), 1, 2));
+  endtask
+
+  // the run so far ends as a run does, and both resets then start afresh. Assert them just before
+  // a lite_clk rising edge, as at time zero, so that start_run releases them in the same phase.
+  task automatic restart_run(input int unsigned part_seed);
+    stage = "";
+    wait_for_drain();
+    check_quiescent();
+    @(negedge lite_clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    forget_core_state();
+    clear_admission();
+    set_neighbours(CREDIT_PROMPT, 8);
+    seed_random(part_seed);
+    $display("restart at edge %0d, seed %0d", edge_count, part_seed);
+  endtask
+
+  // output disable
+  task automatic run_output_disable();
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_aborted;
+    bit read_aborted;
+    register_step_t steps [$];
+    logic [11:0] unmapped [3] = '{12'h018, 12'h01C, 12'h114};
+    int formerly_disabled [4] = '{0, 3, 4, 7};
+    bit kept [$];
+    int beats [$];
+    longint offsets [$];
+    stream_packet packet;
+    longint handshake;
+    longint start;
+    int counted;
+    int beats_before;
+    logic [7:0] mask;
+    watchdog_limit = edge_count + 20000;
+    // output 5's neighbour advertises nothing, so its cells stay queued until credits are given
+    advertise_after_reset[5] = 1'b0;
+    credit_mode[5] = CREDIT_STALLED;
+    start_run(0);
+
+    // CONFIG with the revision field
+    read_register(CONFIG, data);
+    if (data[19:16] != REVISION)
+      bench_fail($sformatf("CONFIG revision field reads %0d, expected %0d", data[19:16], REVISION));
+    if (data != {12'd0, REVISION, 8'd8, 8'(cells_per_input)})
+      bench_fail($sformatf("CONFIG reads %08h, expected %08h", data, {12'd0, REVISION, 8'd8, 8'(cells_per_input)}));
+
+    // reset value, each bit, byte strobes and address bits 1:0
+    stage = " (OUTPUT_DISABLE register)";
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'h0));
+    steps.push_back(register_access(1, OUTPUT_DISABLE, 32'hFFFF_FFFF));
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'hFF));
+    for (int j = 0; j < PORTS; j++) begin
+      steps.push_back(register_access(1, OUTPUT_DISABLE, 32'(1 << j)));
+      steps.push_back(register_access(0, OUTPUT_DISABLE + 12'(j % 4), 32'(1 << j)));
+    end
+    steps.push_back(register_access(1, OUTPUT_DISABLE, 32'h0000_00FF, OKAY, 4'b1110));
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'h80));
+    steps.push_back(register_access(1, OUTPUT_DISABLE, 32'hFFFF_FF3C, OKAY, 4'b0001));
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'h3C));
+    steps.push_back(register_access(1, OUTPUT_DISABLE, 32'h0000_00C3, OKAY, 4'b0000));
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'h3C));
+    steps.push_back(register_access(1, OUTPUT_DISABLE + 12'd3, 32'h0000_00A5));
+    steps.push_back(register_access(0, OUTPUT_DISABLE + 12'd2, 32'hA5));
+
+    // PORT_ENABLE apart, and the addresses above it and at 0x114 unmapped
+    steps.push_back(register_access(1, PORT_ENABLE, 32'h0000_005A));
+    steps.push_back(register_access(0, PORT_ENABLE, 32'h5A));
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'hA5));
+    steps.push_back(register_access(1, PORT_ENABLE, 32'h0000_0000));
+    foreach (unmapped[k]) begin
+      steps.push_back(register_access(0, unmapped[k], 32'h0, DECERR));
+      steps.push_back(register_access(1, unmapped[k], 32'hFFFF_FFFF, DECERR));
+      steps.push_back(register_access(0, OUTPUT_DISABLE, 32'hA5));
+    end
+    steps.push_back(register_access(0, PORT_ENABLE, 32'h0));
+    run_steps(steps);
+
+    // a write and a read of OUTPUT_DISABLE offered in the same cycle: the write goes first
+    fork
+      u_axil.write(OUTPUT_DISABLE, 32'h0000_0024, 4'hF, write_response, write_aborted);
+      u_axil.read(OUTPUT_DISABLE, data, read_response, read_aborted);
+    join
+    if (write_response !== OKAY || read_response !== OKAY || data !== 32'h24)
+      bench_fail($sformatf("same-cycle write and read of OUTPUT_DISABLE: responses %02b %02b, data %08h", write_response, read_response, data));
+    record_admission(1, edge_count, 0, 8'h24);
+
+    // OUTPUT_DISABLE answers OKAY and keeps its value while the core is in reset
+    stage = " (core reset)";
+    set_enables(8'hFF);
+    @(posedge clk);
+    #(0.37);
+    rst_n = 1'b0;
+    wait_edges(6);
+    steps.delete();
+    steps.push_back(register_access(0, DROP_COUNT, 32'h0, SLVERR));
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'h24));
+    steps.push_back(register_access(1, OUTPUT_DISABLE, 32'h0000_0062));
+    steps.push_back(register_access(0, OUTPUT_DISABLE + 12'd1, 32'h62));
+    steps.push_back(register_access(0, 12'h01C, 32'h0, DECERR));
+    steps.push_back(register_access(0, OCCUPANCY, 32'h0, SLVERR));
+    run_steps(steps);
+    rst_n = 1'b1;
+    forget_core_state();
+    record_admission(1, edge_count, 0, 8'h62);
+    wait_edges(10);
+    steps.delete();
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'h62));
+    steps.push_back(register_access(0, PORT_ENABLE, 32'hFF));
+    run_steps(steps);
+
+    // every input sends to every output, with outputs 1, 5 and 6 disabled and then inputs 4 to 7 too
+    stage = " (packets to disabled outputs)";
+    wait_edges(20);
+    send_to_every_output();
+    wait_for_drain();
+    check_occupancy();
+    set_enables(8'h0F);
+    send_to_every_output();
+    wait_for_drain();
+    for (int i = 0; i < PORTS; i++)
+      expect_register(DROP_COUNT + 12'(4 * i), (i < 4) ? 6 : 11);
+    check_occupancy();
+
+    // short packets at input 3, kept for output 0 and dropped for output 6
+    stage = " (TREADY at dropped first beats)";
+    wait_edges(30);
+    kept = '{1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 0, 0, 1, 1, 0, 0};
+    beats = '{1, 1, 1, 1, 1, 1, 2, 2, 2, 1, 3, 1, 1, 2, 1, 2, 2, 1, 1, 1, 4, 1, 1, 1, 2, 1};
+    foreach (kept[k])
+      send(3, make_packet(kept[k] ? 0 : 6, 4 * beats[k] - random_range(0, 3), 0));
+    transfer_edges.delete();
+    recording_transfers = 1'b1;
+    wait_for_stimulus();
+    recording_transfers = 1'b0;
+    predict_transfers(kept, beats, offsets);
+    start = transfer_edges[0];
+    foreach (transfer_edges[k])
+      transfer_edges[k] -= start;
+    if (transfer_edges != offsets)
+      bench_fail($sformatf("input 3: beats transferred at %s edges after the first, expected %s", edge_list(transfer_edges), edge_list(offsets)));
+    wait_for_drain();
+
+    // a DROP_COUNT read that transfers at edge T counts the first beats up to edge T - 2, both for
+    // input 2 sending to disabled outputs and for disabled input 5
+    stage = " (DROP_COUNT while it counts)";
+    for (int k = 0; k < 100; k++) begin
+      packet = make_packet((k % 2 == 0) ? 1 : 6, random_range(0, 8), 0);
+      packet.gap[0] = random_range(0, 3);
+      send(2, packet);
+      packet = make_packet(6, random_range(0, 8), 0);
+      packet.gap[0] = random_range(0, 3);
+      send(5, packet);
+    end
+    while (!stimulus_done())
+      for (int i = 2; i <= 5; i += 3) begin
+        read_register(DROP_COUNT + 12'(4 * i), data);
+        handshake = u_axil.read_handshake_edge;
+        counted = 0;
+        foreach (drop_edges[i][k])
+          if (drop_edges[i][k] <= handshake - 2)
+            counted++;
+        if (int'(data[15:0]) != counted)
+          bench_fail($sformatf("input %0d: DROP_COUNT read %0d at edge %0d while it counts, expected %0d", i, data[15:0], handshake, counted));
+      end
+    wait_for_drain();
+    check_drops();
+
+    // output 5 has no credit: input 2 fills every slot and input 4 queues three cells for it
+    stage = " (stalled output 5)";
+    set_enables(8'hFF);
+    set_output_disable(8'h00);
+    for (int k = 0; k < cells_per_input; k++)
+      send(2, make_packet(5, random_range(0, 4), 0));
+    for (int k = 0; k < 3; k++)
+      send(4, make_packet(5, CELL_BYTES));
+    wait_for_stimulus(2000);
+    wait_edges(30);
+    expect_register(OCCUPANCY + 12'd8, 32'(cells_per_input));
+    expect_register(OCCUPANCY + 12'd16, (32'(cells_per_input - 3) << 16) | 3);
+
+    // input 6's packet to output 5 starts before the bit is set, and all four of its cells must leave
+    packet = make_packet(5, 4 * CELL_BYTES);
+    foreach (packet.gap[k])
+      packet.gap[k] = 2;
+    send(6, packet);
+    while (!packet_open[6])
+      @(posedge clk);
+    set_output_disable(8'h20);
+    if (!packet_open[6])
+      bench_fail("input 6: the packet ended before OUTPUT_DISABLE was written");
+
+    // no first beat transfers at input 2, which has no free slot, whether it is kept or dropped.
+    // Input 4 drops four long packets at one beat per edge and keeps its free count.
+    beats_before = beats_taken[2];
+    send(2, make_packet(5, 8));
+    send(2, make_packet(0, 8));
+    send(2, make_packet(5, 100));
+    foreach (held_beats[i])
+      held_beats[i] = 0;
+    count_holds = 1'b1;
+    for (int k = 0; k < 4; k++)
+      send(4, make_packet(5, 200, 1, 1));
+    while (send_queue[4].size() != 0 || master_busy[4])
+      expect_register(OCCUPANCY + 12'd16, (32'(cells_per_input - 3) << 16) | 3);
+    count_holds = 1'b0;
+    if (held_beats[4] != 0)
+      bench_fail($sformatf("input 4: TREADY held %0d beats of packets dropped for their output", held_beats[4]));
+    while (master_busy[6])
+      @(posedge clk);
+    wait_edges(20);
+    if (beats_taken[2] != beats_before)
+      bench_fail($sformatf("input 2: %0d beats transferred with no free slot", beats_taken[2] - beats_before));
+    expect_register(OCCUPANCY + 12'd8, 32'(cells_per_input));
+
+    // credits return: every cell queued before the bit was set leaves on output 5
+    start = delivered_cells_at[5];
+    surplus_credits[5] = buffer_cells[5];
+    credit_mode[5] = CREDIT_PROMPT;
+    wait_for_drain();
+    if (delivered_cells_at[5] - start != cells_per_input + 7)
+      bench_fail($sformatf("output 5: %0d cells delivered, expected %0d", delivered_cells_at[5] - start, cells_per_input + 7));
+    check_drops();
+    check_occupancy();
+
+    // inputs stream one-beat packets to disabled outputs, or to enabled ones every nine edges,
+    // while OUTPUT_DISABLE flips, so that first beats meet every edge near the write
+    stage = " (OUTPUT_DISABLE written while first beats stream)";
+    set_output_disable(8'hAA);
+    for (int round = 0; round < 4; round++) begin
+      mask = sampled_value(disable_history, edge_count);
+      for (int i = 0; i < PORTS; i++)
+        for (int k = 0; k < (mask[(i + 1) % PORTS] ? 24 : 4); k++)
+          send(i, make_packet((i + 1) % PORTS, random_range(0, 4), 0));
+      write_admission(OUTPUT_DISABLE, ~mask, 0);
+      wait_for_stimulus();
+      wait_edges(20);
+    end
+    wait_for_drain();
+    check_drops();
+
+    // random traffic while both registers change
+    stage = " (admission registers written during random traffic)";
+    for (int i = 0; i < PORTS; i++)
+      for (int k = 0; k < 10; k++)
+        send(i, make_random_packet(200));
+    for (int change = 0; change < 12; change++) begin
+      wait_edges(random_range(10, 80));
+      write_admission((change % 4 == 3) ? PORT_ENABLE : OUTPUT_DISABLE, 8'(random_word()), 0);
+    end
+    write_admission(PORT_ENABLE, 8'hFF, 0);
+    write_admission(OUTPUT_DISABLE, 8'h00, 0);
+    wait_for_drain();
+    check_drops();
+    check_occupancy();
+
+    // a lite reset in mid-traffic clears OUTPUT_DISABLE, and the outputs that it had disabled
+    // then take packets again
+    stage = " (lite reset)";
+    set_output_disable(8'h99);
+    for (int i = 0; i < PORTS; i++)
+      for (int k = 0; k < 4; k++)
+        send(i, make_packet(random_range(0, 7), random_range(0, 12), 0));
+    wait_edges(random_range(4, 12));
+    lite_reset(4, 0.37 + random_range(0, 7) * period_ns / 4.0, 1, 1);
+    drain_undecided();
+    steps.delete();
+    steps.push_back(register_access(0, OUTPUT_DISABLE, 32'h0));
+    steps.push_back(register_access(0, PORT_ENABLE, 32'h0));
+    run_steps(steps);
+    set_enables(8'hFF);
+    start = delivered_cells;
+    for (int i = 0; i < PORTS; i++)
+      for (int k = 0; k < 2; k++)
+        send(i, make_packet(formerly_disabled[(i + k) % 4], CELL_BYTES));
+    wait_for_drain();
+    if (delivered_cells - start != 2 * PORTS)
+      bench_fail($sformatf("%0d cells delivered after the lite reset, expected %0d", delivered_cells - start, 2 * PORTS));
+    check_drops();
+
+    // every input's first beat held back to the clk edge after lite edge A + 1, where it may be
+    // kept or dropped
+    stage = " (first beats one edge after a lite reset clears)";
+    hold_starts();
+    for (int i = 0; i < PORTS; i++)
+      for (int k = 0; k < 2; k++)
+        send(i, make_packet((i + k + 2) % PORTS, random_range(0, 12), 0));
+    counted = undecided_kept + undecided_dropped;
+    fork
+      lite_reset(4, 0.37 + random_range(0, 7) * period_ns / 4.0, 1, 1);
+      begin
+        @(negedge lite_rst_n);
+        @(posedge lite_clk);
+        @(posedge clk);
+        #(0.5);
+        release_starts();
+      end
+    join
+    wait_for_stimulus();
+    wait_edges(8);
+    expect_register(PORT_ENABLE, 0);
+    set_enables(8'hFF);
+    drain_undecided();
+    if (undecided_kept + undecided_dropped - counted != PORTS)
+      bench_fail($sformatf("%0d first beats met the edge after lite edge A + 1, expected one at every input",
+                           undecided_kept + undecided_dropped - counted));
+    check_drops();
+    $display("%0d first beats at an edge with either outcome: %0d kept, %0d dropped",
+             undecided_kept + undecided_dropped, undecided_kept, undecided_dropped);
+  endtask
+
   initial begin
     test_name = "workload";
     seed = 1;
@@ -1652,7 +2080,6 @@ module shadbush_voq_tb;
       present_in_reset[i] = 1'b0;
       packet_open[i] = 1'b0;
       master_busy[i] = 1'b0;
-      enable_model[i] = 1'b0;
       dropped_packets[i] = 0;
       delivered_cells_at[i] = 0;
       worst_wait_at[i] = 0;
@@ -1674,9 +2101,15 @@ module shadbush_voq_tb;
       "streams": run_streams();
       "burst": run_burst();
       "enables": run_enables();
-      "registers": run_registers();
+      // the output disable checks draw on seed 9 whatever the run's seed, so their stream stays fixed
+      "registers": begin
+        run_registers();
+        restart_run(9);
+        run_output_disable();
+      end
       "bist": run_bist();
       "resets": run_resets();
+      "output_disable": run_output_disable();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -25,6 +25,7 @@ module stream_master #(
   bit cell_start;
   bit would_start;
   longint last_start_edge;
+  admission_t fate;
 
   initial begin
     tvalid = 1'b0;
@@ -67,22 +68,29 @@ module stream_master #(
       transfer_edges.push_back(edge_count);
     beats_taken[INDEX]++;
     if (beat == 0) begin
-      packet.dropped = !enable_model[INDEX];
+      fate = admission(INDEX, packet.destination);
+      packet.dropped = (fate == PACKET_DROPPED);
+      packet.undecided = (fate == PACKET_EITHER);
       packet_open[INDEX] = 1'b1;
       if (packet.dropped) begin
-        if (dropped_packets[INDEX] < DROP_COUNT_MAXIMUM)
-          dropped_packets[INDEX]++;
+        count_drop(INDEX);
         drop_edges[INDEX].push_back(edge_count);
       end else begin
-        kept_packets++;
+        if (!packet.undecided)
+          kept_packets++;
         build_cells(packet, INDEX, cells);
-        foreach (cells[index])
+        foreach (cells[index]) begin
+          cells[index].undecided = packet.undecided;
           expected[INDEX][packet.destination].push_back(cells[index]);
+        end
+        if (packet.undecided)
+          undecided_count += cells.size();
       end
     end
     // a beat that starts a cell needs nine tokens and three edges since the last kept start,
-    // also as the first beat of a dropped packet, which takes no token
-    cell_start = !packet.dropped && (beat % CELL_BEATS == 0);
+    // also as the first beat of a dropped packet, which takes no token. An undecided packet counts
+    // as dropped here, so the level can only be too high, which never fails a correct design.
+    cell_start = !packet.dropped && !packet.undecided && (beat % CELL_BEATS == 0);
     would_start = cell_start || beat == 0;
     if (would_start && token_level < 9)
       bench_fail($sformatf("input %0d: a cell started with %0d tokens", INDEX, token_level));

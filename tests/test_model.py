@@ -1,3 +1,4 @@
+import collections
 import pathlib
 import random
 import subprocess
@@ -130,6 +131,126 @@ def test_disabled_port_drops_whole_packets_without_slots():
     assert port.drop_count == 2
     assert not switch.delivered
     assert port.occupancy() == (0, 64)
+
+
+def test_disabled_output_drops_packets_at_every_input():
+    switch = model.Switch()
+    assert switch.write(0x014, 1 << 2) == model.OKAY
+    for i in range(model.PORTS):
+        switch.add(i, model.Packet(2, model.packet_beats(bytes(100))))
+        switch.add(i, model.Packet(3, model.packet_beats(bytes(8))))
+        switch.add(i, model.Packet(2, model.packet_beats(bytes(1))))
+    switch.run(400)
+    assert switch.idle()
+    assert [cell.destination for cell in switch.delivered] == [3] * model.PORTS
+    for i, port in enumerate(switch.inputs):
+        assert switch.read(0x020 + 4 * i) == (model.OKAY, 2)
+        assert port.occupancy() == (0, 64)
+        assert len(port.starts) == 1
+
+
+def test_drop_count_saturates_for_a_disabled_output():
+    switch = model.Switch()
+    switch.write(0x014, 1 << 6)
+    switch.inputs[1].drop_count = model.DROP_COUNT_MAX - 1
+    for _ in range(3):
+        switch.add(1, model.Packet(6, model.packet_beats(bytes(4))))
+    switch.run(60)
+    assert switch.read(0x024) == (model.OKAY, 0xFFFF)
+
+
+def tready_trace(switch, edges):
+    trace = []
+    for _ in range(edges):
+        switch.step()
+        trace.append([port.tready for port in switch.inputs])
+    return trace
+
+
+def test_dropped_packets_meet_tready_as_at_a_disabled_port():
+    runs = []
+    for disable in ("port", "output"):
+        switch = model.Switch()
+        if disable == "port":
+            switch.write(0x004, 0xFF & ~(1 << 5))
+        else:
+            switch.write(0x014, 1 << 4)
+        switch.step()
+        generator = random.Random(17)
+        for _ in range(60):
+            length = generator.choice([5, 30, 60, 64])
+            switch.add(5, model.Packet(4, model.packet_beats(bytes(length))))
+        runs.append((tready_trace(switch, 800), switch.inputs[5].drop_count, switch.inputs[5].starts))
+    assert runs[0] == runs[1]
+    assert runs[0][1] == 60 and not runs[0][2]
+
+
+def test_one_beat_packet_dropped_for_its_output_holds_tready_one_edge():
+    switch = model.Switch()
+    switch.write(0x014, 1 << 4)
+    switch.step()
+    for _ in range(5):
+        switch.add(5, model.Packet(4, model.packet_beats(bytes(4))))
+    trace = tready_trace(switch, 40)
+    ready = [edge[5] for edge in trace]
+    assert switch.inputs[5].drop_count == 5 and not switch.inputs[5].starts
+    assert ready[:12] == [False, True] * 5 + [True, True]
+
+
+def test_output_disable_is_sampled_at_the_first_beat():
+    switch = model.Switch()
+    switch.add(0, model.Packet(1, model.packet_beats(bytes(200))))
+    switch.add(0, model.Packet(1, model.packet_beats(bytes(200))))
+    switch.add(0, model.Packet(1, model.packet_beats(bytes(20))))
+    port = switch.inputs[0]
+    while port.beat < 5:
+        switch.step()
+    switch.write(0x014, 1 << 1)
+    while len(port.source) > 2 or port.beat < 20:
+        switch.step()
+    assert port.drop
+    switch.write(0x014, 0)
+    switch.run(600)
+    assert switch.idle()
+    assert [cell.length for cell in switch.delivered] == [60, 60, 60, 20, 20]
+    assert port.drop_count == 1
+
+
+def test_queued_cells_leave_after_their_output_is_disabled():
+    neighbours = [model.Neighbour(buffers=4, period=8, delay=1) for _ in range(model.PORTS)]
+    neighbours[5] = model.Neighbour(buffers=4, period=8, delay=1, advertise_at=600)
+    switch = model.Switch(neighbours=neighbours)
+    for i in (0, 1):
+        for _ in range(6):
+            switch.add(i, model.Packet(5, model.packet_beats(bytes(60))))
+        for _ in range(4):
+            switch.add(i, model.Packet(5, model.packet_beats(bytes(60)), earliest=300))
+            switch.add(i, model.Packet(6, model.packet_beats(bytes(60)), earliest=300))
+    switch.run(200)
+    assert [port.occupancy()[0] for port in switch.inputs[:2]] == [6, 6]
+    switch.write(0x014, 1 << 5)
+    switch.run(1400)
+    assert switch.idle()
+    delivered = collections.Counter((cell.source, cell.destination) for cell in switch.delivered)
+    assert delivered == {(0, 5): 6, (1, 5): 6, (0, 6): 4, (1, 6): 4}
+    assert [switch.read(0x020 + 4 * i)[1] for i in (0, 1)] == [4, 4]
+
+
+def test_stalled_output_keeps_its_pair_and_the_input_slots():
+    neighbours = [model.Neighbour(buffers=4, period=8, delay=1) for _ in range(model.PORTS)]
+    neighbours[5] = model.Neighbour(buffers=2, period=10 ** 6, delay=10 ** 6, advertise_at=300)
+    switch = model.Switch(40, neighbours=neighbours)
+    for _ in range(4):
+        switch.add(0, model.Packet(5, model.packet_beats(bytes(60))))
+    for _ in range(60):
+        switch.add(0, model.Packet(6, model.packet_beats(bytes(60))))
+    switch.run(250)
+    switch.write(0x014, 1 << 5)
+    switch.run(3000)
+    assert switch.scheduler.partner[5] == 0
+    assert switch.read(0x040) == (model.OKAY, 40)
+    assert sum(1 for cell in switch.delivered if cell.destination == 5) == 2
+    assert switch.inputs[0].drop_count == 0
 
 
 def test_cells_of_one_input_leave_in_order():
@@ -335,6 +456,81 @@ def test_reset_lengths():
     assert lengths["credit_edge_after_release"] == 4
     assert "4 ``clk`` cycles for ``rst_n`` and 4 ``lite_clk`` cycles" in INTERFACE
     assert "fourth rising edge" in INTEGRATION
+
+
+# register file
+
+def test_register_reset_values_and_revision():
+    for cells, config in ((40, 0x0001_0828), (64, 0x0001_0840)):
+        switch = model.Switch(cells)
+        switch.lite_reset()
+        assert switch.read(0x000) == (model.OKAY, config)
+        assert "0x{:04X}_{:04X}".format(config >> 16, config & 0xFFFF) in INTERFACE
+        assert config >> 16 & 0xF == model.REVISION == 1
+        assert switch.read(0x004) == (model.OKAY, 0)
+        assert switch.read(0x014) == (model.OKAY, 0)
+    assert "revision of the register map, 1" in INTERFACE
+    assert "Revision 0 is the design without it" in INTERFACE
+
+
+def test_output_disable_read_and_write():
+    switch = model.Switch()
+    assert switch.write(0x014, 0xFFFF_FFA5) == model.OKAY
+    assert switch.read(0x014) == (model.OKAY, 0xA5)
+    assert switch.read(0x017) == (model.OKAY, 0xA5)
+    assert switch.write(0x014, 0x3C, strobe=0b1110) == model.OKAY
+    assert switch.read(0x014) == (model.OKAY, 0xA5)
+    assert switch.write(0x014, 0x3C, strobe=0b0001) == model.OKAY
+    assert switch.read(0x014) == (model.OKAY, 0x3C)
+    assert switch.write(0x000, 0xFF) == model.OKAY
+    assert switch.read(0x000)[1] & 0xFF == 64
+    switch.lite_reset()
+    assert switch.read(0x014) == (model.OKAY, 0)
+
+
+@pytest.mark.parametrize("address", [0x018, 0x01C, 0x080, 0x104, 0x114])
+def test_unmapped_addresses(address):
+    switch = model.Switch()
+    assert switch.read(address) == (model.DECERR, 0)
+    assert switch.write(address, 0xFF) == model.DECERR
+    assert switch.read(0x014) == (model.OKAY, 0) and switch.read(0x004) == (model.OKAY, 0xFF)
+    switch.core_in_reset = True
+    assert switch.read(address) == (model.DECERR, 0)
+
+
+def test_lite_side_registers_answer_during_a_core_reset():
+    switch = model.Switch()
+    switch.write(0x014, 1 << 3)
+    switch.add(2, model.Packet(3, model.packet_beats(bytes(8))))
+    switch.run(20)
+    assert switch.read(0x028) == (model.OKAY, 1)
+    switch.core_in_reset = True
+    switch.run(4)
+    assert switch.read(0x000) == (model.OKAY, 0x0001_0840)
+    assert switch.write(0x004, 0x7F) == model.OKAY
+    assert switch.write(0x014, 0x81) == model.OKAY
+    assert switch.read(0x004) == (model.OKAY, 0x7F)
+    assert switch.read(0x014) == (model.OKAY, 0x81)
+    for address in (0x008, 0x010, 0x028, 0x040, 0x060):
+        assert switch.read(address) == (model.SLVERR, 0)
+    assert switch.write(0x008, 0xFF) == model.SLVERR
+    assert switch.write(0x00C, 1) == model.SLVERR
+    switch.core_in_reset = False
+    switch.run(4)
+    assert switch.read(0x014) == (model.OKAY, 0x81)
+    assert switch.read(0x028) == (model.OKAY, 0)
+    assert switch.read(0x048) == (model.OKAY, 64 << 16)
+    assert "every register except CONFIG, PORT_ENABLE and OUTPUT_DISABLE" in INTERFACE
+
+
+def test_memory_test_idle_depends_on_port_enable_only():
+    switch = model.Switch()
+    switch.write(0x014, 0xFF)
+    switch.run(20)
+    assert not switch.memory_test_allowed()
+    assert switch.write(0x00C, 1) == model.SLVERR
+    switch.write(0x004, 0)
+    assert switch.memory_test_allowed()
 
 
 def test_command_line():
