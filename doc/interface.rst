@@ -413,8 +413,11 @@ The slave serves one transaction at a time and drives every output from a regist
   with the same timing. RDATA and RRESP are valid with RVALID from that edge until RREADY, and
   RVALID falls at the first edge at which RREADY is high.
 - Pin registers. AWVALID, WVALID, ARVALID, the addresses and the write data and strobes are
-  registered at the pins. BREADY and RREADY are not, and each reaches the BVALID or RVALID
-  register through one gate.
+  registered at the pins, and a request is taken from those registers. At the transfer edge the
+  slave reads AWVALID and WVALID, or ARVALID, at the pins as well. An access whose valids are low
+  there did not transfer, so it is abandoned with no effect and no response, and the slave is idle
+  again from that edge. BREADY and RREADY are not registered, and each reaches the BVALID or
+  RVALID register through one gate.
 - Order. The slave considers a new request from the cycle after the response transfers. When a
   complete write (AWVALID and WVALID) and a read are both waiting, the write is served first.
 - Addresses. Registers are selected by ``addr[11:2]``, and ``addr[1:0]`` is ignored. Every

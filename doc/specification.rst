@@ -620,7 +620,9 @@ Lite reset alone
 ----------------
 
 A lite reset returns the register file to its reset values, with every port disabled and no
-output disabled, and holds every AXI4-Lite ready and valid low. It does not touch a cell in
+output disabled, and holds every AXI4-Lite ready and valid low. An access whose valids the
+master drops as it enters its own reset does not transfer, so the slave abandons it with no
+effect, even where its ready was already high. The reset does not touch a cell in
 flight, because PORT_ENABLE and OUTPUT_DISABLE are sampled only at the first beat of a packet. A
 packet that started before the reset keeps the outcome of its first beat, delivered whole when it
 was kept and discarded whole when it was dropped, and packets that start after it are dropped

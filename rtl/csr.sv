@@ -218,27 +218,32 @@ module csr #(
           end
         end
 
-        // the write transfers at this edge, because the master holds its valids
+        // the write transfers at this edge only if both valids are still high at the
+        // pins: a master that enters its reset drops them, and the access is abandoned
         WRITE_ACCEPT: begin
           axil_awready <= 1'b0;
           axil_wready <= 1'b0;
-          state <= WRITE_RESPONSE;
-          axil_bvalid <= 1'b1;
-          axil_bresp <= write_response;
-          if (write_low_byte && write_index == PORT_ENABLE) begin
-            port_enable <= write_data[7:0];
-          end
-          if (write_low_byte && write_index == OUTPUT_DISABLE) begin
-            output_disable <= write_data[7:0];
-          end
-          if (write_low_byte && write_index == CREDIT_ERROR) begin
-            credit_error_clear_valid <= 1'b1;
-            credit_error_clear <= write_data[7:0];
-          end
-          if (write_low_byte && write_index == BIST_CONTROL && write_data[0]) begin
-            state <= BIST_WAIT;
-            axil_bvalid <= 1'b0;
-            bist_request <= 1'b1;
+          if (!(axil_awvalid && axil_wvalid)) begin
+            state <= IDLE;
+          end else begin
+            state <= WRITE_RESPONSE;
+            axil_bvalid <= 1'b1;
+            axil_bresp <= write_response;
+            if (write_low_byte && write_index == PORT_ENABLE) begin
+              port_enable <= write_data[7:0];
+            end
+            if (write_low_byte && write_index == OUTPUT_DISABLE) begin
+              output_disable <= write_data[7:0];
+            end
+            if (write_low_byte && write_index == CREDIT_ERROR) begin
+              credit_error_clear_valid <= 1'b1;
+              credit_error_clear <= write_data[7:0];
+            end
+            if (write_low_byte && write_index == BIST_CONTROL && write_data[0]) begin
+              state <= BIST_WAIT;
+              axil_bvalid <= 1'b0;
+              bist_request <= 1'b1;
+            end
           end
         end
 
@@ -266,17 +271,21 @@ module csr #(
 
         READ_ACCEPT: begin
           axil_arready <= 1'b0;
-          state <= READ_RESPONSE;
-          axil_rvalid <= 1'b1;
-          if (!read_mapped) begin
-            axil_rresp <= DECERR;
-            axil_rdata <= '0;
-          end else if (read_core_side && !core_rst_n) begin
-            axil_rresp <= SLVERR;
-            axil_rdata <= '0;
+          if (!axil_arvalid) begin
+            state <= IDLE;
           end else begin
-            axil_rresp <= OKAY;
-            axil_rdata <= read_value;
+            state <= READ_RESPONSE;
+            axil_rvalid <= 1'b1;
+            if (!read_mapped) begin
+              axil_rresp <= DECERR;
+              axil_rdata <= '0;
+            end else if (read_core_side && !core_rst_n) begin
+              axil_rresp <= SLVERR;
+              axil_rdata <= '0;
+            end else begin
+              axil_rresp <= OKAY;
+              axil_rdata <= read_value;
+            end
           end
         end
 

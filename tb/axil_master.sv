@@ -141,9 +141,12 @@ module axil_master (
       bench_fail($sformatf("AXI4-Lite %s: taken at lite edge %0d, response at %0d", name, handshake, response));
   endtask
 
-  // a write; aborted reports a lite reset that ended it
+  // a write; aborted reports a lite reset that ended it. With drop_on_reset the valids fall
+  // together with lite_rst_n, as a master entering its own reset drops them, and otherwise at
+  // the first edge that samples it low.
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                       output logic [1:0] response, output bit aborted, input int data_delay = 0);
+                       output logic [1:0] response, output bit aborted, input int data_delay = 0,
+                       input bit drop_on_reset = 0);
     int ready_delay = random_range(0, ready_delay_maximum);
     bit taken = 0;
     bit idle = 0;
@@ -161,7 +164,10 @@ module axil_master (
     wstrb = strobe;
     wvalid = (data_delay == 0);
     while (!taken) begin
-      @(posedge lite_clk);
+      if (drop_on_reset)
+        @(posedge lite_clk or negedge lite_rst_n);
+      else
+        @(posedge lite_clk);
       if (!lite_rst_n) begin
         aborted = 1;
         break;
@@ -211,7 +217,7 @@ module axil_master (
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output bit aborted);
+                      output bit aborted, input bit drop_on_reset = 0);
     int ready_delay = random_range(0, ready_delay_maximum);
     bit taken = 0;
     bit idle = 0;
@@ -227,7 +233,10 @@ module axil_master (
     araddr = address;
     arvalid = 1'b1;
     while (!taken) begin
-      @(posedge lite_clk);
+      if (drop_on_reset)
+        @(posedge lite_clk or negedge lite_rst_n);
+      else
+        @(posedge lite_clk);
       if (!lite_rst_n) begin
         aborted = 1;
         break;

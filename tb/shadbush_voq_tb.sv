@@ -345,6 +345,14 @@ module shadbush_voq_tb;
         if (in_tvalid[i] && !in_tready[i])
           held_beats[i]++;
 
+  // cells at the output pins, expected or not
+  int cells_at_pins [PORTS];
+
+  always @(posedge clk)
+    for (int j = 0; j < PORTS; j++)
+      if (out_valid[j] && out_sop[j])
+        cells_at_pins[j]++;
+
   // throughput meter
   always @(posedge clk)
     if (edge_count >= window_start && edge_count < window_end)
@@ -1494,6 +1502,170 @@ module shadbush_voq_tb;
     check_occupancy();
   endtask
 
+  // lite_clk edges at which a pin was high, bit k standing for edge base + k
+  function automatic string pin_edges(logic [15:0] pins, string base);
+    string text = "";
+    for (int k = 0; k < 16; k++)
+      if (pins[k])
+        text = {text, (text == "") ? "" : ", ", (k == 0) ? base : $sformatf("%s + %0d", base, k)};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  task automatic watch_lite_pins(output logic [15:0] ready, output logic [15:0] bvalid, output logic [15:0] rvalid);
+    for (int k = 0; k < 16; k++) begin
+      @(posedge lite_clk);
+      ready[k] = axil_awready || axil_wready || axil_arready;
+      bvalid[k] = axil_bvalid;
+      rvalid[k] = axil_rvalid;
+    end
+  endtask
+
+  // one access, whose ready the slave raises at a lite_clk edge. With reset set, lite_rst_n
+  // falls before the next lite_clk edge (edge A) and the master drops its valids with it, so
+  // nothing transfers there. Otherwise the access transfers at that edge (edge T). A packet
+  // given here is sent on input 0 with its first beat at the clk edge after A or T.
+  task automatic offer_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit reset, input stream_packet packet, output longint transfer_edge,
+                              output logic [31:0] read_data);
+    logic [1:0] response;
+    bit aborted;
+    logic [15:0] ready;
+    logic [15:0] bvalid;
+    logic [15:0] rvalid;
+    logic [15:0] expected_bvalid;
+    logic [15:0] expected_rvalid;
+    string base;
+    string name;
+    real offset = 0.37 + random_range(0, 7) * period_ns / 4.0;
+    if (write)
+      name = $sformatf("write of %03h", address);
+    else
+      name = $sformatf("read of %03h", address);
+    if (reset) begin
+      base = "A";
+      name = {name, " abandoned by lite_rst_n"};
+    end else begin
+      base = "T";
+    end
+    read_data = 'x;
+    fork
+      if (write)
+        u_axil.write(address, data, 4'hF, response, aborted, 0, 1);
+      else
+        u_axil.read(address, read_data, response, aborted, 1);
+      begin
+        do begin
+          @(posedge lite_clk);
+          #(0.1);
+        end while (!(axil_awready || axil_arready));
+        transfer_edge = edge_count + 1;
+        if (packet != null) begin
+          packet.earliest = transfer_edge;
+          send(0, packet);
+        end
+        if (write && !reset && address == PORT_ENABLE)
+          record_admission(0, transfer_edge + 1, 0, data[7:0]);
+        fork
+          if (reset)
+            lite_reset(5, offset, 0, 1);
+          watch_lite_pins(ready, bvalid, rvalid);
+        join
+      end
+    join
+
+    // the response rises at T and falls at T + 1, as bready is already high
+    expected_bvalid = (write && !reset) ? 16'h0002 : 16'h0000;
+    expected_rvalid = (!write && !reset) ? 16'h0002 : 16'h0000;
+    if (ready != 16'h0001)
+      bench_fail($sformatf("%s: ready high at lite edges %s, expected %s", name, pin_edges(ready, base), base));
+    if (bvalid != expected_bvalid)
+      bench_fail($sformatf("%s: BVALID high at lite edges %s, expected %s", name, pin_edges(bvalid, base), pin_edges(expected_bvalid, base)));
+    if (rvalid != expected_rvalid)
+      bench_fail($sformatf("%s: RVALID high at lite edges %s, expected %s", name, pin_edges(rvalid, base), pin_edges(expected_rvalid, base)));
+    if (reset && !aborted)
+      bench_fail($sformatf("%s: the master saw it transfer", name));
+    else if (!reset && aborted)
+      bench_fail($sformatf("%s: the master saw it abandoned", name));
+    else if (!reset && response !== OKAY)
+      bench_fail($sformatf("%s answered %02b", name, response));
+  endtask
+
+  // accesses whose valids fall with lite_rst_n in their ready cycle, at an idle block with every
+  // input disabled, next to the same accesses with the valids held
+  task automatic abandoned_accesses();
+    logic [31:0] data;
+    logic [31:0] drops;
+    longint transfer_edge;
+    int cells_before;
+    int ready_delay;
+    set_enables(8'h00);
+    wait_for_drain();
+
+    // valids held: PORT_ENABLE takes the write at T, and the first beat after T is kept
+    stage = " (write of PORT_ENABLE with its valids held)";
+    ready_delay = u_axil.ready_delay_maximum;
+    u_axil.ready_delay_maximum = 0;
+    cells_before = cells_at_pins[0];
+    read_register(DROP_COUNT, drops);
+    transfer_edges.delete();
+    recording_transfers = 1'b1;
+    offer_access(1, PORT_ENABLE, 32'h1, 0, make_packet(0, random_range(1, 4)), transfer_edge, data);
+    wait_for_drain(400, 12);
+    recording_transfers = 1'b0;
+    if (transfer_edges.size() != 1 || transfer_edges[0] != transfer_edge + 1)
+      bench_fail($sformatf("input 0: first beat transferred at edges %s, expected %0d", edge_list(transfer_edges), transfer_edge + 1));
+    if (cells_at_pins[0] - cells_before != 1)
+      bench_fail($sformatf("output 0: %0d cells delivered from a one-beat packet kept at the edge after T, expected 1", cells_at_pins[0] - cells_before));
+    expect_register(PORT_ENABLE, 32'h1);
+    expect_register(DROP_COUNT, drops);
+    stage = " (read with its valid held)";
+    offer_access(0, PORT_ENABLE, 32'h0, 0, null, transfer_edge, data);
+    if (data !== 32'h1)
+      bench_fail($sformatf("read of PORT_ENABLE with its valid held returned %08h, expected 00000001", data));
+    u_axil.ready_delay_maximum = ready_delay;
+    set_enables(8'h00);
+
+    // a memory test would be busy from A + 1 to A + 2578
+    stage = " (write of BIST_CONTROL abandoned by lite_rst_n)";
+    wait_for_drain();
+    expect_register(BIST_STATUS, 0);
+    offer_access(1, BIST_CONTROL, 32'h1, 1, null, transfer_edge, data);
+    read_register(BIST_STATUS, data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("BIST_STATUS %08h after the lite reset, expected 00000000 with no memory test started", data));
+    while (edge_count < transfer_edge + 2590)
+      @(posedge clk);
+    read_register(BIST_STATUS, data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("BIST_STATUS %08h %0d cycles after edge A, expected 00000000 with no memory test run",
+                           data, u_axil.read_handshake_edge - transfer_edge));
+
+    // the first beat after A meets PORT_ENABLE clear and is dropped
+    stage = " (write of PORT_ENABLE abandoned by lite_rst_n)";
+    cells_before = cells_at_pins[0];
+    read_register(DROP_COUNT, drops);
+    transfer_edges.delete();
+    recording_transfers = 1'b1;
+    offer_access(1, PORT_ENABLE, 32'h1, 1, make_packet(0, random_range(1, 4)), transfer_edge, data);
+    wait_edges(40);
+    recording_transfers = 1'b0;
+    if (transfer_edges.size() != 1 || transfer_edges[0] != transfer_edge + 1)
+      bench_fail($sformatf("input 0: first beat transferred at edges %s, expected %0d", edge_list(transfer_edges), transfer_edge + 1));
+    if (cells_at_pins[0] != cells_before)
+      bench_fail($sformatf("output 0: %0d cells delivered from a one-beat packet at disabled input 0, expected none", cells_at_pins[0] - cells_before));
+    read_register(PORT_ENABLE, data);
+    if (data !== 32'h0)
+      bench_fail($sformatf("PORT_ENABLE %08h after the lite reset, expected 00000000", data));
+    read_register(DROP_COUNT, data);
+    if (data !== drops + 1)
+      bench_fail($sformatf("input 0: DROP_COUNT %0d after a one-beat packet at a disabled input, expected %0d", data, drops + 1));
+
+    stage = " (read of CONFIG abandoned by lite_rst_n)";
+    offer_access(0, CONFIG, 32'h0, 1, null, transfer_edge, data);
+    read_configuration();
+    stage = "";
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0] response;
@@ -1675,6 +1847,8 @@ module shadbush_voq_tb;
     for (int j = 0; j < PORTS; j++)
       credit_mode[j] = CREDIT_PROMPT;
     wait_for_drain();
+
+    abandoned_accesses();
   endtask
 
   // the edges, counted from the first, at which the beats of a row of short packets transfer at an
@@ -2086,6 +2260,7 @@ module shadbush_voq_tb;
       neighbour_occupancy[i] = 0;
       neighbour_pending[i] = 0;
       cut_cells[i] = 0;
+      cells_at_pins[i] = 0;
     end
     set_neighbours(CREDIT_PROMPT, 8);
 
