@@ -65,6 +65,7 @@ fi
 own_check scan_shift bash scripts/scan_shift.sh --self-test "$database"
 own_check reset_four_state bash scripts/reset_four_state.sh --self-test "$database"
 own_check port_register_skew bash scripts/port_register_clock.sh --self-test "$database" "${spef[@]}"
+own_check reset_clear_timing bash scripts/reset_clear_timing.sh --self-test "$database" "${spef[@]}"
 own_check current_density openroad -exit -no_splash -threads 4 -python scripts/current_density.py \
   --self-test "$database" "$run_dir" "$flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
 # the floorplan rules compare the layout with release 1.2's floorplan stage,
@@ -77,7 +78,7 @@ status=0
 {
   echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"
   echo "$verdict"
-  for key in scan_shift reset_four_state port_register_skew current_density floorplan_final spare_cells; do
+  for key in scan_shift reset_four_state port_register_skew reset_clear_timing current_density floorplan_final spare_cells; do
     row=$(awk -v key="$key$suffix" '$1 == key' signoff/pending)
     if [ "${results[$key]}" = pass ]; then
       echo "$key$suffix pass"

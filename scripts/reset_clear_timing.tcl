@@ -1,0 +1,159 @@
+source [file join [file dirname [info script]] .. flow scripts common.tcl]
+
+set mode $::env(RESET_MODE)
+read_db $::env(RESET_DB)
+set block [ord::get_db_block]
+
+# test case edit
+if {[info exists ::env(RESET_EDIT)] && $::env(RESET_EDIT) ne ""} {
+  source $::env(RESET_EDIT)
+}
+
+# constraints and parasitics
+set ::clock_tree_built 1
+read_constraints constraints/shadbush_voq_$mode.sdc
+set_routing_rules
+if {$::env(RESET_SPEF_SLOW) ne ""} {
+  utl::redirectStringBegin
+  read_spef -corner slow $::env(RESET_SPEF_SLOW)
+  read_spef -corner fast $::env(RESET_SPEF_FAST)
+  set messages [split [utl::redirectStringEnd] "\n"]
+  set warnings [lsearch -all -inline $messages "*WARNING*"]
+  if {[llength $warnings] > 0} {
+    error "[llength $warnings] warnings from read_spef, the first: [lindex $warnings 0]"
+  }
+  puts "reset_clear_timing: parasitics from $::env(RESET_SPEF_SLOW) and $::env(RESET_SPEF_FAST)"
+} else {
+  estimate_parasitics -placement
+  puts "reset_clear_timing: parasitics estimated from placement"
+}
+
+# registers behind each output
+# read while the clear arcs are still out of the graph, so that only data
+# paths count
+set output_registers [dict create]
+dict for {port registers} [port_registers] {
+  if {[get_property [get_ports $port] direction] eq "output"} {
+    dict set output_registers $port $registers
+  }
+}
+
+# registers that each synchronizer clears
+# the tree is followed through every gate from the synchronizer's last stage
+# and ends at register and macro pins; a register reached at RESET_B is
+# cleared by it, one reached at a data pin reads the reset as data. The
+# database escapes the brackets that the timer's names hold
+proc cleared_registers {flop} {
+  set cleared [dict create]
+  set seen [dict create]
+  set nets [list [[$flop findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {[[$pin getMTerm] getName] eq "RESET_B"} {
+          dict set cleared [string map {\\ {}} [$inst getName]] $pin
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cleared
+}
+
+set synchronizers {
+  core {u_core_reset.u_sync.data_out$_DFF_P_}
+  lite {u_lite_reset.u_sync.data_out$_DFF_P_}
+}
+
+# clear arcs
+# the timer leaves a register's RESET_B to Q arc out unless told, so sign-off
+# times none of these paths
+set sta_preset_clear_arcs_enabled 1
+
+set table [open $::env(RESET_TABLE) w]
+set judged 0
+foreach {reset name} $synchronizers {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    error "no synchronizer $name"
+  }
+  set cleared [cleared_registers $flop]
+  puts "reset_clear_timing: mode $mode, $reset reset clears [dict size $cleared] registers"
+  set launch [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"]
+
+  # the tester reads scan_out only in shift mode, where the reset comes from its pin
+  set ports {}
+  set clears {}
+  dict for {port registers} $output_registers {
+    if {[string match scan_out* $port]} {
+      continue
+    }
+    set found 0
+    foreach register $registers {
+      if {[dict exists $cleared $register]} {
+        lappend clears [get_pins [[dict get $cleared $register] getName]]
+        set found 1
+      }
+    }
+    if {$found} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports] == 0} {
+    continue
+  }
+
+  # worst path to each port
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -from $launch -through $clears -to [get_ports $ports] \
+        -path_delay $delay -corner $corner -group_path_count [llength $ports] -endpoint_path_count 1]
+      set worst [dict create]
+      foreach path $paths {
+        dict set worst [get_full_name [get_property $path endpoint]] $path
+      }
+      foreach port $ports {
+        if {![dict exists $worst $port]} {
+          error "mode $mode, $corner $check: no timed path from the $reset reset through a clear to $port"
+        }
+        set path [dict get $worst $port]
+        set points [get_property $path points]
+        set register ""
+        foreach point $points {
+          set pin [get_property $point pin]
+          if {[get_property $pin lib_pin_name] eq "RESET_B"} {
+            set register [get_full_name [get_cells -of_objects $pin]]
+            set clear [get_property $point arrival]
+          }
+        }
+        if {$register eq ""} {
+          error "mode $mode, $corner $check: the path to $port passes no clear pin"
+        }
+        puts $table [format "%s %s %s %s %s %.4f %.4f %.4f %s" $mode $corner $check $reset $port \
+          [get_property $path slack] $clear [get_property [lindex $points end] arrival] $register]
+        incr judged
+      }
+    }
+  }
+}
+close $table
+puts "reset_clear_timing: mode $mode, $judged checks"
