@@ -79,10 +79,8 @@ proc cleared_registers {flop} {
   return $cleared
 }
 
-set synchronizers {
-  core {u_core_reset.u_sync.data_out$_DFF_P_}
-  lite {u_lite_reset.u_sync.data_out$_DFF_P_}
-}
+# registers of each synchronizer
+set synchronizers {core u_core_reset lite u_lite_reset}
 
 # clear arcs
 # the timer leaves a register's RESET_B to Q arc out unless told, so sign-off
@@ -91,14 +89,22 @@ set sta_preset_clear_arcs_enabled 1
 
 set table [open $::env(RESET_TABLE) w]
 set judged 0
-foreach {reset name} $synchronizers {
-  set flop [$block findInst $name]
-  if {$flop eq "NULL"} {
-    error "no synchronizer $name"
+foreach {reset unit} $synchronizers {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match $unit.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend flops $inst
+    }
   }
-  set cleared [cleared_registers $flop]
-  puts "reset_clear_timing: mode $mode, $reset reset clears [dict size $cleared] registers"
-  set launch [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"]
+  if {[llength $flops] == 0} {
+    error "no register in $unit"
+  }
+  set cleared [dict create]
+  foreach flop $flops {
+    set cleared [dict merge $cleared [cleared_registers $flop]]
+  }
+  puts "reset_clear_timing: mode $mode, $reset reset clears [dict size $cleared] registers from [llength $flops] synchronizer registers"
+  set launch [get_pins -of_objects [get_cells [lmap flop $flops {$flop getName}]] -filter "lib_pin_name == CLK"]
 
   # the tester reads scan_out only in shift mode, where the reset comes from its pin
   set ports {}
@@ -119,7 +125,7 @@ foreach {reset name} $synchronizers {
     }
   }
   if {[llength $ports] == 0} {
-    continue
+    error "mode $mode: the $reset reset clears no register behind an output port"
   }
 
   # worst path to each port
