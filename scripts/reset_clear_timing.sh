@@ -129,9 +129,10 @@ fi
 
 # edited databases, functional mode only
 # each case must fail with the line that it expects. Cases take placement
-# parasitics, since a SPEF of the layout does not know their edited nets.
+# parasitics, since a SPEF of the layout does not know their edited nets. Their
+# names leave out the reset_ prefix, whose cases the four-state check runs.
 if [ "$self_test" -eq 1 ]; then
-  for case in tests/cases/${check}_*.tcl; do
+  for case in tests/cases/clear_timing_*.tcl; do
     name=$(basename "$case" .tcl)
     expected=$(sed -n 's/^# expect: //p' "$case")
     if ! slow_spef='' fast_spef='' measure "$name" func "$case" > "$work/$name.summary"; then
