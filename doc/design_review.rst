@@ -898,3 +898,90 @@ tool.
        the eight read data registers.
      - none
 
+
+Review of the reset clears at the ports
+=======================================
+
+The own check of the reset clears (run record *Reset clears at the output ports*) found that the
+core reset's asynchronous clear reaches the egress output registers and TREADY too late for
+edge *A* + 2 at the slow corner. A change was proposed that would give each egress port's output
+registers and each ingress port's TREADY register a second synchronizer stage of its own,
+sampling the one first stage beside the registers that it clears. The proposal was reviewed from
+the requirements, the documents, the RTL, the constraints and the flow scripts by a reviewer who
+had written none of them; it ran no tool. R1 to R8 are its findings. The change was not made, and
+the clear timing stays an open item with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A core reset at the slow corner, ``out7_valid``. A copy launched at the mean port-register
+       clock still passes its own test mux and a net to eight registers whose pins are spread
+       about 0.5 mm apart over the slot, so by the clock-tree stage's own figures the clear
+       misses by 0.13 ns plus the net's delay. The copy is no port register, so no skew window
+       holds its clock, and setup was read 0.6 ns worse at global route than at the tree stage
+       in the sixth pass.
+     - serious
+     - Change not made.
+     - own check ``reset_clear_timing``
+   * - R2
+     - No stage of the flow times the clear arcs, so nothing pulls a copy or its mux to its
+       registers. The shift mode's hold repair and the functional removal checks now see short
+       paths from ``rst_n`` and from a copy to the port registers of the west end, and a delay
+       cell on a copy's mux output (as one was put on the core reset's test mux in the sixth
+       pass) is longer than the whole margin.
+     - serious
+     - Change not made. A mend must make the clear paths visible to the repairs of the flow.
+     - own check ``reset_clear_timing``
+   * - R3
+     - ``rst_n`` falls inside the first stage's aperture, and the first stage resolves between
+       the time that a far copy needs (about 5.4 ns, after a 4.4 mm wire) and the time that the
+       core's copy needs (about 6.8 ns). Today that is a success; with copies the core takes the
+       reset one edge before the ports of the east end, with no copy metastable. The rate is
+       that of a 5.4 ns synchronizer, and no constraint holds the 5.4 ns.
+     - serious
+     - Change not made.
+     - reasoning
+   * - R4
+     - Following R3: ``in7_tready`` is cleared one edge after ingress 7's logic, so the
+       neighbour can transfer a beat at *A* + 2 into logic in reset, which the requirements
+       forbid; ``out7`` shows the word due at *A* + 1 with valid high; at release
+       ``in7_tready`` first rises at *B* + 4. No bench run can show it, since the bench and the
+       gate-level runs have no delays.
+     - serious
+     - Change not made.
+     - reasoning
+   * - R5
+     - Sign-off's synchronizer rule reads that every stage but the last feeds the next
+       flip-flop and nothing else. A first stage that feeds 17 second stages through a buffer
+       tree may fail the crossings check, and that would be no fault of the command.
+     - serious risk
+     - Change not made; not run.
+     - none
+   * - R6
+     - The own check as first committed followed the tree from one named synchronizer register,
+       so with copies it would have found no core port and passed on the lite rows alone.
+     - minor
+     - The check follows every register of each synchronizer unit and stops when a reset
+       clears no register behind an output (commit ca16f41).
+     - own check ``reset_clear_timing``
+   * - R7
+     - The Liberty views are written with the clear arcs off, so the chip's timing has no arc
+       for the clear to ``out{j}_valid`` or ``in{i}_tready``, and the integration notes did
+       not say that the edge *A* + 2 rests on the block's own check.
+     - minor
+     - The integration notes say so, with the check's figure.
+     - integration notes
+   * - R8
+     - A single upset in one of 16 constant copies clears one egress port's registers while the
+       core runs, and the cell goes on without ``sop``, a state that neither the interface nor
+       the specification defines. With one second stage an upset resets the whole core.
+     - minor
+     - Change not made.
+     - reasoning

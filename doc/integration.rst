@@ -272,6 +272,16 @@ alone, and the two may be released in either order. A core reset alone loses the
 flight, can cut packets at both sides and can lose credits, but never overruns a neighbour. A
 lite reset alone disables every input and corrupts nothing in flight.
 
+The edge *A* + 2 at which ``out{j}_valid``, its sideband and ``in{i}_tready`` fall rests on the
+asynchronous clear of their registers, whose arcs the Liberty views leave out, so the chip's
+timing cannot check it. The block's own check of those clears (run record *Reset clears at the
+output ports*) finds that the core reset's clear misses the ports' budgets at the slow corner on
+release 1.2's final layout, whose cells and reset tree release 1.3 keeps: all 72 such ports miss,
+by up to 3.41 ns at ``out7_valid``, so at a core reset these ports can fall inside the
+neighbours' setup window at edge *A* + 2. The neighbours must therefore be in reset at that edge,
+as the first paragraph of this section requires, since a neighbour that samples them there can go
+metastable. The lite reset's clear of the AXI4-Lite outputs meets its budget.
+
 Credit advertisement
 ====================
 

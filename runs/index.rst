@@ -373,3 +373,21 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - sign-off DRC, LVS, antenna pass
      - SIGNOFF PASS in the record run (29 passed, every own check passing) and the release run
        (30 passed)
+   * - :doc:`reset-clear-timing` (release 1.2 rebuilt from synthesis, clean clone of f8bd68f)
+     - 0438598 (release 1.2's RTL)
+     - final
+     - +0.241 (flow's extraction)
+     - 0
+     - +0.062 (fast)
+     - none
+     - not run
+     - reset clears at the output ports: core -3.407 ns slow (72 of 72 ports), lite +2.232 ns
+   * - :doc:`reset-clear-timing` (the head's RTL, clean clone of 352ad41)
+     - 352ad41
+     - global route
+     - -0.172 (global route, repaired)
+     - -0.738
+     - -0.004 (fast, before the routing stage's hold repair)
+     - 0
+     - not routed
+     - reset clears at the clock-tree stage: core -3.853 ns slow (72 of 72 ports), lite +1.753 ns

@@ -7,8 +7,10 @@ queues in two SRAM macros. A scheduler matches inputs to outputs once per cycle,
 crossbar of 72-bit words sends each output one word per cycle against credits from its egress
 neighbour. The block is one flat level, `shadbush_voq`, in IHP SG13G2 at 140 MHz, with 16
 RM_IHPSG13_1P_256x64_c2_bm_bist macros, an AXI4-Lite register file on a 70 MHz clock, memory
-BIST and full scan. Revision 1 (release 1.3) adds OUTPUT_DISABLE, which takes an output out of
-service, as a metal-only change of release 1.2's layout.
+BIST and full scan. Revision 1 adds OUTPUT_DISABLE, which takes an output out of service.
+Release 1.3 made it as a metal-only change of release 1.2's layout; the tree's RTL now holds
+revision 1 itself, with the AXI4-Lite slave abandoning an access that never transferred, and
+the next layout is made from it.
 
 ![Release 1.3: the ECO's changed nets in red over release 1.2's layout](runs/release-1.3-changed-nets.png)
 
@@ -19,20 +21,28 @@ crossbar, and the control column at the west end.
 
 ## Targets and results
 
-**Release 1.3 (revision 1, the output disable ECO) passes sign-off in its record run, and
-every own check passes on its layout in the same run; its release run was not made, so release 1.2, which
-passes both, stays the block's current release.** Release 1.3's layout is the ECO's, built by
-`make` from release 1.2's final database (the ECO stage at commit e3d1146, its antenna and final
-stages at 1decaed, whose scripts no later commit changes; [release-1.3](runs/release-1.3.rst)).
-In one clone, `make signoff SIGNOFF_ARGS=--record` printed `SIGNOFF PASS shadbush_voq: 29 passed`
-for release 1.2 and `SIGNOFF PASS shadbush_voq-output_disable: 30 passed` for the ECO, each
-with all six own checks passing (`build/signoff/output_disable-checks/summary.txt`), and the
-release run of release 1.2's configuration printed `SIGNOFF PASS shadbush_voq: 30 passed` (lock
-and record included). The release run of the ECO's configuration (`--release`) needs about 80
-minutes after the record run and did not fit this session. `signoff/pending` is empty. The
-table's figures come from those record runs; bench, coverage and mutant figures from the same
-runs and from CI. Release 1.2 stays buildable from its commit 0438598, and `make` at the head
-still rebuilds its final database.
+**The head's RTL has no layout yet.** It is revision 1 with one fix: the AXI4-Lite slave
+abandons a write or read whose valids are low at the pins at its transfer edge, as a master
+that enters its reset leaves them (specification, Lite reset alone). `make` builds its layout;
+a clean clone of commit 352ad41 ran it to global route (setup -0.172 ns after repair, hold
+-0.004 ns at the fast corner before the routing stage's repair, no overflow), and no layout of it
+was finished. The layouts signed off are release 1.2 (commit
+0438598) and release 1.3, the output disable ECO on release 1.2's final database, whose stages
+and sign-off run with the Makefile of commit 1ec058b ([release-1.3](runs/release-1.3.rst)).
+Release 1.3 passed its record run (`SIGNOFF PASS shadbush_voq-output_disable: 30 passed`, every
+own check of that time passing), but its release run (`--release`) was not made, so release 1.2,
+which passed both, stays the current release.
+
+Both layouts carry the AXI4-Lite fault that the head's RTL mends. The own check
+`scripts/reset_clear_timing.sh` now times the core reset's clear at the output ports (run record
+[reset-clear-timing](runs/reset-clear-timing.rst)): on release 1.2's final layout, rebuilt from
+synthesis in a clean clone of commit f8bd68f and read with the final stage's extraction, all 72
+ports that the core reset clears miss at the slow corner, by up to 3.41 ns (`out7_valid`; the
+TREADY outputs by 0.18 to 1.21 ns), while the fast corner and the lite reset's 41 AXI4-Lite
+outputs pass (+2.23 ns). Release 1.3 keeps release 1.2's cells and reset tree and was not
+measured. The miss stands in `signoff/pending`, and no mend has been made (design review R1 to R8). The table's
+figures come from the record runs of release 1.2 (0438598) and release 1.3 (09cb9ba) unless a
+cell names another run.
 
 | target | specification | release 1.3 (output disable ECO) | release 1.2 | check |
 |---|---|---|---|---|
@@ -53,6 +63,8 @@ still rebuilds its final database.
 | gate-level simulation | every run on the synthesized and final netlists | passes on the synthesized patched RTL and the final netlist (24 of 24 items) | passes (24 of 24 items) | sign-off `gatesim` |
 | equivalence, RTL to final netlist | equivalent | passes against the synthesized patched RTL and the patched RTL (6 of 6 each, `scan_en` low) | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 16 chains | all 16 flush (2,351 cycles; chain 0 107 flip-flops, chains 3 and 10 773) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
+| output ports low at edge *A* + 2 of a reset | the core reset's clear within 3.34 ns (egress) and 4.04 ns (TREADY) of the mean clock, the lite reset's within 6.98 ns | not measured (release 1.2's cells and reset tree) | misses: 72 of 72 core-reset ports at the slow corner, worst -3.407 ns at `out7_valid`, TREADY -0.18 to -1.21 ns; fast corner +0.691 ns; lite reset +2.232 ns (final stage's extraction, layout rebuilt at f8bd68f) | `scripts/reset_clear_timing.sh` |
+| AXI4-Lite access dropped at a lite reset | no effect, no response | acts on it (fault, mended in the head's RTL) | acts on it | bench `+test=resets` on the head's RTL |
 | no control output unknown after reset | four-state simulation | none on the final netlist | none on the RTL, the placed and the final netlists | `scripts/reset_four_state.sh` |
 | spare cells | about 1% of the cells, one within about 100 um of any register | 344 spares in use (168 buffers, 90 mux2, 24 flip-flops, 56 diodes, 6 inverters); no region without a kind | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
 | floorplan and pin rules | the specification's | pass (with its three bad cases failing as expected) | pass | `scripts/check_floorplan_cases.sh` |
@@ -65,18 +77,20 @@ still rebuilds its final database.
 
 Release 1.3 is release 1.2 with one functional change made in metal alone: a register
 OUTPUT_DISABLE (0x014) that takes an output out of service, so that packets for it are dropped
-at every input, and a revision field in CONFIG (bits 19:16, 1 with the change). Release 1.2's
-RTL and scripts stay as they are, and `make` still rebuilds its final database. The change's
-RTL, testbench, model and documents are the patch `eco/output_disable.patch`, which `make
-eco-source` applies to a copy of the tree in `build/output_disable/source` (its documents there
-are the changed specification, interface, integration notes and design review, rows O1 to O22).
-`make eco-output-disable` runs the ECO stage `flow/scripts/eco_output_disable.tcl` on release
-1.2's final database and then its antenna stage `flow/scripts/eco_output_disable_antenna.tcl`:
-they build the change from spare cells alone, with no cell added, removed, resized or moved,
-and route only the nets that they change. `signoff/shadbush_voq_output_disable.toml` signs the
-ECO's layout off with the same locked limits, a `[frozen]` table whose start is release 1.2's
-final database, and the ECO's goals (no cell added, removed, resized or moved, at most 1,000
-nets rerouted).
+at every input, and a revision field in CONFIG (bits 19:16, 1 with the change). The change's
+RTL, testbench, model and documents were the patch `eco/output_disable.patch` to release 1.2's
+tree; the tree now holds them itself, so the patch no longer applies at the head, and the ECO's
+files stay in the tree outside the build and CI: the patch, the stages
+`flow/scripts/eco_output_disable.tcl` and `flow/scripts/eco_output_disable_antenna.tcl`, the
+picture script `flow/scripts/eco_picture.tcl`, `scripts/eco_design.py` and the configuration
+`signoff/shadbush_voq_output_disable.toml`. They run with the Makefile of commit 1ec058b, where
+`make eco-source` applies the patch to a copy of the tree in `build/output_disable/source` and
+`make eco-output-disable` runs the ECO stage on release 1.2's final database and then its
+antenna stage. The stages build the change from spare cells alone, with no cell added, removed,
+resized or moved, and route only the nets that they change. The configuration signs the ECO's
+layout off with the same locked limits, a `[frozen]` table whose start is release 1.2's final
+database, and the ECO's goals (no cell added, removed, resized or moved, at most 1,000 nets
+rerouted).
 
 How the change is built (run record [eco-output-disable](runs/eco-output-disable.rst)):
 
@@ -124,26 +138,35 @@ Each change has a row in the design review (doc/design_review.rst). The sixth pa
 
 Closed: the specification, interface and integration documents, the design review tables, the
 reference model, the full RTL at full size, the self-checking testbench (all twelve runs pass on
-the RTL and on the synthesized and final netlists, with coverage and both mutant bars met), the
-constraints of the `func`, `shift` and `bist` modes, and the flow as scripted stages in `make`:
-synthesis, floorplan, scan, grid, placement with port buffers and spare cells, clock tree,
-routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand-off views and
-`make handoff`. Release 1.2 passes sign-off in its record and release runs of this session, and
-every own check passes on it. Release 1.3's layout, the output disable ECO on release 1.2's,
-passes sign-off in its record run (30 passed), with every own check passing on it, the
-port-register skew included (147 ps).
+the head's RTL, with coverage 99.5% of lines and 99.4% of branches and mutants 28 of 30 and 20 of
+20), the constraints of the `func`, `shift` and `bist` modes, and the flow as scripted stages in
+`make`: synthesis, floorplan, scan, grid, placement with port buffers and spare cells, clock
+tree, routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand-off views
+and `make handoff`. Release 1.2 passes sign-off in its record and release runs, and every own
+check of that time passes on it. Release 1.3 passes sign-off in its record run (30 passed), with
+every own check of that time passing on it.
 
-Open: the release run of the ECO's configuration, which makes release 1.3 the current release;
-the integration notes of revision 1 carry release 1.2's tables of pins, timing and supply
-with the change's register, masks and scan chains, and `make handoff` for the ECO's layout,
-which writes revision 1's tables, was not run this session. Sign-off does not run the kit's extra DRC rules or the density check at this
-size, as its release run notes.
+Open:
+
+- The head's layout: not built. `make` from a clean clone builds it, and `make signoff` signs
+  it off; on this RTL only a trial to global route has run.
+- The core reset's clear at the output ports (`reset_clear_timing` in `signoff/pending`):
+  72 of 72 ports miss at the slow corner on release 1.2's final layout (worst
+  -3.407 ns at `out7_valid`), and 72 of 72 at the head's clock-tree stage (worst -3.853 ns). The
+  second synchronizer stage per port that was proposed failed its review (design review R1 to
+  R8), so a mend must keep one second stage and make the clear paths visible to the flow's
+  repairs; until then the integration notes require the neighbours to be reset with `rst_n`.
+- Release 1.3's release run (`--release` of its configuration): not made, and the integration
+  notes of revision 1 still carry release 1.2's tables of pins, timing and supply.
+- Sign-off does not run the kit's extra DRC rules or the density check at this size, as its
+  release run notes.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
 is not understood, so the ECO falls back to the guides when that happens (not met on release
-1.2); the preset and clear arcs of the flip-flops are not timed, so the core reset's clear of
-registers that the register file reads is not checked against the clock window (V14); four
+1.2); the preset and clear arcs of the flip-flops are timed by the own check only for the registers
+behind output ports, so the core reset's clear of registers that the register file reads is not
+checked against the clock window (V14), and the Liberty views carry no clear arcs; four
 spare groups stand in the grid's dense Metal5 windows (V24); the ECO's closing placement and
 antenna checks read the last round's database, which on release 1.2 is the round it keeps; the
 port-register skew passes with 3 ps to spare (147 ps), so another route may miss it; clock
@@ -194,9 +217,9 @@ Release 1.1 (commit 56f76e9), release 1.0 (the fifth pass's layout, SIGNOFF FAIL
 | `model/` | the Python reference model; `tests/test_model.py` holds it to the documents |
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
 | `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, clock tree, routing, ECO, final, views, reports, picture) |
-| `signoff/` | sign-off configurations (release 1.2's and the output disable ECO's, sharing `shadbush_voq.implementation.toml`), the locked limits and the open items |
-| `eco/` | the output disable change's patch of the RTL, testbench, model and documents |
-| `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, current density, spare cells and the assertions' bad RTL copies, each with bad cases in `tests/cases/`, and `signoff_checks.sh`, which `make signoff` runs |
+| `signoff/` | the sign-off configuration, the output disable ECO's (run at commit 1ec058b), both sharing `shadbush_voq.implementation.toml`, the locked limits and the open items |
+| `eco/` | the output disable change's patch of release 1.2's tree, kept for release 1.3 (commit 1ec058b) |
+| `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, reset clears at the output ports, current density, spare cells and the assertions' bad RTL copies, each with bad cases in `tests/cases/`, and `signoff_checks.sh`, which `make signoff` runs |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -206,37 +229,26 @@ The test command is `bash .ci/run`, which runs `make ci`: the reference model's 
 sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through placement
 with the flow's own checks (no untimed endpoint, no constraint that matches nothing, macros
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
-rule check, the scan, reset and spare-cell checks, each own check with its bad cases, the bad RTL copies
-that named assertions must stop (`make assertion-cases`), and the output disable ECO's patch
-applied to a copy of the tree (`make eco-source`) with that copy's model tests and the ECO
-configuration's `lock`, `design` and `bench` on its RTL. It passed from a clean clone with an
-empty HOME at commit e3d1146 in about 32 minutes on 8 threads beside an ECO stage run, and at
-commit 1decaed in about 31 minutes beside another, and at commit 1fe0720 in about 30 minutes
-("ci: 12 passed, 0 failed" each time); the commits after 1fe0720 change a Makefile comment,
-the run table and this file.
+rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
+RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
+with an empty HOME at commit 352ad41 in about 40 minutes on 8 threads beside a routing stage
+("ci: 9 passed, 0 failed"); the commits after 352ad41 change documents, run records and
+`signoff/pending`.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
-`eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. The
-output disable ECO has stages of its own in `build/output_disable`: `make eco-source` (the
-patched copy), `eco-synth` (its synthesis, the reference of the equivalence check),
-`eco-output-disable` (the ECO stage on release 1.2's final database into `flow/`, then its
-antenna stage into `final/`), `eco-final` and `eco-picture`. `make signoff` runs `signoff run
-signoff/shadbush_voq.toml` and the own checks on release 1.2's final layout
-(`build/signoff/summary.txt`), then builds the ECO and runs its configuration and the own
-checks on the ECO's layout (`build/signoff/output_disable-checks/summary.txt`); each run's
-summary stands for the content of its inputs, so a make that stops part way goes on from the
-run that changed. From a clean clone it runs for about seven hours: release 1.2's stages about
-2 hours 20 minutes on 8 threads, its sign-off and own checks about 1 hour 40 minutes, the ECO
-stage about an hour, its antenna and final stages about 20 minutes, and the ECO's sign-off and
-own checks about 1 hour 30 minutes with 14 sign-off jobs (`SIGNOFF_JOBS=14` gives the sign-off runs 14 jobs, while every
-stage keeps its 8 threads, since a stage's result follows its thread count).
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the hand-off set (GDS,
-LEF, Liberty per corner, final netlist, SPEF per corner, SDC per mode, grid, IR and
-current-density reports, integration tables and a manifest of each file's commit and run)
-into `build/handoff` from the final layout and its sign-off run, running the sign-off first
-where it is missing or older than the layout, and the ECO's set, with its list of changed
-layers and spares, into `build/output_disable/handoff`. `make report`, `make picture`, `make
-scan-check`, `make reset-check` and `make spare-check` work on the placed database.
+`eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
+threads the stages take about 3 hours from a clean clone (release 1.2's took 17:40 to 22:05 on
+this machine beside other runs). `make signoff` runs `signoff run signoff/shadbush_voq.toml` and
+the own checks on the final layout (`build/signoff/summary.txt`); its summary stands for the
+content of its inputs, so a make that stops part way goes on from the run that changed.
+`SIGNOFF_JOBS=14` gives the sign-off run 14 jobs, while every stage keeps its 8 threads, since a
+stage's result follows its thread count, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make handoff` writes the hand-off set (GDS, LEF, Liberty per corner, final netlist, SPEF per
+corner, SDC per mode, grid, IR and current-density reports, integration tables and a manifest of
+each file's commit and run) into `build/handoff` from the final layout and its sign-off run,
+running the sign-off first where it is missing or older than the layout. `make report`, `make
+picture`, `make scan-check`, `make reset-check` and `make spare-check` work on the placed
+database.
 
 Tools used, as installed on the machine: OpenROAD-flow-scripts with the ihp-sg13g2 platform,
 Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest for
