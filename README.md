@@ -231,9 +231,9 @@ with the flow's own checks (no untimed endpoint, no constraint that matches noth
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
 RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
-with an empty HOME at commit 352ad41 in about 40 minutes on 8 threads beside a routing stage
-("ci: 9 passed, 0 failed"); the commits after 352ad41 change documents, run records and
-`signoff/pending`.
+with an empty HOME at commit 352ad41 in about 40 minutes on 8 threads beside a routing stage,
+and at commit 3afc8be in about 36 minutes alone ("ci: 9 passed, 0 failed" each time); the
+commit after 3afc8be changes this file.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
