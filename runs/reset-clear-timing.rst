@@ -42,6 +42,13 @@ leave little room.
 Final layout of release 1.2
 ===========================
 
+.. image:: reset-clear-timing-release-1.2-final.png
+   :alt: release 1.2's final layout as the rebuilt final stage drew it
+
+The picture is the final stage's own small view of the rebuilt layout (``6_final_small.png``),
+with the control column and its synchronizers at the west end and the egress pins along the
+south edge, ``out7`` at the east end.
+
 The same clone ran the routing, ECO and final stages (done at 22:05) and the check on
 ``6_final.odb`` with the final stage's extraction (``6_final_slow.spef``, ``6_final_fast.spef``;
 sign-off's own extraction of this layout was not run this session). The stage read ``final: slow

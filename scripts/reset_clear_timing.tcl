@@ -39,8 +39,8 @@ dict for {port registers} [port_registers] {
 }
 
 # registers that each synchronizer clears
-# the tree is followed through every gate from the synchronizer's last stage
-# and ends at register and macro pins; a register reached at RESET_B is
+# each register's tree is followed through every gate and ends at register and
+# macro pins; a register reached at RESET_B is
 # cleared by it, one reached at a data pin reads the reset as data. The
 # database escapes the brackets that the timer's names hold
 proc cleared_registers {flop} {
