@@ -233,7 +233,8 @@ rule check, the scan, reset and spare-cell checks, each own check with its bad c
 RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
 with an empty HOME at commit 352ad41 in about 40 minutes on 8 threads beside a routing stage,
 and at commit 3afc8be in about 36 minutes alone ("ci: 9 passed, 0 failed" each time); the
-commit after 3afc8be changes this file.
+commits after 3afc8be change this file, the reset clears' run record and its picture, and a
+comment in `scripts/reset_clear_timing.tcl`, which CI does not run.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
