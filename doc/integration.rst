@@ -296,8 +296,9 @@ Test
 ====
 
 The chip's test controller drives the scan pins, the resets and both clocks in the ``shift``
-mode. It holds ``test_mode`` high, which bypasses both reset synchronizers so that ``rst_n`` and
-``lite_rst_n`` act on their domains directly, and ``scan_en`` high, which selects the scan input
+mode. It holds ``test_mode`` high, which bypasses both reset synchronizers and the core's hold
+stage so that ``rst_n`` and ``lite_rst_n`` act on their domains directly (the core's port
+registers take ``rst_n`` at a ``clk`` edge), and ``scan_en`` high, which selects the scan input
 of every flip-flop and opens every clock gate. Both clocks run in phase at 20 MHz, within the
 same 200 ps window as in operation, every input and output other than the clocks, ``test_mode``
 and ``scan_en`` is constrained at 20 ns against the 50 ns cycle, and the tester strobes at 40% of

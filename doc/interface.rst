@@ -374,7 +374,7 @@ Cells can follow each other with no idle cycle.
 
 While ``out{j}_valid`` is low, ``out{j}_sop``, ``out{j}_eoc``, ``out{j}_last``, ``out{j}_src``
 and ``out{j}_par`` are zero, and ``out{j}_data`` holds the last word that the output register
-took. After a core reset that cuts a cell, that is the word due at edge *A* + 1 (see Resets),
+took. After a core reset that cuts a cell, that is the word due at edge *A* + 2 (see Resets),
 which is never shown with ``out{j}_valid`` high. The data register has no reset, and its value
 is undefined only until the first word after power-up.
 
@@ -596,8 +596,10 @@ Resets
 ======
 
 Let *A* be the first ``clk`` edge that samples ``rst_n`` low and *B* the first that samples it
-high again, with ``rst_n`` changing between edges. The core is in reset at edges *A* + 2 to
-*B* + 1.
+high again, with ``rst_n`` changing between edges. The registers of the ports (the output
+registers, TREADY and the credit input registers) take a synchronous clear at edges *A* + 2 to
+*B* + 1, and the rest of the core is in reset at edges *A* + 3 to *B* + 2. The ports therefore
+change only just after a ``clk`` edge, on paths timed against their budgets.
 
 .. list-table:: Core reset at the ports
    :header-rows: 1
@@ -606,19 +608,19 @@ high again, with ``rst_n`` changing between edges. The core is in reset at edges
    * - port
      - behaviour
    * - ``in{i}_tready``
-     - low at edges *A* + 2 to *B* + 2. The first transfer after the reset can happen at edge
-       *B* + 3. Beats that transfer at *A* and *A* + 1 are lost with every cell in the block.
+     - low at edges *A* + 3 to *B* + 2. The first transfer after the reset can happen at edge
+       *B* + 3. Beats that transfer at *A* to *A* + 2 are lost with every cell in the block.
    * - ``out{j}_valid`` and sideband
-     - low at edges *A* + 2 to *B* + 1. A cell being sent is cut short without ``eoc``, and the
+     - low at edges *A* + 3 to *B* + 2. A cell being sent is cut short without ``eoc``, and the
        next word with ``valid`` high is a word 0 with ``sop``. ``out{j}_data`` holds the word
-       due at edge *A* + 1.
+       due at edge *A* + 2.
    * - ``out{j}_credit``
      - pulses sampled at edges up to *B* + 1 are lost, and every counter is zero after the reset.
        A pulse sampled at *B* + 2 or later counts. Since *B* is the first or second edge after
        ``rst_n`` rises, every pulse sampled from the fourth rising edge after it counts.
    * - AXI4-Lite
-     - an access to a core-side register that transfers at a ``lite_clk`` edge from *A* + 2 to
-       *B* + 1 completes with SLVERR, no effect and read data 0. A memory test start still
+     - an access to a core-side register that transfers at a ``lite_clk`` edge from *A* + 3 to
+       *B* + 2 completes with SLVERR, no effect and read data 0. A memory test start still
        waiting for the core's answer completes with SLVERR. CONFIG, PORT_ENABLE and
        OUTPUT_DISABLE work as usual, and PORT_ENABLE and OUTPUT_DISABLE keep their values.
 
@@ -645,7 +647,8 @@ The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``lite_clk`` cycles
 ``lite_rst_n``, as derived in *Shadbush-VOQ Specification*, section Resets. The two may be
 asserted and released in either order and at either phase of ``clk`` against ``lite_clk``, alone
 or together. With ``test_mode`` high both resets act on their domains directly, without the
-synchronizers, and the edge windows above do not apply.
+synchronizers or the core's hold stage, and the edge windows above do not apply; the core's port
+registers still take ``rst_n`` at a ``clk`` edge.
 
 Requests that meet
 ==================

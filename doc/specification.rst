@@ -590,16 +590,29 @@ Resets
 ======
 
 ``rst_n`` resets the core domain and ``lite_rst_n`` the lite domain. Each passes through a
-``reset_sync`` of two flops on its own clock, which asserts and releases the domain's reset on a
-clock edge. Assertion is synchronous too, because each domain samples the other's registers as
-synchronous paths, and a reset that cleared one side between edges would land inside the other's
-setup window. Inside the domain the synchronized reset clears every control flop asynchronously.
-Wide data registers hold no reset and are qualified by reset valid bits.
+``reset_sync`` whose synchronizer (``sync_2ff``, two flops on the domain's clock) asserts and
+releases the domain's reset on a clock edge. Assertion is synchronous too, because each domain
+samples the other's registers as synchronous paths, and a reset that cleared one side between
+edges would land inside the other's setup window. Inside the lite domain the synchronizer's
+output clears every control flop asynchronously. Wide data registers hold no reset and are
+qualified by reset valid bits.
+
+The core's ``reset_sync`` has a third flop, the hold stage, after the synchronizer. The
+synchronizer's output is the synchronous clear of the core's port registers: the egress output
+registers (``out{j}_valid`` and its sideband), the ``out{j}_credit`` input registers and the
+TREADY registers. The hold stage clears every other control flop of the core asynchronously, one
+edge later. The ports then fall and rise only just after a clock edge, on paths that the timing
+checks see, and the logic behind a port enters reset only after the port has closed. An
+asynchronous clear of a port register would reach the pins at the tree's delay, across the die
+from the synchronizer, inside the neighbours' setup window.
 
 For a reset pin that changes between clock edges, let *A* be the first edge of the domain's clock
-that samples it low and *B* the first that samples it high again. The domain is in reset from
-just after edge *A* + 1 to just after edge *B* + 1, so its flops sample their reset at edges
-*A* + 2 to *B* + 1. A pin that changes within a flop's setup window moves *A* or *B* by at most
+that samples it low and *B* the first that samples it high again. The synchronizer's output is
+low from just after edge *A* + 1 to just after edge *B* + 1. The lite domain is in reset for that
+time, so its flops sample their reset at edges *A* + 2 to *B* + 1. In the core domain the port
+registers take their clear at edges *A* + 2 to *B* + 1, and the rest of the core is in reset from
+just after edge *A* + 2 to just after edge *B* + 2, so its flops sample their reset at edges
+*A* + 3 to *B* + 2. A pin that changes within a flop's setup window moves *A* or *B* by at most
 one edge. The port-level timing of each reset is given in *Shadbush-VOQ Interface*, section
 Resets.
 
@@ -612,9 +625,10 @@ memory test status. It lowers every TREADY and ``out{j}_valid``. Cells in flight
 cell being sent is cut short. The register file keeps PORT_ENABLE and OUTPUT_DISABLE. While the
 core is in reset, an AXI4-Lite access to a core-side register completes with SLVERR and has no
 effect, and CONFIG, PORT_ENABLE and OUTPUT_DISABLE answer as usual. The register file takes the
-core's synchronized reset directly at each ``lite_clk`` edge, with no further register, so a
-pending core-side access or memory test start is answered with SLVERR at the first ``lite_clk``
-edge inside the reset, and its request to the core is withdrawn before the core leaves reset.
+core's reset (the hold stage's output) directly at each ``lite_clk`` edge, with no further
+register, so a pending core-side access or memory test start is answered with SLVERR at the
+first ``lite_clk`` edge inside the reset, and its request to the core is withdrawn before the
+core leaves reset.
 
 Lite reset alone
 ----------------
@@ -642,7 +656,8 @@ Minimum lengths
      - what it must clear
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - core control flops (one cycle), both synchronizer stages (two edges), and at least one
+     - core control flops and port registers (one cycle each), both synchronizer stages (two
+       edges; the hold stage delays the reset but does not shorten it), and at least one
        ``lite_clk`` edge inside the reset (two ``clk`` cycles at the worse phase) for the
        register file to refuse pending core-side accesses and withdraw a memory test start
    * - ``lite_rst_n``
@@ -659,8 +674,9 @@ cover six ``clk`` edges, where the core needs one. Both resets may be asserted i
 at any phase of ``clk`` against ``lite_clk``, alone or together. The lengths assume the clock
 running, and ``test_mode`` low.
 
-The credit return follows the same timing. A pulse sampled before edge *B* + 2 is lost, and *B*
-is the first or second edge after ``rst_n`` rises, so a pulse sampled at the fourth rising edge
+The credit input registers are port registers and take their clear at edges up to *B* + 1, so a
+pulse sampled before edge *B* + 2 is lost, and one sampled at *B* + 2 reaches the counters at
+*B* + 3, after the core has left reset. *B* is the first or second edge after ``rst_n`` rises, so a pulse sampled at the fourth rising edge
 of ``clk`` after ``rst_n`` rises always counts. *Shadbush-VOQ Integration Notes*, section Resets,
 gives the rule for the neighbours.
 
@@ -753,8 +769,10 @@ other fifteen. The chains are stitched in the flow, and the RTL ties ``scan_out`
 its test pin. In revision 1 the read data registers of bits 7:0 also select their scan input
 when a read of OUTPUT_DISABLE is accepted, and each one's scan input is its OUTPUT_DISABLE bit,
 which stands just ahead of it in the ``lite_clk`` chain; that is how the metal-only change
-returns the register's value. ``test_mode`` high bypasses both reset synchronizers, so ``rst_n`` and
-``lite_rst_n`` drive their domains directly and the tester controls every reset. The macros are
+returns the register's value. ``test_mode`` high bypasses both reset synchronizers and the core's
+hold stage, so ``rst_n`` and ``lite_rst_n`` drive their domains directly and the tester controls
+every reset; ``rst_n`` then clears the core's port registers at a ``clk`` edge, as their clear is
+synchronous, and the rest of the core at once. The macros are
 tested by the memory test, not by scan.
 
 Floorplan

@@ -3,6 +3,7 @@ module egress_port #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                scan_en,
   input  logic [7:0][7:0]     bus_destination,
   input  logic [7:0][63:0]    bus_data,
@@ -57,8 +58,9 @@ module egress_port #(
     out_data <= word_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the port registers clear synchronously, one edge before the rest of the core
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       out_valid <= 1'b0;
       out_sop <= 1'b0;
       out_eoc <= 1'b0;
@@ -75,9 +77,10 @@ module egress_port #(
     end
   end
 
-  // credit return
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // credit return, a port register too, so that a pulse sampled at the edge
+  // after the release still counts
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
       credit_return <= 1'b0;
     else
       credit_return <= out_credit;

@@ -5,6 +5,7 @@ module ingress_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        tvalid,
   output logic        tready,
@@ -349,8 +350,9 @@ module ingress_port #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // a port register: cleared synchronously, one edge before the rest of the core
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       tready <= 1'b0;
     end else begin
       tready <= ready_next & ~bist_active & ~bist_reinit;

@@ -183,21 +183,33 @@ module shadbush_voq #(
   assign scan_out = '0;
 
   // resets
+  // the core's port registers clear synchronously from core_port_rst_n, and the
+  // rest of the core clears from core_rst_n one edge later
   logic core_rst_n;
+  logic core_port_rst_n;
   logic lite_rst_sync_n;
+  logic lite_port_rst_n;
 
-  reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+  reset_sync #(
+    .HOLD_STAGE (1'b1)
+  ) u_core_reset (
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n),
+    .port_rst_n (core_port_rst_n)
   );
 
-  reset_sync u_lite_reset (
-    .clk       (lite_clk),
-    .rst_in_n  (lite_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (lite_rst_sync_n)
+  // the lite domain's output registers keep the asynchronous clear, whose timing
+  // to the pins is checked on the layout; lite_port_rst_n is not used
+  reset_sync #(
+    .HOLD_STAGE (1'b0)
+  ) u_lite_reset (
+    .clk        (lite_clk),
+    .rst_in_n   (lite_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (lite_rst_sync_n),
+    .port_rst_n (lite_port_rst_n)
   );
 
   // register file
@@ -382,6 +394,7 @@ module shadbush_voq #(
     ) u_ingress (
       .clk                (clk),
       .rst_n              (core_rst_n),
+      .port_rst_n         (core_port_rst_n),
       .scan_en            (scan_en),
       .tvalid             (in_tvalid[i]),
       .tready             (in_tready[i]),
@@ -517,6 +530,7 @@ module shadbush_voq #(
     ) u_egress (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .port_rst_n      (core_port_rst_n),
       .scan_en         (scan_en),
       .bus_destination (bus_destination),
       .bus_data        (bus_data),
