@@ -258,9 +258,10 @@ that packets are not cut on one side only and credits start from a known state. 
 credit counters start at zero, and each egress neighbour advertises its free cell buffers after
 its own reset, one ``out{j}_credit`` pulse per buffer.
 
-The block keeps its core in reset for two ``clk`` edges after ``rst_n`` rises, and a third when
-the rise falls in the synchronizer's setup window. A credit pulse sampled before the core leaves
-reset is lost, and the neighbour never repeats it. The egress neighbours' resets must therefore
+The block's credit counters stay in reset until three ``clk`` edges after ``rst_n`` rises, and a
+fourth when the rise falls in the synchronizer's setup window, and they count a pulse one edge
+after it is sampled. A credit pulse sampled at the first two edges after the rise (three when
+late) is lost, and the neighbour never repeats it. The egress neighbours' resets must therefore
 be released at least 4 ``clk`` cycles after ``rst_n`` rises, so that no credit pulse is sampled
 before the fourth rising edge of ``clk`` after ``rst_n`` rises. The link-layer neighbours may
 leave reset with ``rst_n`` or later, because every TREADY stays low until the core has left
@@ -272,15 +273,12 @@ alone, and the two may be released in either order. A core reset alone loses the
 flight, can cut packets at both sides and can lose credits, but never overruns a neighbour. A
 lite reset alone disables every input and corrupts nothing in flight.
 
-The edge *A* + 2 at which ``out{j}_valid``, its sideband and ``in{i}_tready`` fall rests on the
-asynchronous clear of their registers, whose arcs the Liberty views leave out, so the chip's
-timing cannot check it. The block's own check of those clears (run record *Reset clears at the
-output ports*) finds that the core reset's clear misses the ports' budgets at the slow corner on
-release 1.2's final layout, whose cells and reset tree release 1.3 keeps: all 72 such ports miss,
-by up to 3.41 ns at ``out7_valid``, so at a core reset these ports can fall inside the
-neighbours' setup window at edge *A* + 2. The neighbours must therefore be in reset at that edge,
-as the first paragraph of this section requires, since a neighbour that samples them there can go
-metastable. The lite reset's clear of the AXI4-Lite outputs meets its budget.
+At a core reset, ``out{j}_valid``, its sideband and ``in{i}_tready`` fall just after edge
+*A* + 2 through their registers' synchronous clear, and rise again only from a ``clk`` edge, so the
+neighbours see them change on the block's ordinary clock-to-output paths, which the Liberty
+views carry. The AXI4-Lite outputs fall at a lite reset through their registers' asynchronous
+clear, whose arcs the views leave out. The block's own check of that clear times it on the final
+layout against the AXI4-Lite budget (run record *Reset clears at the output ports*).
 
 Credit advertisement
 ====================

@@ -374,7 +374,7 @@ Cells can follow each other with no idle cycle.
 
 While ``out{j}_valid`` is low, ``out{j}_sop``, ``out{j}_eoc``, ``out{j}_last``, ``out{j}_src``
 and ``out{j}_par`` are zero, and ``out{j}_data`` holds the last word that the output register
-took. After a core reset that cuts a cell, that is the word due at edge *A* + 2 (see Resets),
+took. After a core reset that cuts a cell, that is the word due at edge *A* + 1 (see Resets),
 which is never shown with ``out{j}_valid`` high. The data register has no reset, and its value
 is undefined only until the first word after power-up.
 
@@ -596,9 +596,8 @@ Resets
 ======
 
 Let *A* be the first ``clk`` edge that samples ``rst_n`` low and *B* the first that samples it
-high again, with ``rst_n`` changing between edges. The registers of the ports (the output
-registers, TREADY and the credit input registers) take a synchronous clear at edges *A* + 2 to
-*B* + 1, and the rest of the core is in reset at edges *A* + 3 to *B* + 2. The ports therefore
+high again, with ``rst_n`` changing between edges. The port registers (``out{j}_valid`` with its
+sideband, and TREADY) take a synchronous clear at edges *A* + 2 to *B* + 1, and the rest of the core is in reset at edges *A* + 3 to *B* + 2. The ports therefore
 change only just after a ``clk`` edge, on paths timed against their budgets.
 
 .. list-table:: Core reset at the ports
@@ -613,7 +612,7 @@ change only just after a ``clk`` edge, on paths timed against their budgets.
    * - ``out{j}_valid`` and sideband
      - low at edges *A* + 3 to *B* + 2. A cell being sent is cut short without ``eoc``, and the
        next word with ``valid`` high is a word 0 with ``sop``. ``out{j}_data`` holds the word
-       due at edge *A* + 2.
+       due at edge *A* + 1.
    * - ``out{j}_credit``
      - pulses sampled at edges up to *B* + 1 are lost, and every counter is zero after the reset.
        A pulse sampled at *B* + 2 or later counts. Since *B* is the first or second edge after

@@ -150,7 +150,8 @@ Admission
 An input keeps a packet when its bit of PORT_ENABLE is set and the bit of OUTPUT_DISABLE for the
 packet's ``tdest`` is clear, both sampled at the first beat. Any other packet is discarded whole
 and counted in the input's DROP_COUNT. The inputs read OUTPUT_DISABLE through a copy in the
-``clk`` domain, which takes the register at every ``clk`` edge, so a write of OUTPUT_DISABLE
+``clk`` domain, which takes the register at every ``clk`` edge, a core reset included (it has no
+reset), so a write of OUTPUT_DISABLE
 reaches the inputs one ``clk`` edge after a write of PORT_ENABLE would. A path from the register
 file to the far input within one edge does not fit the period. The timing is given in
 *Shadbush-VOQ Interface*, section Requests that meet.
@@ -598,10 +599,10 @@ output clears every control flop asynchronously. Wide data registers hold no res
 qualified by reset valid bits.
 
 The core's ``reset_sync`` has a third flop, the hold stage, after the synchronizer. The
-synchronizer's output is the synchronous clear of the core's port registers: the egress output
-registers (``out{j}_valid`` and its sideband), the ``out{j}_credit`` input registers and the
-TREADY registers. The hold stage clears every other control flop of the core asynchronously, one
-edge later. The ports then fall and rise only just after a clock edge, on paths that the timing
+synchronizer's output is the synchronous clear of the core's port registers, the egress output
+registers (``out{j}_valid`` and its sideband) and the TREADY registers, and it closes the clock
+gate of each egress data register. The hold stage clears every other control flop of the core
+asynchronously, one edge later. The ports then fall and rise only just after a clock edge, on paths that the timing
 checks see, and the logic behind a port enters reset only after the port has closed. An
 asynchronous clear of a port register would reach the pins at the tree's delay, across the die
 from the synchronizer, inside the neighbours' setup window.
@@ -674,9 +675,9 @@ cover six ``clk`` edges, where the core needs one. Both resets may be asserted i
 at any phase of ``clk`` against ``lite_clk``, alone or together. The lengths assume the clock
 running, and ``test_mode`` low.
 
-The credit input registers are port registers and take their clear at edges up to *B* + 1, so a
-pulse sampled before edge *B* + 2 is lost, and one sampled at *B* + 2 reaches the counters at
-*B* + 3, after the core has left reset. *B* is the first or second edge after ``rst_n`` rises, so a pulse sampled at the fourth rising edge
+The credit input registers hold no reset. The scheduler reads them at edges up to *B* + 2
+while it is in reset, so a pulse sampled before edge *B* + 2 is lost, and one sampled at *B* + 2
+reaches the counters at *B* + 3, after the core has left reset. *B* is the first or second edge after ``rst_n`` rises, so a pulse sampled at the fourth rising edge
 of ``clk`` after ``rst_n`` rises always counts. *Shadbush-VOQ Integration Notes*, section Resets,
 gives the rule for the neighbours.
 

@@ -44,11 +44,17 @@ module egress_port #(
   assign word_valid = (hit != '0);
 
   // output register
+  // the data gate closes with the port registers' clear, since the rest of the
+  // core enters reset between edges and its valid would reach the gate's enable
+  // at any time in the cycle
   logic data_clk;
+  logic data_enable;
+
+  assign data_enable = word_valid & port_rst_n;
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (word_valid),
+    .enable      (data_enable),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -77,13 +83,11 @@ module egress_port #(
     end
   end
 
-  // credit return, a port register too, so that a pulse sampled at the edge
-  // after the release still counts
+  // credit return
+  // no reset, since the scheduler is still in reset at every edge that could
+  // read a value taken during the reset
   always_ff @(posedge clk) begin
-    if (!port_rst_n)
-      credit_return <= 1'b0;
-    else
-      credit_return <= out_credit;
+    credit_return <= out_credit;
   end
 
   assign idle = ~out_valid;

@@ -275,13 +275,11 @@ module shadbush_voq #(
   // output disable in the core clock domain
   // the inputs take OUTPUT_DISABLE one clk edge after it is written, since a
   // path from the register file to the far input in one edge does not fit the
-  // period; a first beat at the edge after the write still sees the old value
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      output_disable_core <= '0;
-    end else begin
-      output_disable_core <= output_disable;
-    end
+  // period; a first beat at the edge after the write still sees the old value.
+  // The copy has no reset and follows the register file through a core reset,
+  // so the first beat after one sees the register's value
+  always_ff @(posedge clk) begin
+    output_disable_core <= output_disable;
   end
 
   // memory test sequencer
