@@ -976,7 +976,8 @@ the clear timing stays an open item with its figure.
        for the clear to ``out{j}_valid`` or ``in{i}_tready``, and the integration notes did
        not say that the edge *A* + 2 rests on the block's own check.
      - minor
-     - The integration notes say so, with the check's figure.
+     - The integration notes said so, with the check's figure, until the synchronous port clear
+       (next section) took the asynchronous clear off those ports.
      - integration notes
    * - R8
      - A single upset in one of 16 constant copies clears one egress port's registers while the
@@ -985,3 +986,78 @@ the clear timing stays an open item with its figure.
      - minor
      - Change not made.
      - reasoning
+
+Review of the synchronous port clear
+====================================
+
+After the rejected proposal, the core's port registers were given a synchronous clear from the
+synchronizer's output, and the rest of the core its asynchronous clear from a hold stage one edge
+later (specification, Resets). The change was reviewed before its layout, from the requirements,
+the plan, the documents, the RTL, the constraints, the crossings rule of sign-off and the scan
+flip-flop's Liberty, by a reviewer who had written none of them. It ran no tool and did not read
+the flow scripts, the testbench or the own check's script. S1 to S7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The OUTPUT_DISABLE copy in the ``clk`` domain took its clear from the hold stage, so it
+       first loaded the register file's value at *B* + 3, the edge at which the first beat after
+       a core reset can transfer. That beat would have been kept for a disabled output.
+     - serious
+     - The copy has no reset and follows the register file through a core reset
+       (commit aab8992).
+     - testbench, ``+test=resets``
+   * - S2
+     - The egress data register's clock gate took the word's valid from a core that enters
+       reset between edges, so the gate's enable could change at any time in the cycle, with a
+       runt pulse to the 64 data flip-flops.
+     - minor
+     - The gate's enable is the valid and the port clear, so it is low from just after *A* + 1
+       to just after *B* + 1, and ``out{j}_data`` holds the word due at *A* + 1 (aab8992).
+     - testbench, the egress model's data check after a cut cell
+   * - S3
+     - The clear adds a gate to the D inputs of the egress port registers, which end the
+       crossbar's long paths.
+     - minor
+     - Read on the layout of the change.
+     - run record *Reset clears at the output ports*
+   * - S4
+     - The synchronous clear of the credit input registers had no effect, since the scheduler
+       is in reset at every edge that reads a value taken during the clear, and a mutant that
+       lost it could not be caught.
+     - minor
+     - The credit input registers hold no reset (aab8992).
+     - testbench, credits after ``rst_n``
+   * - S5
+     - An upset of the hold stage resets the core for a cycle while the port registers run, so
+       TREADY can accept a beat into logic in reset. Before the change one upset of the second
+       stage reset the ports and the core together.
+     - minor
+     - Not mended. An upset of the synchronizer or of the hold stage is a spurious core reset in
+       either design, which loses every cell in the block, and the beat is lost with them. The
+       block has no upset mitigation elsewhere.
+     - reasoning
+   * - S6
+     - In shift mode ``rst_n`` reaches the D pins of the 72 port registers through the test mux,
+       and the scan flip-flop's hold check on D holds while ``scan_en`` is high.
+     - minor
+     - The reviewer did not read the flow scripts. The clock-tree stage's shift-mode hold repair
+       (``cts_shift.tcl``) runs under the shift constraints, which time hold from ``rst_n``.
+     - sign-off ``slack`` in shift mode
+   * - S7
+     - The own check's case put delay cells on the asynchronous clear of ``out0_valid``'s
+       register, which no longer has one, and the check failed a reset that clears no register
+       behind an output.
+     - minor
+     - The check times every asynchronous clear behind an output, requires a timed path to
+       every port register that takes a reset at a data pin, and fails only when a reset reaches
+       no register behind an output by either route. Its case gives ``out7_valid``'s register an
+       asynchronous clear from an ingress 7 register's tree through four delay cells.
+     - own check ``reset_clear_timing``, its case

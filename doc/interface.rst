@@ -374,8 +374,8 @@ Cells can follow each other with no idle cycle.
 
 While ``out{j}_valid`` is low, ``out{j}_sop``, ``out{j}_eoc``, ``out{j}_last``, ``out{j}_src``
 and ``out{j}_par`` are zero, and ``out{j}_data`` holds the last word that the output register
-took. After a core reset that cuts a cell, that is the word due at edge *A* + 1 (see Resets),
-which is never shown with ``out{j}_valid`` high. The data register has no reset, and its value
+took. After a core reset that cuts a cell, that is the word due at edge *A* + 1 (see Resets), the
+last one shown with ``out{j}_valid`` high. The data register has no reset, and its value
 is undefined only until the first word after power-up.
 
 The latency of a cell, and how a testbench measures it from the edge of its last beat, are given

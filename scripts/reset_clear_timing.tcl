@@ -38,13 +38,14 @@ dict for {port registers} [port_registers] {
   }
 }
 
-# registers that each synchronizer clears
+# registers that each synchronizer resets
 # each register's tree is followed through every gate and ends at register and
-# macro pins; a register reached at RESET_B is
-# cleared by it, one reached at a data pin reads the reset as data. The
+# macro pins; a register reached at RESET_B is cleared by it, one reached at
+# another pin takes the reset as data, on a path that sign-off times. The
 # database escapes the brackets that the timer's names hold
-proc cleared_registers {flop} {
+proc reset_registers {flop} {
   set cleared [dict create]
+  set read [dict create]
   set seen [dict create]
   set nets [list [[$flop findITerm Q] getNet]]
   while {[llength $nets] > 0} {
@@ -64,8 +65,11 @@ proc cleared_registers {flop} {
         continue
       }
       if {[$inst findITerm CLK] ne "NULL"} {
+        set name [string map {\\ {}} [$inst getName]]
         if {[[$pin getMTerm] getName] eq "RESET_B"} {
-          dict set cleared [string map {\\ {}} [$inst getName]] $pin
+          dict set cleared $name $pin
+        } else {
+          dict lappend read $name $pin
         }
         continue
       }
@@ -76,7 +80,7 @@ proc cleared_registers {flop} {
       }
     }
   }
-  return $cleared
+  return [list $cleared $read]
 }
 
 # registers of each synchronizer
@@ -100,15 +104,22 @@ foreach {reset unit} $synchronizers {
     error "no register in $unit"
   }
   set cleared [dict create]
+  set read [dict create]
   foreach flop $flops {
-    set cleared [dict merge $cleared [cleared_registers $flop]]
+    lassign [reset_registers $flop] flop_cleared flop_read
+    set cleared [dict merge $cleared $flop_cleared]
+    set read [dict merge $read $flop_read]
   }
-  puts "reset_clear_timing: mode $mode, $reset reset clears [dict size $cleared] registers from [llength $flops] synchronizer registers"
+  foreach flop $flops {
+    dict unset read [string map {\\ {}} [$flop getName]]
+  }
+  puts "reset_clear_timing: mode $mode, $reset reset clears [dict size $cleared] registers and reaches the data pins of [dict size $read] from [llength $flops] synchronizer registers"
   set launch [get_pins -of_objects [get_cells [lmap flop $flops {$flop getName}]] -filter "lib_pin_name == CLK"]
 
   # the tester reads scan_out only in shift mode, where the reset comes from its pin
   set ports {}
   set clears {}
+  set data_ports [dict create]
   dict for {port registers} $output_registers {
     if {[string match scan_out* $port]} {
       continue
@@ -119,13 +130,53 @@ foreach {reset unit} $synchronizers {
         lappend clears [get_pins [[dict get $cleared $register] getName]]
         set found 1
       }
+      if {[dict exists $read $register]} {
+        foreach pin [dict get $read $register] {
+          dict lappend data_ports $port [get_pins [$pin getName]]
+        }
+      }
     }
     if {$found} {
       lappend ports $port
     }
   }
+  if {[llength $ports] == 0 && [dict size $data_ports] == 0} {
+    error "mode $mode: the $reset reset resets no register behind an output port"
+  }
+
+  # synchronous clears
+  # a port register that takes the reset at a data pin is on a path that
+  # sign-off's setup and hold checks judge; here it must only be timed at all,
+  # and with the clear arcs off, as sign-off times it
+  set sta_preset_clear_arcs_enabled 0
+  set timed 0
+  set worst_data ""
+  dict for {port pins} $data_ports {
+    foreach corner {slow fast} {
+      foreach delay {max min} {
+        set paths [find_timing_paths -from $launch -to $pins -path_delay $delay -corner $corner]
+        if {[llength $paths] == 0} {
+          error "mode $mode, $corner $delay: no timed path from the $reset reset to the register behind $port"
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        if {![string is double -strict $slack] || $slack > 1e20} {
+          error "mode $mode, $corner $delay: the path from the $reset reset to the register behind $port is not constrained"
+        }
+        if {$delay eq "max" && $corner eq "slow" && ($worst_data eq "" || $slack < [lindex $worst_data 0])} {
+          set worst_data [list $slack $port]
+        }
+      }
+    }
+    incr timed
+  }
+  if {$timed > 0} {
+    puts [format "reset_clear_timing: mode %s, %s reset reaches the registers behind %d output ports at a data pin, every path timed (worst slow setup %.3f ns to the register behind %s, judged by sign-off)" \
+      $mode $reset $timed [lindex $worst_data 0] [lindex $worst_data 1]]
+  }
+  set sta_preset_clear_arcs_enabled 1
   if {[llength $ports] == 0} {
-    error "mode $mode: the $reset reset clears no register behind an output port"
+    puts "reset_clear_timing: mode $mode, $reset reset clears no register behind an output port"
+    continue
   }
 
   # worst path to each port

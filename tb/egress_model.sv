@@ -4,6 +4,7 @@ module egress_model #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_quiet,
+  input  logic        test_mode,
   input  logic        valid,
   input  logic [63:0] data,
   input  logic        sop,
@@ -31,6 +32,7 @@ module egress_model #(
   logic [63:0] last_data;
   bit data_known;
   bit reset_seen;
+  int pin_word;
 
   initial begin
     credit = 1'b0;
@@ -47,6 +49,7 @@ module egress_model #(
     last_data = '0;
     data_known = 1'b0;
     reset_seen = 1'b0;
+    pin_word = 0;
     foreach (words[index])
       words[index] = '0;
   end
@@ -59,14 +62,17 @@ module egress_model #(
   endfunction
 
   always @(posedge clk) begin
-    // between cells the sideband is zero and the data keeps the last word sent
-    if (core_quiet)
+    // between cells the sideband is zero and the data keeps the last word sent, through a core
+    // reset too, except in test mode
+    if (core_quiet && test_mode)
       data_known = 1'b0;
     if (reset_seen && !valid) begin
       if (sop || eoc || last || src != 3'd0 || par)
         bench_fail($sformatf("output %0d: sideband %0b%0b%0b%03b%0b while valid is low", INDEX, sop, eoc, last, src, par));
-      if (data_known && data !== last_data)
-        bench_fail($sformatf("output %0d: data changed to %016h while valid is low", INDEX, data));
+      if (data_known && data !== last_data) begin
+        bench_fail($sformatf("output %0d: data changed from %016h to %016h while valid is low", INDEX, last_data, data));
+        last_data = data;
+      end
     end
     if (valid) begin
       last_data = data;
@@ -75,6 +81,15 @@ module egress_model #(
 
     if (core_quiet)
       reset_seen = 1'b1;
+
+    // at the pins, whatever the neighbour's own reset, only a core reset cuts a cell
+    if (valid) begin
+      pin_word = (pin_word + 1) % 8;
+    end else if (pin_word != 0) begin
+      if (!core_quiet)
+        bench_fail($sformatf("output %0d: valid fell after word %0d of a cell", INDEX, pin_word - 1));
+      pin_word = 0;
+    end
 
     if (!rst_n) begin
       word = 0;
@@ -122,12 +137,8 @@ module egress_model #(
         end
       end else if (word != 0) begin
         // a core reset cuts the cell short, and the neighbour drops what it has of it
-        if (core_quiet) begin
-          cut_cells[INDEX]++;
-          occupancy--;
-        end else begin
-          bench_fail($sformatf("output %0d: valid fell after word %0d of a cell", INDEX, word));
-        end
+        cut_cells[INDEX]++;
+        occupancy--;
         word = 0;
       end
 
@@ -150,15 +161,19 @@ module egress_model #(
         endcase
       end
 
-      // credits, the first one sampled at the fourth edge after reset
+      // credits, the first one sampled at the fourth edge after reset. An early neighbour also
+      // pulses at B + 1, which the block must ignore, and at B + 2, which counts as one of its
+      // buffers.
       if (reset_edges < 1_000_000)
         reset_edges++;
       if (reset_edges == 3 && advertise_after_reset[INDEX])
-        pending += buffer_cells[INDEX];
+        pending += buffer_cells[INDEX] - (early_credit[INDEX] ? 1 : 0);
       pending += surplus_credits[INDEX];
       surplus_credits[INDEX] = 0;
       if (reset_edges == 1 && early_credit[INDEX]) begin
-        // sampled at the second edge after the reset, which the block must ignore
+        credit <= 1'b1;
+        low_run = 0;
+      end else if (reset_edges == 2 && early_credit[INDEX] && advertise_after_reset[INDEX]) begin
         credit <= 1'b1;
         low_run = 0;
       end else if (reset_edges >= 3 && pending > 0 && low_run >= credit_spacing[INDEX]) begin

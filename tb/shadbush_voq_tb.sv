@@ -66,6 +66,8 @@ module shadbush_voq_tb;
   int lite_low_edges;
   int lite_high_edges;
   int lite_low_run;
+  longint core_fall_edge;
+  longint core_rise_edge;
   logic core_quiet;
   logic lite_quiet;
 
@@ -234,6 +236,7 @@ module shadbush_voq_tb;
       .clk        (clk),
       .rst_n      (neighbour_rst_n[j]),
       .core_quiet (core_quiet),
+      .test_mode  (test_mode),
       .valid      (out_valid[j]),
       .data       (out_data[j]),
       .sop        (out_sop[j]),
@@ -292,10 +295,17 @@ module shadbush_voq_tb;
     lite_low_edges = 0;
     lite_high_edges = 0;
     lite_low_run = 0;
+    core_fall_edge = -100;
+    core_rise_edge = -100;
   end
 
+  // edges A and B of the last core reset
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
+    if (!rst_n && core_low_edges == 0)
+      core_fall_edge <= edge_count;
+    if (rst_n && core_high_edges == 0)
+      core_rise_edge <= edge_count;
     if (!rst_n) begin
       core_low_edges <= core_low_edges + 1;
       core_low_run <= core_low_edges + 1;
@@ -319,10 +329,13 @@ module shadbush_voq_tb;
     end
   end
 
+  // the core's port registers clear at edges A + 2 to B + 1, so the pins show the reset at
+  // A + 3 to B + 2. In test mode they take rst_n at an edge, so they show it at A + 1 to B.
+  assign core_quiet = test_mode ? ((!rst_n && core_low_edges >= 1) || (rst_n && core_high_edges == 0))
+                              : ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= 2 && core_low_run + core_high_edges >= 3));
+
   // two synchronizer stages, then the first edge out of reset still sees it; in test mode the
-  // pins reset the domains directly, and the first edge that samples a pin high still sees it
-  assign core_quiet = test_mode ? (!rst_n || core_high_edges == 0)
-                              : ((!rst_n && core_low_edges >= 2) || (rst_n && core_high_edges <= 2 && core_low_run >= 3));
+  // pins reset the domain directly, and the first edge that samples the pin high still sees it
   assign lite_quiet = test_mode ? (!lite_rst_n || lite_high_edges == 0)
                               : ((!lite_rst_n && lite_low_edges >= 2) || (lite_rst_n && lite_high_edges <= 2 && lite_low_run >= 3));
 
@@ -396,6 +409,19 @@ module shadbush_voq_tb;
     if (data !== expected_value)
       bench_fail($sformatf("register %03h reads %08h, expected %08h", address, data, expected_value));
   endtask
+
+  // a core-side access that transfers at this edge meets the last core reset, at edges A + 3 to B + 2
+  function automatic bit core_refuses(longint transfer_edge);
+    if (transfer_edge < core_fall_edge + 3)
+      return 1'b0;
+    return core_rise_edge < core_fall_edge || transfer_edge <= core_rise_edge + 2;
+  endfunction
+
+  function automatic string reset_edge_name(longint at_edge);
+    if (core_rise_edge > core_fall_edge && at_edge >= core_rise_edge)
+      return $sformatf("B + %0d", at_edge - core_rise_edge);
+    return (at_edge >= core_fall_edge) ? $sformatf("A + %0d", at_edge - core_fall_edge) : $sformatf("A - %0d", core_fall_edge - at_edge);
+  endfunction
 
   // enables change only while no first beat can transfer, so that the bench knows each packet's fate
   task automatic hold_starts();
@@ -1673,6 +1699,13 @@ module shadbush_voq_tb;
     int count;
     longint start;
     longint delivered_before [PORTS];
+    longint handshake;
+    longint start_fall_offsets [$];
+    longint start_rise_offsets [$];
+    longint read_fall_offsets [$];
+    longint read_rise_offsets [$];
+    bit refused;
+    bit disabled;
     real phase;
     watchdog_limit = 150000;
     start_run();
@@ -1700,6 +1733,7 @@ module shadbush_voq_tb;
       for (int k = 0; k < 10; k++) begin
         stage = $sformatf(" (reset kind %0d, %0d cycles into a BIST request)", kind, k);
         set_enables(8'h00);
+        @(posedge lite_clk);
         fork
           u_axil.write(BIST_CONTROL, 32'h1, 4'hF, response, aborted);
           begin
@@ -1707,10 +1741,21 @@ module shadbush_voq_tb;
             apply_reset(kind, 0.37, 0);
           end
         join
-        if (aborted && kind == 0)
+        // a core reset alone refuses the start when the transfer, the core's decision or the
+        // answer meets it
+        handshake = u_axil.write_handshake_edge;
+        refused = core_refuses(handshake) || core_refuses(handshake + 1) || core_refuses(handshake + 2);
+        if (aborted && kind == 0) begin
           bench_fail("a core reset ended a BIST_CONTROL write");
-        if (!aborted && response !== OKAY && response !== SLVERR)
+        end else if (kind == 0) begin
+          start_fall_offsets.push_back(handshake - core_fall_edge);
+          start_rise_offsets.push_back(handshake - core_rise_edge);
+          if (response !== (refused ? SLVERR : OKAY))
+            bench_fail($sformatf("BIST start at edge %s answered %02b, expected %02b", reset_edge_name(handshake), response,
+                                 refused ? SLVERR : OKAY));
+        end else if (!aborted && response !== OKAY && response !== SLVERR) begin
           bench_fail($sformatf("BIST_CONTROL write answered %02b with a reset %0d cycles in", response, k));
+        end
         stop_bist();
         check_traffic();
       end
@@ -1725,6 +1770,7 @@ module shadbush_voq_tb;
         wait_for_stimulus();
         wait_edges(10);
         count = dropped_packets[0];
+        @(posedge lite_clk);
         fork
           u_axil.read(DROP_COUNT, data, response, aborted);
           begin
@@ -1732,22 +1778,52 @@ module shadbush_voq_tb;
             apply_reset(kind, 0.37, 0);
           end
         join
-        if (aborted && kind == 0)
+        // a core reset alone gives SLVERR and data 0 inside its window, the count before it and
+        // zero after it
+        handshake = u_axil.read_handshake_edge;
+        refused = core_refuses(handshake);
+        if (aborted && kind == 0) begin
           bench_fail("a core reset ended a DROP_COUNT read");
-        if (!aborted && !((response === OKAY && (int'(data) == count || data == 0)) || (response === SLVERR && data == 0)))
+        end else if (kind == 0) begin
+          read_fall_offsets.push_back(handshake - core_fall_edge);
+          read_rise_offsets.push_back(handshake - core_rise_edge);
+          if (refused ? (response !== SLVERR || data !== 32'h0)
+                      : (response !== OKAY || data !== ((handshake < core_fall_edge + 3) ? 32'(count) : 32'h0)))
+            bench_fail($sformatf("DROP_COUNT read at edge %s answered %02b with %08h, holding %0d", reset_edge_name(handshake),
+                                 response, data, count));
+        end else if (!aborted && !((response === OKAY && (int'(data) == count || data == 0)) || (response === SLVERR && data == 0))) begin
           bench_fail($sformatf("DROP_COUNT read answered %02b with %08h, holding %0d, reset %0d cycles in", response, data, count, k));
+        end
         check_traffic();
       end
+
+    // the starts and reads met both ends of the window
+    for (int offset = 0; offset <= 3; offset++) begin
+      if (!(offset inside {start_fall_offsets}))
+        bench_fail($sformatf("no BIST start transferred at edge A + %0d of a core reset", offset));
+      if (offset >= 2 && !(offset inside {start_rise_offsets}))
+        bench_fail($sformatf("no BIST start transferred at edge B + %0d of a core reset", offset));
+      if (offset >= 2 && !(offset inside {read_fall_offsets}))
+        bench_fail($sformatf("no DROP_COUNT read transferred at edge A + %0d of a core reset", offset));
+      if (offset >= 2 && !(offset inside {read_rise_offsets}))
+        bench_fail($sformatf("no DROP_COUNT read transferred at edge B + %0d of a core reset", offset));
+    end
 
     // a beat and an access waiting in the first cycle after each reset ends
     for (int kind = 0; kind < 3; kind++) begin
       stage = $sformatf(" (reset kind %0d, access in its first cycle after)", kind);
       set_enables(8'hFF);
+
+      // a core reset keeps OUTPUT_DISABLE, and the first beats after it drop for outputs 0 to 3
+      if (kind == 0)
+        set_output_disable(8'h0F);
       hold_starts();
       for (int i = 0; i < PORTS; i++) begin
         present_in_reset[i] = 1'b1;
         send(i, make_packet((i + 3) % PORTS, random_range(1, 120)));
       end
+      transfer_edges.delete();
+      recording_transfers = 1'b1;
       fork
         apply_reset(kind, 0.37 + random_range(0, 7) * period_ns / 4.0);
         begin
@@ -1756,26 +1832,52 @@ module shadbush_voq_tb;
             wait_edges(8);
             release_starts();
           end
-          if (kind == 0)
-            @(posedge rst_n);
-          else
+
+          // a read offered from edge A transfers at the first lite_clk edge after B + 2
+          if (kind == 0) begin
+            @(negedge rst_n);
+            @(posedge clk);
+          end else begin
             @(posedge lite_rst_n);
+          end
           u_axil.read((kind == 0) ? OCCUPANCY : CONFIG, data, response, aborted);
+          handshake = u_axil.read_handshake_edge;
           if (aborted)
             bench_fail("an access in the first cycle after a reset ended by it");
-          else if (kind == 0 && !(response === SLVERR && data == 0)
-                   && !(response === OKAY && int'(data[22:16]) >= cells_per_input - 2 && int'(data[22:16]) + int'(data[6:0]) <= cells_per_input))
-            bench_fail($sformatf("OCCUPANCY read in the first cycle after rst_n answered %02b with %08h", response, data));
+          else if (kind == 0 && handshake != core_rise_edge + 3 && handshake != core_rise_edge + 4)
+            bench_fail($sformatf("OCCUPANCY read offered from edge A transferred at edge %s", reset_edge_name(handshake)));
+          else if (kind == 0 && !(response === OKAY && int'(data[22:16]) >= cells_per_input - 2 && int'(data[22:16]) + int'(data[6:0]) <= cells_per_input))
+            bench_fail($sformatf("OCCUPANCY read at edge %s, the first after rst_n, answered %02b with %08h",
+                                 reset_edge_name(handshake), response, data));
           else if (kind != 0 && (response !== OKAY || int'(data[7:0]) != cells_per_input))
             bench_fail($sformatf("CONFIG read in the first cycle after lite_rst_n answered %02b with %08h", response, data));
         end
       join
+
+      // every input's first beat waits through the core reset and transfers at B + 3
+      while (edge_count <= core_rise_edge + 4)
+        @(posedge clk);
+      recording_transfers = 1'b0;
+      if (kind != 1 && (transfers_between(0, core_rise_edge + 2) != 0 || transfers_between(core_rise_edge + 3, core_rise_edge + 3) != PORTS))
+        bench_fail($sformatf("%0d beats transferred up to edge B + 2 and %0d at B + 3, expected none and %0d",
+                             transfers_between(0, core_rise_edge + 2), transfers_between(core_rise_edge + 3, core_rise_edge + 3), PORTS));
       release_starts();
       foreach (present_in_reset[i])
         present_in_reset[i] = 1'b0;
       if (kind != 0)
         expect_register(PORT_ENABLE, 0);
       wait_for_stimulus();
+      if (kind == 0) begin
+        for (int i = 0; i < PORTS; i++) begin
+          disabled = (i + 3) % PORTS < 4;
+          if (dropped_packets[i] != int'(disabled) || (disabled && drop_edges[i][0] != core_rise_edge + 3))
+            bench_fail($sformatf("input %0d: %0d packets dropped after the core reset, expected %0d at edge B + 3", i,
+                                 dropped_packets[i], disabled));
+        end
+        wait_edges(4);
+        check_drops();
+        set_output_disable(8'h00);
+      end
       check_traffic();
     end
 
@@ -1815,7 +1917,7 @@ module shadbush_voq_tb;
     #(0.37);
     test_mode = 1'b0;
 
-    // neighbours advertise from the fourth edge after rst_n rises, and every credit is usable
+    // every neighbour pulses at B + 1, which is lost, and advertises its 15 buffers from B + 2
     stage = " (credits after rst_n)";
     for (int j = 0; j < PORTS; j++) begin
       credit_mode[j] = CREDIT_STALLED;
@@ -1844,6 +1946,7 @@ module shadbush_voq_tb;
         bench_fail($sformatf("output %0d: %0d cells delivered on 15 advertised credits", j, delivered_cells_at[j] - delivered_before[j]));
       expect_register(CREDIT + 12'(4 * j), 0);
     end
+    expect_register(CREDIT_ERROR, 0);
     for (int j = 0; j < PORTS; j++)
       credit_mode[j] = CREDIT_PROMPT;
     wait_for_drain();

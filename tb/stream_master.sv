@@ -119,17 +119,22 @@ module stream_master #(
       if (transferred && core_quiet)
         bench_fail($sformatf("input %0d: beat transferred while the core is in reset", INDEX));
       if (!waiting_in_reset) begin
-        have_packet = 1'b0;
-        master_busy[INDEX] = 1'b0;
+        // a packet held at its first beat can wait through the reset
+        if (!(present_in_reset[INDEX] && have_packet && beat == 0)) begin
+          have_packet = 1'b0;
+          master_busy[INDEX] = 1'b0;
+        end
         packet_open[INDEX] = 1'b0;
         first_beat_presented[INDEX] = 1'b0;
         tvalid <= 1'b0;
-        if (present_in_reset[INDEX] && core_quiet && send_queue[INDEX].size() != 0) begin
+        if (present_in_reset[INDEX] && core_quiet) begin
           take_packet();
-          gap = 0;
-          present_beat();
-          first_beat_presented[INDEX] = 1'b1;
-          waiting_in_reset = 1'b1;
+          if (have_packet) begin
+            gap = 0;
+            present_beat();
+            first_beat_presented[INDEX] = 1'b1;
+            waiting_in_reset = 1'b1;
+          end
         end
       end
     end else begin

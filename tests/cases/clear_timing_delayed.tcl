@@ -1,10 +1,10 @@
-# expect: core reset to out0_valid slack
-# the clear of the register behind out0_valid comes through four delay cells
-# of its own, placed on top of it, about 3 ns at the slow corner
+# expect: core reset to out7_valid slack
+# the register behind out7_valid takes the core's asynchronous clear from the
+# tree of an ingress 7 register, through four delay cells placed on top of it
 set block [ord::get_db_block]
 
 # register behind the port, past its port buffer
-set net [[$block findBTerm out0_valid] getNet]
+set net [[$block findBTerm out7_valid] getNet]
 set register ""
 while {$register eq ""} {
   set next ""
@@ -20,13 +20,32 @@ while {$register eq ""} {
     }
   }
   if {$register eq "" && $next eq ""} {
-    error "no register behind out0_valid"
+    error "no register behind out7_valid"
   }
   set net $next
 }
 
+# a branch of the core reset tree
+set reset_net ""
+foreach inst [$block getInsts] {
+  if {![string match {g_input\\\[7\\\].u_ingress.*} [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    set reset_net [$pin getNet]
+    break
+  }
+}
+if {$reset_net eq ""} {
+  error "no ingress 7 register with a reset tree"
+}
+
 set clear [$register findITerm RESET_B]
-set reset_net [$clear getNet]
 $clear disconnect
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set input $reset_net
