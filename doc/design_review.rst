@@ -1026,8 +1026,9 @@ the flow scripts, the testbench or the own check's script. S1 to S7 are its find
      - The clear adds a gate to the D inputs of the egress port registers, which end the
        crossbar's long paths.
      - minor
-     - Read on the layout of the change.
-     - run record *Reset clears at the output ports*
+     - Read on the layout of the change (commit aab8992): at placement the 72 port registers' D
+       pins have at least +0.645 ns at the slow corner, and the final layout meets setup.
+     - run record *Synchronous port clear*
    * - S4
      - The synchronous clear of the credit input registers had no effect, since the scheduler
        is in reset at every edge that reads a value taken during the clear, and a mutant that
@@ -1049,8 +1050,10 @@ the flow scripts, the testbench or the own check's script. S1 to S7 are its find
        and the scan flip-flop's hold check on D holds while ``scan_en`` is high.
      - minor
      - The reviewer did not read the flow scripts. The clock-tree stage's shift-mode hold repair
-       (``cts_shift.tcl``) runs under the shift constraints, which time hold from ``rst_n``.
-     - sign-off ``slack`` in shift mode
+       (``cts_shift.tcl``) runs under the shift constraints, which time hold from ``rst_n``. On
+       the layout of the change its worst endpoint from ``rst_n`` was still the synchronizer's
+       first stage (-0.13 ns, then +0.12 ns), and sign-off's shift-mode hold passes.
+     - sign-off ``slack`` in shift mode, run record *Synchronous port clear*
    * - S7
      - The own check's case put delay cells on the asynchronous clear of ``out0_valid``'s
        register, which no longer has one, and the check failed a reset that clears no register

@@ -278,7 +278,9 @@ At a core reset, ``out{j}_valid``, its sideband and ``in{i}_tready`` fall just a
 neighbours see them change on the block's ordinary clock-to-output paths, which the Liberty
 views carry. The AXI4-Lite outputs fall at a lite reset through their registers' asynchronous
 clear, whose arcs the views leave out. The block's own check of that clear times it on the final
-layout against the AXI4-Lite budget (run record *Reset clears at the output ports*).
+layout against the AXI4-Lite budget: on the layout of commit aab8992 it meets by 1.28 ns (setup,
+slow corner) and 0.36 ns (hold, fast corner), with the final stage's extraction (run record
+*Synchronous port clear*).
 
 Credit advertisement
 ====================

@@ -391,3 +391,13 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 0
      - not routed
      - reset clears at the clock-tree stage: core -3.853 ns slow (72 of 72 ports), lite +1.753 ns
+   * - :doc:`synchronous-port-clear` (the head's RTL, clean clone of aab8992)
+     - aab8992
+     - final
+     - +0.0906 (sign-off's extraction)
+     - 0
+     - +0.0359 (sign-off, fast)
+     - 0
+     - not run; two nets over the antenna rule after the ECO stage
+     - sign-off in parts: timing passes but for two macro pins' slew (3 ps over); reset clears pass
+       (no asynchronous clear behind a core-reset output, lite +1.282 ns)

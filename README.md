@@ -8,70 +8,76 @@ crossbar of 72-bit words sends each output one word per cycle against credits fr
 neighbour. The block is one flat level, `shadbush_voq`, in IHP SG13G2 at 140 MHz, with 16
 RM_IHPSG13_1P_256x64_c2_bm_bist macros, an AXI4-Lite register file on a 70 MHz clock, memory
 BIST and full scan. Revision 1 adds OUTPUT_DISABLE, which takes an output out of service.
-Release 1.3 made it as a metal-only change of release 1.2's layout; the tree's RTL now holds
-revision 1 itself, with the AXI4-Lite slave abandoning an access that never transferred, and
-the next layout is made from it.
+Release 1.3 made it as a metal-only change of release 1.2's layout. The tree's RTL holds revision 1
+itself with two fixes: the AXI4-Lite slave abandons an access that never transferred, and at a
+core reset the port registers take a synchronous clear one edge before the rest of the core
+enters reset, so the ports change only on timed paths (specification, Resets).
 
-![Release 1.3: the ECO's changed nets in red over release 1.2's layout](runs/release-1.3-changed-nets.png)
+![The head's final layout, commit aab8992](runs/synchronous-port-clear-final.png)
 
-The picture is the final layout of release 1.3 ([release-1.3](runs/release-1.3.rst)), release
-1.2's layout with the nets that the output disable ECO routed in red: the 16 macro columns
-against the north edge, the logic columns between them, the south band that carries the
-crossbar, and the control column at the west end.
+The picture is the final layout of the head's RTL (commit aab8992, run record
+[synchronous-port-clear](runs/synchronous-port-clear.rst)): the 16 macro columns against the north
+edge, the logic columns between them, the south band that carries the crossbar, and the control
+column at the west end.
 
 ## Targets and results
 
-**The head's RTL has no layout yet.** It is revision 1 with one fix: the AXI4-Lite slave
-abandons a write or read whose valids are low at the pins at its transfer edge, as a master
-that enters its reset leaves them (specification, Lite reset alone). `make` builds its layout;
-a clean clone of commit 352ad41 ran it to global route (setup -0.172 ns after repair, hold
--0.004 ns at the fast corner before the routing stage's repair, no overflow), and no layout of it
-was finished. The layouts signed off are release 1.2 (commit
-0438598) and release 1.3, the output disable ECO on release 1.2's final database, whose stages
-and sign-off run with the Makefile of commit 1ec058b ([release-1.3](runs/release-1.3.rst)).
-Release 1.3 passed its record run (`SIGNOFF PASS shadbush_voq-output_disable: 30 passed`, every
-own check of that time passing), but its release run (`--release`) was not made, so release 1.2,
-which passed both, stays the current release.
+**The head's layout is built and not yet signed off.** A clean clone of commit aab8992 ran
+`make final views` on 8 threads (23:44 to 03:54). The sign-off command ran only on parts of it
+(`--only timing`, then some layout and logic checks, below); the whole record and release runs
+and `make signoff` were not run, so the head is not signed off. Its timing group passes every
+setup and hold check in every mode at both corners with sign-off's extraction (setup +0.0906 ns,
+the hold stage's recovery into `u_scheduler.service_count[52]`; hold +0.0359 ns at the fast
+corner), and fails `electrical` on two macro pins (`A_BIST_DIN[29]` and `[30]` of
+`g_input[0]` bank 1, slew 0.5983 ns against 0.5952 ns). The routing stage's ECO left two nets over
+the antenna rule (`g_input[0].u_ingress.beat_data[13]` and `net52199`, the flow's
+`check_antennas` after the ECO's third antenna round). Sign-off's `size`, `structure` and
+`crossings` pass on it (the reset synchronizers keep their scheme with the hold stage). The
+reset clears pass on it: no output
+port's register has an asynchronous clear from the core reset, every path from the synchronizer
+to a port register is timed, and the lite reset's clear of the AXI4-Lite outputs meets its
+budget by +1.282 ns (slow setup) and +0.355 ns (fast hold) with the final stage's extraction.
 
-Both layouts carry the AXI4-Lite fault that the head's RTL mends. The own check
-`scripts/reset_clear_timing.sh` now times the core reset's clear at the output ports (run record
-[reset-clear-timing](runs/reset-clear-timing.rst)): on release 1.2's final layout, rebuilt from
-synthesis in a clean clone of commit f8bd68f and read with the final stage's extraction, all 72
-ports that the core reset clears miss at the slow corner, by up to 3.41 ns (`out7_valid`; the
-TREADY outputs by 0.18 to 1.21 ns), while the fast corner and the lite reset's 41 AXI4-Lite
-outputs pass (+2.23 ns). Release 1.3 keeps release 1.2's cells and reset tree and was not
-measured. The miss stands in `signoff/pending`, and no mend has been made (design review R1 to R8). The table's
-figures come from the record runs of release 1.2 (0438598) and release 1.3 (09cb9ba) unless a
-cell names another run.
+The layouts signed off are release 1.2 (commit 0438598) and release 1.3, the output disable ECO
+on release 1.2's final database, whose stages and sign-off run with the Makefile of commit
+1ec058b ([release-1.3](runs/release-1.3.rst)). Release 1.3 passed its record run (`SIGNOFF PASS
+shadbush_voq-output_disable: 30 passed`), but its release run (`--release`) was not made, so
+release 1.2, which passed both, stays the current release. Both carry the two faults that the
+head's RTL mends: the AXI4-Lite slave acts on an access that never transferred at a lite reset,
+and the core reset clears the output ports asynchronously through its whole tree, which reaches
+them up to 3.41 ns too late for edge *A* + 2 on release 1.2's layout (`out7_valid`; run record
+[reset-clear-timing](runs/reset-clear-timing.rst)). The head's column comes from the runs that
+the cells name on the layout of aab8992 (testbench, coverage and mutants at 810aeb7, which
+changes only the testbench and scripts); release 1.2's from its record run at 0438598.
 
-| target | specification | release 1.3 (output disable ECO) | release 1.2 | check |
+| target | specification | head (layout of aab8992, not signed off) | release 1.2 | check |
 |---|---|---|---|---|
-| throughput, peak workload | at least 95% | 100.0% on the patched RTL and on the final netlist | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
-| uncontended latency | at most 11 cycles | 9 cycles on the patched RTL and on the final netlist | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | met: worst setup +0.1517 ns, `g_input[7].u_ingress.beat_enable` to `g_input[7].u_queues.in_flight[5]` | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
-| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met (worst +0.0478 ns, fast corner, a copy flip-flop into the next one's scan input) | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
-| clock skew at the port registers | under 150 ps, slow corner | 147 ps for `clk` (3.618 to 3.765 ns, the eight `beat_enable` registers included), 134 ps for `lite_clk` | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
-| clock slew, clock fanout | 150 ps; Liberty's 8 | pass (24 of 24); the eight new clock buffers drive one register each | pass | sign-off `clocks`, `electrical` |
-| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | met at every corner (28 of 28) | met at every corner | sign-off `electrical` |
-| routing rules, antennas | clean | pass (6 of 6); antennas clean after the antenna stage (1 of 1) | pass (6 of 6), clean | sign-off `routing`, `antenna` |
-| DRC | clean | passes (3 of 3, 862 rules, 4,477 s; as release 1.2) | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
-| LVS | clean | clean (10 of 10, the macros as black boxes) | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | 5.08 mV worst in sign-off's IR run (0.42%) at the workload's 177.52 mW; 6.31 mV on VDD and 7.03 mV on VSS (0.58% and 0.65% of 1.08 V) at 1.25 times the workload's 177.5 mW | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
-| current density | under 70% of the LEF limit | 41.4% (Metal1 strap on VSS), worst via 11.0% (Via4 on VSS) at 1.25 times the workload's 177.5 mW | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches of the patched RTL | 99.5% lines, 99.4% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (default draw, none in the change's logic) | 28 of 30, 20 of 20 | sign-off `mutants` |
-| gate-level simulation | every run on the synthesized and final netlists | passes on the synthesized patched RTL and the final netlist (24 of 24 items) | passes (24 of 24 items) | sign-off `gatesim` |
-| equivalence, RTL to final netlist | equivalent | passes against the synthesized patched RTL and the patched RTL (6 of 6 each, `scan_en` low) | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
-| scan shift through every chain | 16 chains | all 16 flush (2,351 cycles; chain 0 107 flip-flops, chains 3 and 10 773) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
-| output ports low at edge *A* + 2 of a reset | the core reset's clear within 3.34 ns (egress) and 4.04 ns (TREADY) of the mean clock, the lite reset's within 6.98 ns | not measured (release 1.2's cells and reset tree) | misses: 72 of 72 core-reset ports at the slow corner, worst -3.407 ns at `out7_valid`, TREADY -0.18 to -1.21 ns; fast corner +0.691 ns; lite reset +2.232 ns (final stage's extraction, layout rebuilt at f8bd68f) | `scripts/reset_clear_timing.sh` |
-| AXI4-Lite access dropped at a lite reset | no effect, no response | acts on it (fault, mended in the head's RTL) | acts on it | bench `+test=resets` on the head's RTL |
-| no control output unknown after reset | four-state simulation | none on the final netlist | none on the RTL, the placed and the final netlists | `scripts/reset_four_state.sh` |
-| spare cells | about 1% of the cells, one within about 100 um of any register | 344 spares in use (168 buffers, 90 mux2, 24 flip-flops, 56 diodes, 6 inverters); no region without a kind | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
-| floorplan and pin rules | the specification's | pass (with its three bad cases failing as expected) | pass | `scripts/check_floorplan_cases.sh` |
-| power, peak workload | reported | 177.52 mW (typical corner) | 177.06 mW (typical corner) | sign-off `power` |
-| size | planned about 32,000 cells | the same cells as release 1.2 | 62,876 cells synthesized, 1.013 mm2 | size |
-| utilization | 48% at the floorplan, 4:1 | the same placement | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | release-1.2 |
-| march test on all 16 macros | passes on the final netlist | passes on the final netlist | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
+| throughput, peak workload | at least 95% | 100.0% on the RTL; netlists not simulated | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
+| uncontended latency | at most 11 cycles | 9 cycles on the RTL; netlists not simulated | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | met with sign-off's extraction: worst setup +0.0906 ns, the hold stage's recovery into `u_scheduler.service_count[52]` (`--only timing`) | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
+| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met (worst +0.0359 ns, fast corner, `g_input[6].u_ingress.drop_count[15]` into `u_csr.axil_rdata[15]`) | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
+| clock skew at the port registers | under 150 ps, slow corner | @@SKEW@@ | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
+| clock slew, clock fanout | 150 ps; Liberty's 8 | pass (24 of 24) | pass | sign-off `clocks`, `electrical` |
+| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | fails (25 of 28): two macro pins of `g_input[0]` bank 1 (`A_BIST_DIN[29]`, `[30]`) at 0.5983 ns against 0.5952 ns, in every mode at the slow corner | met at every corner | sign-off `electrical` |
+| routing rules, antennas | clean | @@ROUTING@@ | pass (6 of 6), clean | sign-off `routing`, `antenna` |
+| DRC | clean | not run | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
+| LVS | clean | not run | clean (the macros as black boxes) | sign-off `lvs` |
+| static IR drop | 2% per rail at 1.25 x peak power | not run | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
+| current density | under 70% of the LEF limit | not run | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
+| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| gate-level simulation | every run on the synthesized and final netlists | not run | passes (24 of 24 items) | sign-off `gatesim` |
+| equivalence, RTL to final netlist | equivalent | not run | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
+| scan shift through every chain | 16 chains | all 16 flush on the final netlist (2,330 cycles; chain 0 107 flip-flops, the others 765 or 766) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
+| output ports low from edge *A* + 3 of a core reset and *A* + 2 of a lite reset | core reset: no asynchronous clear behind an output and every path to a port register timed; lite reset's clear within 6.98 ns of the mean clock | pass: the core's 72 port registers clear synchronously (worst path from the synchronizer +1.121 ns, judged by sign-off's setup); lite reset +1.282 ns slow setup, +0.355 ns fast hold (final stage's extraction) | misses (asynchronous clear, ports at *A* + 2): 72 of 72 core-reset ports at the slow corner, worst -3.407 ns at `out7_valid`; lite reset +2.232 ns (layout rebuilt at f8bd68f) | `scripts/reset_clear_timing.sh` |
+| AXI4-Lite access dropped at a lite reset | no effect, no response | abandoned, no effect and no response | acts on it | bench `+test=resets` on the head's RTL |
+| no control output unknown after reset | four-state simulation | none on the RTL and the final netlist | none on the RTL, the placed and the final netlists | `scripts/reset_four_state.sh` |
+| spare cells | about 1% of the cells, one within about 100 um of any register | pass on the placed database (CI at 810aeb7); not run on the final layout | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
+| floorplan and pin rules | the specification's | pass on the placed database (CI at 810aeb7); not run on the final layout | pass | `scripts/check_floorplan_cases.sh` |
+| power, peak workload | reported | not run | 177.06 mW (typical corner) | sign-off `power` |
+| size | planned about 32,000 cells | 135,912 cells synthesized with ABC buffers (release 1.2: 135,350), sign-off `size` passes; not counted without them | 62,876 cells synthesized, 1.013 mm2 | size |
+| utilization | 48% at the floorplan, 4:1 | 48.2% at the floorplan of the frozen outline | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | release-1.2 |
+| march test on all 16 macros | passes on the final netlist | passes on the RTL | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
 ## The output disable ECO (revision 1, release 1.3)
 
@@ -144,18 +150,16 @@ the head's RTL, with coverage 99.5% of lines and 99.4% of branches and mutants 2
 tree, routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand-off views
 and `make handoff`. Release 1.2 passes sign-off in its record and release runs, and every own
 check of that time passes on it. Release 1.3 passes sign-off in its record run (30 passed), with
-every own check of that time passing on it.
+every own check of that time passing on it. The head's RTL mends the AXI4-Lite slave's fault and
+the core reset's untimed clear at the output ports, and its layout is built.
 
 Open:
 
-- The head's layout: not built. `make` from a clean clone builds it, and `make signoff` signs
-  it off; on this RTL only a trial to global route has run.
-- The core reset's clear at the output ports (`reset_clear_timing` in `signoff/pending`):
-  72 of 72 ports miss at the slow corner on release 1.2's final layout (worst
-  -3.407 ns at `out7_valid`), and 72 of 72 at the head's clock-tree stage (worst -3.853 ns). The
-  second synchronizer stage per port that was proposed failed its review (design review R1 to
-  R8), so a mend must keep one second stage and make the clear paths visible to the flow's
-  repairs; until then the integration notes require the neighbours to be reset with `rst_n`.
+- Sign-off of the head's layout (commit aab8992): the whole record run, the release run and
+  `make signoff` were not run. Of the parts run, `electrical` fails on the slew at two macro pins
+  (`g_input[0]` bank 1, `A_BIST_DIN[29]` and `[30]`, 0.5983 ns against 0.5952 ns), and the ECO
+  stage's last antenna round left two nets over the rule, which its loop does not check again
+  after the third repair. Both want a scripted ECO on the routed database.
 - Release 1.3's release run (`--release` of its configuration): not made, and the integration
   notes of revision 1 still carry release 1.2's tables of pins, timing and supply.
 - Sign-off does not run the kit's extra DRC rules or the density check at this size, as its
@@ -166,7 +170,9 @@ without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chain
 is not understood, so the ECO falls back to the guides when that happens (not met on release
 1.2); the preset and clear arcs of the flip-flops are timed by the own check only for the registers
 behind output ports, so the core reset's clear of registers that the register file reads is not
-checked against the clock window (V14), and the Liberty views carry no clear arcs; four
+checked against the clock window (V14), and the Liberty views carry no clear arcs; an upset of the
+core reset's hold stage resets the core for a cycle while the port registers run (design review
+S5); four
 spare groups stand in the grid's dense Metal5 windows (V24); the ECO's closing placement and
 antenna checks read the last round's database, which on release 1.2 is the round it keeps; the
 port-register skew passes with 3 ps to spare (147 ps), so another route may miss it; clock
@@ -231,15 +237,14 @@ with the flow's own checks (no untimed endpoint, no constraint that matches noth
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
 RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
-with an empty HOME at commit 352ad41 in about 40 minutes on 8 threads beside a routing stage,
-and at commit 3afc8be in about 36 minutes alone ("ci: 9 passed, 0 failed" each time); the
-commits after 3afc8be change this file, the reset clears' run record and its picture, and a
-comment in `scripts/reset_clear_timing.tcl`, which CI does not run.
+with an empty HOME at commit 810aeb7 in 49 minutes on 8 threads beside a routing stage ("ci: 9
+passed, 0 failed"); the commits after it change this file, the documents, the run records and
+`signoff/pending`, whose one row the head's layout closed.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
-threads the stages take about 3 hours from a clean clone (release 1.2's took 17:40 to 22:05 on
-this machine beside other runs). `make signoff` runs `signoff run signoff/shadbush_voq.toml` and
+threads the stages take about 4 hours from a clean clone (the head's took 23:44 to 03:54 on
+this machine, beside CI and other runs). `make signoff` runs `signoff run signoff/shadbush_voq.toml` and
 the own checks on the final layout (`build/signoff/summary.txt`); its summary stands for the
 content of its inputs, so a make that stops part way goes on from the run that changed.
 `SIGNOFF_JOBS=14` gives the sign-off run 14 jobs, while every stage keeps its 8 threads, since a
