@@ -108,3 +108,34 @@ changes no flow input), each in a folder of its own:
    * - ``--only crossings,structure,size`` (4 jobs)
      - ``PASS crossings 6 of 6``, ``PASS structure 7 of 7``, ``PASS size 2 of 2``
        (``synth_cells=1.359e+05``)
+   * - ``--only equiv,rtl`` (4 jobs)
+     - ``PASS equiv 6 of 6``, ``PASS rtl 6 of 6``
+   * - ``--only placement,macros,grid,routing,antenna`` (6 jobs)
+     - ``PASS placement 3 of 3``, ``PASS grid 7 of 7``, ``PASS macros 7 of 7``; ``FAIL antenna
+       0 of 1``: ``2 nets break an antenna rule: g_input[0].u_ingress.beat_data[13] on Metal2 ...
+       (ratio 210.48, at most 200.00), net52199 on Metal2 at
+       g_input[0].u_buffer.u_bank1.u_macro/A_BIST_REN (ratio 399.19, at most 200.00)``;
+       @@RULES@@
+
+Own checks on the final layout, run by hand and not through ``make signoff``:
+
+- ``scan_shift.sh --self-test``: ``6_final: 2330 cycles, 0 of 16 chains fail``, its three cases
+  failing as expected (``scan_shift: 4 passed, 0 failed``).
+- ``reset_four_state.sh --self-test``: ``256 cycles checked, 0 unknown values`` on the RTL and
+  on the final netlist, its case failing as expected (``reset_four_state: 3 passed, 0 failed``).
+- ``port_register_clock.sh`` with sign-off's parasitics: ``design PASS, slow-corner
+  port-register skew 137 ps, within 150 ps`` (``clk`` 111 ps from 3.454 to 3.565 ns,
+  ``lite_clk`` 137 ps from 3.578 to 3.716 ns); utilization 43.4% of the core less macros.
+- ``reset_clear_timing.sh``: above.
+- Not run on the final layout: ``current_density.py`` (it reads sign-off's IR run, which was not
+  made), the floorplan rules and the spare-cell check (both pass on the placed database in CI).
+
+What is left
+============
+
+Sign-off's ``power``, ``ir``, ``drc``, ``lvs``, ``rebuilt``, ``faults`` and ``record``, and the
+release run, were not run on this layout. Two faults of the layout want a
+scripted ECO on the routed database before them: the two nets over the antenna rule, which the ECO
+stage's third antenna round repaired and routed again without checking once more, and the slew
+at two macro BIST inputs of ``g_input[0]`` bank 1, 3 ps over the SDC's limit, which the ECO's
+extraction had already reported (``eco: round 1 extracted 2 slew and 0 load violations``).
