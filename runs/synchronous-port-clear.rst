@@ -115,7 +115,7 @@ changes no flow input), each in a folder of its own:
        0 of 1``: ``2 nets break an antenna rule: g_input[0].u_ingress.beat_data[13] on Metal2 ...
        (ratio 210.48, at most 200.00), net52199 on Metal2 at
        g_input[0].u_buffer.u_bank1.u_macro/A_BIST_REN (ratio 399.19, at most 200.00)``;
-       @@RULES@@
+       ``PASS routing 6 of 6`` (640 s)
 
 Own checks on the final layout, run by hand and not through ``make signoff``:
 

@@ -32,8 +32,8 @@ corner), and fails `electrical` on two macro pins (`A_BIST_DIN[29]` and `[30]` o
 `g_input[0]` bank 1, slew 0.5983 ns against 0.5952 ns). The ECO stage left two nets over the
 antenna rule (`g_input[0].u_ingress.beat_data[13]` and `net52199`, after its third antenna
 round), which sign-off's `antenna` fails with ratios of 210.48 and 399.19 against 200 on Metal2.
-Sign-off's `size`, `structure`, `crossings`, `equiv`, `rtl`, `placement`, `grid` and `macros`
-pass on it, the reset synchronizers keeping their scheme with the hold stage. The reset clears
+Sign-off's `size`, `structure`, `crossings`, `equiv`, `rtl`, `placement`, `grid`, `macros` and
+`routing` pass on it, the reset synchronizers keeping their scheme with the hold stage. The reset clears
 pass on it: no output port's register has an asynchronous clear from the core reset, every path
 from the synchronizer to a port register is timed, and the lite reset's clear of the AXI4-Lite
 outputs meets its budget by +1.282 ns (slow setup) and +0.355 ns (fast hold) with the final stage's extraction.
@@ -59,7 +59,7 @@ changes only the testbench and scripts); release 1.2's from its record run at 04
 | clock skew at the port registers | under 150 ps, slow corner | 111 ps for `clk` (3.454 to 3.565 ns), 137 ps for `lite_clk`, sign-off's extraction | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
 | clock slew, clock fanout | 150 ps; Liberty's 8 | pass (24 of 24) | pass | sign-off `clocks`, `electrical` |
 | slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | fails (25 of 28): two macro pins of `g_input[0]` bank 1 (`A_BIST_DIN[29]`, `[30]`) at 0.5983 ns against 0.5952 ns, in every mode at the slow corner | met at every corner | sign-off `electrical` |
-| routing rules, antennas | clean | antennas fail: 2 nets on Metal2 (`g_input[0].u_ingress.beat_data[13]` at ratio 210.48 and `net52199` into bank 1's `A_BIST_REN` at 399.19, against 200); routing rules @@RULES@@ | pass (6 of 6), clean | sign-off `routing`, `antenna` |
+| routing rules, antennas | clean | antennas fail: 2 nets on Metal2 (`g_input[0].u_ingress.beat_data[13]` at ratio 210.48 and `net52199` into bank 1's `A_BIST_REN` at 399.19, against 200); routing rules pass (6 of 6) | pass (6 of 6), clean | sign-off `routing`, `antenna` |
 | DRC | clean | not run | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
 | LVS | clean | not run | clean (the macros as black boxes) | sign-off `lvs` |
 | static IR drop | 2% per rail at 1.25 x peak power | not run | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
