@@ -110,6 +110,13 @@ changes no flow input), each in a folder of its own:
        (``synth_cells=1.359e+05``)
    * - ``--only equiv,rtl`` (4 jobs)
      - ``PASS equiv 6 of 6``, ``PASS rtl 6 of 6``
+   * - ``--only gatesim`` (6 jobs), testbench of 810aeb7
+     - ``FAIL gatesim 0 of 24``: every run on both netlists ``fails from seed1, seed2, seed3, ones:
+       BENCH FAIL at edge 1: output 0: valid fell after word 0 of a cell``. The port registers have
+       no asynchronous clear, so from a random start ``out0_valid`` is high before the first reset
+       acts, and the egress model's pin tracker judged it from time 0.
+   * - ``--only gatesim`` (8 jobs), the tracker started at the first core reset
+     - ``PASS gatesim 24 of 24`` (every run from seed1, seed2, seed3 and ones on both netlists)
    * - ``--only placement,macros,grid,routing,antenna`` (6 jobs)
      - ``PASS placement 3 of 3``, ``PASS grid 7 of 7``, ``PASS macros 7 of 7``; ``FAIL antenna
        0 of 1``: ``2 nets break an antenna rule: g_input[0].u_ingress.beat_data[13] on Metal2 ...
@@ -134,7 +141,7 @@ What is left
 ============
 
 Sign-off's ``power``, ``ir``, ``drc``, ``lvs``, ``rebuilt``, ``faults`` and ``record``, and the
-release run, were not run on this layout. Two faults of the layout want a
+release run, were not run on this layout, nor ``make signoff`` with its summary. Two faults of the layout want a
 scripted ECO on the routed database before them: the two nets over the antenna rule, which the ECO
 stage's third antenna round repaired and routed again without checking once more, and the slew
 at two macro BIST inputs of ``g_input[0]`` bank 1, 3 ps over the SDC's limit, which the ECO's

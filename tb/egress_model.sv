@@ -83,7 +83,7 @@ module egress_model #(
       reset_seen = 1'b1;
 
     // at the pins, whatever the neighbour's own reset, only a core reset cuts a cell
-    if (valid) begin
+    if (valid && reset_seen) begin
       pin_word = (pin_word + 1) % 8;
     end else if (pin_word != 0) begin
       if (!core_quiet)

@@ -32,11 +32,15 @@ corner), and fails `electrical` on two macro pins (`A_BIST_DIN[29]` and `[30]` o
 `g_input[0]` bank 1, slew 0.5983 ns against 0.5952 ns). The ECO stage left two nets over the
 antenna rule (`g_input[0].u_ingress.beat_data[13]` and `net52199`, after its third antenna
 round), which sign-off's `antenna` fails with ratios of 210.48 and 399.19 against 200 on Metal2.
-Sign-off's `size`, `structure`, `crossings`, `equiv`, `rtl`, `placement`, `grid`, `macros` and
-`routing` pass on it, the reset synchronizers keeping their scheme with the hold stage. The reset clears
+Sign-off's `size`, `structure`, `crossings`, `equiv`, `rtl`, `placement`, `grid`, `macros`,
+`routing` and `gatesim` pass on it, the reset synchronizers keeping their scheme with the hold stage. The reset clears
 pass on it: no output port's register has an asynchronous clear from the core reset, every path
 from the synchronizer to a port register is timed, and the lite reset's clear of the AXI4-Lite
 outputs meets its budget by +1.282 ns (slow setup) and +0.355 ns (fast hold) with the final stage's extraction.
+The first gate-level run failed every item at edge 1 ("output 0: valid fell after word 0 of a
+cell"): the port registers no longer have an asynchronous clear, so from a random start a valid
+can be high before the first reset acts, and the bench's new pin tracker judged it. The tracker
+now starts at the first core reset, and all 24 items pass from every start.
 
 The layouts signed off are release 1.2 (commit 0438598) and release 1.3, the output disable ECO
 on release 1.2's final database, whose stages and sign-off run with the Makefile of commit
@@ -52,8 +56,8 @@ changes only the testbench and scripts); release 1.2's from its record run at 04
 
 | target | specification | head (layout of aab8992, not signed off) | release 1.2 | check |
 |---|---|---|---|---|
-| throughput, peak workload | at least 95% | 100.0% on the RTL; netlists not simulated | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
-| uncontended latency | at most 11 cycles | 9 cycles on the RTL; netlists not simulated | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
+| throughput, peak workload | at least 95% | 100.0% on the RTL, and the workload run passes on both netlists | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
+| uncontended latency | at most 11 cycles | 9 cycles on the RTL, and the latency run passes on both netlists | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
 | clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | met with sign-off's extraction: worst setup +0.0906 ns, the hold stage's recovery into `u_scheduler.service_count[52]` (`--only timing`) | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
 | hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met (worst +0.0359 ns, fast corner, `g_input[6].u_ingress.drop_count[15]` into `u_csr.axil_rdata[15]`) | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
 | clock skew at the port registers | under 150 ps, slow corner | 111 ps for `clk` (3.454 to 3.565 ns), 137 ps for `lite_clk`, sign-off's extraction | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
@@ -66,7 +70,7 @@ changes only the testbench and scripts); release 1.2's from its record run at 04
 | current density | under 70% of the LEF limit | not run | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
-| gate-level simulation | every run on the synthesized and final netlists | not run | passes (24 of 24 items) | sign-off `gatesim` |
+| gate-level simulation | every run on the synthesized and final netlists | passes (24 of 24 items) with the testbench of the head, after its first gate-level run failed every item on the bench's own start (below) | passes (24 of 24 items) | sign-off `gatesim` |
 | equivalence, RTL to final netlist | equivalent | passes (`equiv` 6 of 6, `rtl` 6 of 6) | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 16 chains | all 16 flush on the final netlist (2,330 cycles; chain 0 107 flip-flops, the others 765 or 766) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
 | output ports low from edge *A* + 3 of a core reset and *A* + 2 of a lite reset | core reset: no asynchronous clear behind an output and every path to a port register timed; lite reset's clear within 6.98 ns of the mean clock | pass: the core's 72 port registers clear synchronously (worst path from the synchronizer +1.121 ns, judged by sign-off's setup); lite reset +1.282 ns slow setup, +0.355 ns fast hold (final stage's extraction) | misses (asynchronous clear, ports at *A* + 2): 72 of 72 core-reset ports at the slow corner, worst -3.407 ns at `out7_valid`; lite reset +2.232 ns (layout rebuilt at f8bd68f) | `scripts/reset_clear_timing.sh` |
@@ -77,7 +81,7 @@ changes only the testbench and scripts); release 1.2's from its record run at 04
 | power, peak workload | reported | not run | 177.06 mW (typical corner) | sign-off `power` |
 | size | planned about 32,000 cells | 135,912 cells synthesized with ABC buffers (release 1.2: 135,350), sign-off `size` passes; not counted without them | 62,876 cells synthesized, 1.013 mm2 | size |
 | utilization | 48% at the floorplan, 4:1 | 48.2% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | release-1.2 |
-| march test on all 16 macros | passes on the final netlist | passes on the RTL | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
+| march test on all 16 macros | passes on the final netlist | passes on the RTL and both netlists | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
 ## The output disable ECO (revision 1, release 1.3)
 
