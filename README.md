@@ -51,8 +51,9 @@ head's RTL mends: the AXI4-Lite slave acts on an access that never transferred a
 and the core reset clears the output ports asynchronously through its whole tree, which reaches
 them up to 3.41 ns too late for edge *A* + 2 on release 1.2's layout (`out7_valid`; run record
 [reset-clear-timing](runs/reset-clear-timing.rst)). The head's column comes from the runs that
-the cells name on the layout of aab8992 (testbench, coverage and mutants at 810aeb7, which
-changes only the testbench and scripts); release 1.2's from its record run at 0438598.
+the cells name on the layout of aab8992 (the testbench, coverage and mutants at the head, whose
+commits after aab8992 change only the testbench, scripts and documents); release 1.2's from its
+record run at 0438598.
 
 | target | specification | head (layout of aab8992, not signed off) | release 1.2 | check |
 |---|---|---|---|---|
@@ -242,8 +243,10 @@ legal, every supply pin connected), the early sign-off on the placed database, t
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
 RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
 with an empty HOME at commit 810aeb7 in 49 minutes on 8 threads beside a routing stage ("ci: 9
-passed, 0 failed"); the commits after it change this file, the documents, the run records and
-`signoff/pending`, whose one row the head's layout closed.
+passed, 0 failed"); the commits after it change this file, the documents, the run records,
+`signoff/pending` (whose one row the head's layout closed) and one line of the testbench's egress
+model, after which CI's own `signoff run ... --only lock,design,bench,coverage,mutants` passed
+again (mutants 28 of 30 and 20 of 20).
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
