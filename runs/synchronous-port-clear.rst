@@ -146,3 +146,4 @@ scripted ECO on the routed database before them: the two nets over the antenna r
 stage's third antenna round repaired and routed again without checking once more, and the slew
 at two macro BIST inputs of ``g_input[0]`` bank 1, 3 ps over the SDC's limit, which the ECO's
 extraction had already reported (``eco: round 1 extracted 2 slew and 0 load violations``).
+Both misses stand in ``signoff/pending`` with these figures.

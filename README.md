@@ -164,7 +164,8 @@ Open:
   `make signoff` were not run. Of the parts run, `electrical` fails on the slew at two macro pins
   (`g_input[0]` bank 1, `A_BIST_DIN[29]` and `[30]`, 0.5983 ns against 0.5952 ns), and the ECO
   stage's last antenna round left two nets over the rule, which its loop does not check again
-  after the third repair. Both want a scripted ECO on the routed database.
+  after the third repair. Both want a scripted ECO on the routed database, and both stand in
+  `signoff/pending` (`shadbush_voq:antenna`, `shadbush_voq:electrical`) with their figures.
 - Release 1.3's release run (`--release` of its configuration): not made, and the integration
   notes of revision 1 still carry release 1.2's tables of pins, timing and supply.
 - Sign-off does not run the kit's extra DRC rules or the density check at this size, as its
@@ -244,7 +245,8 @@ rule check, the scan, reset and spare-cell checks, each own check with its bad c
 RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
 with an empty HOME at commit 810aeb7 in 49 minutes on 8 threads beside a routing stage ("ci: 9
 passed, 0 failed"); the commits after it change this file, the documents, the run records,
-`signoff/pending` (whose one row the head's layout closed) and one line of the testbench's egress
+`signoff/pending` (its `reset_clear_timing` row closed by the head's layout, the antenna and
+electrical misses added) and one line of the testbench's egress
 model, after which CI's own `signoff run ... --only lock,design,bench,coverage,mutants` passed
 again (mutants 28 of 30 and 20 of 20).
 
