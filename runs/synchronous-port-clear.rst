@@ -18,7 +18,14 @@ clear); aab8992 carries the fixes of S1, S2 and S4. The testbench follows the ne
 (commit 810aeb7) and fails on the RTL before the change.
 
 The layout of commit aab8992 was built from synthesis by ``make final views`` in a clean clone,
-on 8 threads, from 23:44.
+on 8 threads, from 23:44 to 03:54.
+
+.. image:: synchronous-port-clear-final.png
+   :alt: the final layout of commit aab8992
+
+The picture is the final stage's small view (``6_final_small.png``): the macro columns along the
+north edge, the crossbar band in the south and the control column, with both synchronizers and
+the hold stage, at the west end.
 
 Stages
 ======
