@@ -243,12 +243,9 @@ with the flow's own checks (no untimed endpoint, no constraint that matches noth
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
 RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
-with an empty HOME at commit 810aeb7 in 49 minutes on 8 threads beside a routing stage ("ci: 9
-passed, 0 failed"); the commits after it change this file, the documents, the run records,
-`signoff/pending` (its `reset_clear_timing` row closed by the head's layout, the antenna and
-electrical misses added) and one line of the testbench's egress
-model, after which CI's own `signoff run ... --only lock,design,bench,coverage,mutants` passed
-again (mutants 28 of 30 and 20 of 20).
+with an empty HOME at commit 7d6dccf in 41 minutes on 8 threads ("ci: 9 passed, 0 failed"), and
+at 810aeb7 in 49 minutes beside a routing stage; the commits after 7d6dccf change this file and
+a run record, which CI does not read.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
