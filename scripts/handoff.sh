@@ -29,9 +29,14 @@ for file in "$database" "$flow_dir/6_final.gds" "$run_dir/report.json" "$signoff
 done
 
 # sign-off run of this layout
-# the run lists the hash of every file that it read
+# the run lists the hash of every file that it read, by the path that
+# design.json gives, so the layout's entry is found by the file that it names
 for file in 6_final.odb 6_final.gds; do
-  read_hash=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['inputs'].get(sys.argv[2], ''))" \
+  read_hash=$(python3 -c "
+import json, os, sys
+inputs = json.load(open(sys.argv[1]))['inputs']
+target = os.path.realpath(sys.argv[2])
+print(''.join(value for key, value in inputs.items() if os.path.realpath(key) == target))" \
     "$run_dir/report.json" "$flow_dir/$file")
   hash=$(sha256sum "$flow_dir/$file" | cut -d " " -f 1)
   [ "$read_hash" = "$hash" ] || fail "the sign-off run in $run_dir did not read this $flow_dir/$file; run make signoff"
@@ -59,7 +64,7 @@ made_by() {
     echo "commit $commit, except $(echo $changed | tr " " "\n" | sort -u | paste -s -d " " | sed "s/ /, /g"), which changed since"
   fi
 }
-stages="synth floorplan scan pdn place cts route eco final"
+stages="synth floorplan scan pdn place cts route eco close final"
 [ -z "$eco" ] || stages="$stages eco_source eco_stage eco_antenna eco_final"
 for stage in $stages ${eco:+eco_}views ${eco:+eco_}modes; do
   [ -f "$stamp_dir/$stage.sha256" ] || fail "no stamp of the $stage stage in $stamp_dir"
