@@ -10,16 +10,14 @@ built, 4,581.12 um by 1,164.24 um with a slot pitch of 557.76 um (see *Shadbush-
 Specification*, section Floorplan). Ports, budgets and protocols are given in *Shadbush-VOQ
 Interface*.
 
-This is revision 1 of the notes, for release 1.3, which is release 1.2's layout with the output
-disable change made in metal alone (section Revision 1), built at commit 09cb9ba and passing
-its sign-off record run (run record *Release 1.3*). Sections Revision 1 and Test give revision
-1's figures. The other figures and tables below are still those of release 1.2's final layout,
-built and signed off at commit 0438598; ``make handoff`` writes revision 1's tables from the
-ECO's layout, and its manifest says which of them differ from these. The tables of outline, pins, layers,
-supply pads, clock arrival and port timing are written by ``scripts/integration_tables.py``
-(with ``scripts/integration_tables.tcl`` for the timing) from the final database and the
-sign-off run of the same layout. ``make handoff`` writes them again for each run, and its
-manifest says whether this document still holds them.
+This is revision 2 of the notes, for release 1.4: the RTL of revision 1 (section Revision 1) with
+the mends of the AXI4-Lite slave at a lite reset and of the core reset's clear at the output
+ports, laid out from synthesis and signed off at commit ffbc446 (run record *Closing ECO*). The
+figures and tables below are those of release 1.4's final layout. The tables of outline, pins,
+layers, supply pads, clock arrival and port timing are written by
+``scripts/integration_tables.py`` (with ``scripts/integration_tables.tcl`` for the timing) from
+the final database and the sign-off run of the same layout. ``make handoff`` writes them again
+for each run, and its manifest says whether this document still holds them.
 
 .. table:: Outline
 
@@ -40,16 +38,12 @@ counts it in that input's DROP_COUNT; the register and its timing are given in *
 Interface*, section Register map. Firmware writes OUTPUT_DISABLE before PORT_ENABLE after a
 ``lite_clk`` reset.
 
-The change was made in metal alone on release 1.2's final layout, with spare cells and no
-cell added, removed, resized or moved. Its masks are those of Metal2 to Metal5 and Via1 to
-Via4; Metal1, TopVia1, TopMetal1 and every layer below Metal1 are release 1.2's. The pins,
-their order, the outline, the placement and the supply grid are unchanged, so the LEF abstract
-is the same. Sign-off's frozen check found 0 cells added, removed, resized or moved and 797
-nets routed again, against the change's goal of at most 1,000.
+Release 1.3 made the change in metal alone on release 1.2's layout (run record *Release 1.3*);
+release 1.4 carries it in its RTL and lays it out with the rest, so its pins, their order and
+the outline are release 1.2's and its placement is new.
 
-Each input's ``beat_enable`` register now depends on its ``tdest`` pins, so it is a port
-register of those pins and appears in the clock arrival table below. The timing tables of this
-document are those of revision 1.
+Each input's ``beat_enable`` register depends on its ``tdest`` pins, so it is a port register of
+those pins and counts in the clock arrival table below.
 
 Pins and edges
 ==============
@@ -110,10 +104,10 @@ straps and for any routing that crosses the block.
    layer     signal wire (mm) supply grid
    ========= ================ ===========
    Metal1    none             VDD, VSS
-   Metal2    1,872            none
-   Metal3    3,210            none
-   Metal4    1,358            none
-   Metal5    1,588            VDD, VSS
+   Metal2    1,849            none
+   Metal3    3,201            none
+   Metal4    1,469            none
+   Metal5    1,637            VDD, VSS
    TopMetal1 none             VDD, VSS
    TopMetal2 none             none
    ========= ================ ===========
@@ -128,12 +122,12 @@ apart, from *x* = 183.5 um to *x* = 4,220.5 um, and on the built outline they ar
 apart. The chip's TopMetal2 straps cross the block north-south, one over each pad, and drop onto
 it through TopVia2. Each pad must be fed by a strap of its own net.
 
-The peak workload draws 177.1 mW on the final netlist of release 1.2 (sign-off power check,
+The peak workload draws 174.8 mW on the final netlist of release 1.4 (sign-off power check,
 activity of the workload run, typical corner at 1.2 V). The pad currents below are at 1.25 times
-that power, 221.3 mW, from the sign-off IR run's currents scaled by the ratio of the powers. In
-the IR run the six pads of each rail carry 147.5 mA, which is the run's 177.0 mW at 1.2 V, and at
-1.25 times the workload's power each rail carries 184.5 mA. The VDD pad at *k* = 6 and the VSS
-pad at *k* = 7 carry the most, above the plan's estimate of 31.3 mA for the busiest pad, which
+that power, 218.6 mW, from the sign-off IR run's currents scaled by the ratio of the powers. In
+the IR run the six pads of each rail carry 145.7 mA, which is the run's 175.0 mW at 1.2 V, and at
+1.25 times the workload's power each rail carries 182.0 mA. The VSS pad at *k* = 7 and the VDD
+pad at *k* = 6 carry the most, above the plan's estimate of 31.3 mA for the busiest pad, which
 assumed 130 mW for the workload.
 
 .. table:: Supply pads
@@ -141,29 +135,28 @@ assumed 130 mW for the workload.
    === === ======== ======== ========= ========= ===============================================
    *k* net *x* (um) *y* (um) size (um) layer     current at 1.25 times the workload's power (mA)
    === === ======== ======== ========= ========= ===============================================
-   0   VDD 190.88   582.12   20 by 20  TopMetal1 20.0
-   1   VSS 572.64   582.12   20 by 20  TopMetal1 33.6
-   2   VDD 954.40   582.12   20 by 20  TopMetal1 29.0
-   3   VSS 1,336.16 582.12   20 by 20  TopMetal1 32.5
-   4   VDD 1,717.92 582.12   20 by 20  TopMetal1 34.5
-   5   VSS 2,099.68 582.12   20 by 20  TopMetal1 34.4
-   6   VDD 2,481.44 582.12   20 by 20  TopMetal1 35.2
-   7   VSS 2,863.20 582.12   20 by 20  TopMetal1 35.1
-   8   VDD 3,244.96 582.12   20 by 20  TopMetal1 31.7
-   9   VSS 3,626.72 582.12   20 by 20  TopMetal1 29.9
-   10  VDD 4,008.48 582.12   20 by 20  TopMetal1 34.2
-   11  VSS 4,390.24 582.12   20 by 20  TopMetal1 18.9
+   0   VDD 190.88   582.12   20 by 20  TopMetal1 19.1
+   1   VSS 572.64   582.12   20 by 20  TopMetal1 33.1
+   2   VDD 954.40   582.12   20 by 20  TopMetal1 29.4
+   3   VSS 1,336.16 582.12   20 by 20  TopMetal1 32.0
+   4   VDD 1,717.92 582.12   20 by 20  TopMetal1 33.5
+   5   VSS 2,099.68 582.12   20 by 20  TopMetal1 34.2
+   6   VDD 2,481.44 582.12   20 by 20  TopMetal1 36.1
+   7   VSS 2,863.20 582.12   20 by 20  TopMetal1 36.9
+   8   VDD 3,244.96 582.12   20 by 20  TopMetal1 33.2
+   9   VSS 3,626.72 582.12   20 by 20  TopMetal1 29.4
+   10  VDD 4,008.48 582.12   20 by 20  TopMetal1 30.6
+   11  VSS 4,390.24 582.12   20 by 20  TopMetal1 16.3
    === === ======== ======== ========= ========= ===============================================
 
 At the same 1.25 times the workload's power, as ``scripts/current_density.py`` scales the
-sign-off IR run to the slow corner's 1.08 V, the static drop from the pads inward is 6.32 mV on
-VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V, against the specification's 2%). In the IR
-run the worst points are the clock buffer ``clkbuf_1_0_0_g_output[2].u_egress.data_clk`` at
-(2,146.32, 37.29) um on VDD, at the south edge, and the filler ``FILLER_33_196`` at (106.08,
-139.86) um on VSS, at the west end. The highest current density on a grid strap is 41.4% of the
-technology LEF's DC limit, on a VSS Metal1 rail at (2,055.88, 631.26) um, and on a via 11.0%, on
-a VSS Via4 at (2,901.55, 571.83) um, against the specification's 70%. The block's Metal5 straps
-reach 24.2% beside the VDD pad at *k* = 6.
+sign-off IR run to the slow corner's 1.08 V, the static drop from the pads inward is 6.42 mV on
+VDD and 6.46 mV on VSS (0.59% and 0.60% of 1.08 V, against the specification's 2%). In the IR
+run the worst points are the fillers ``FILLER_7_4374`` at (2,110.08, 37.80) um on VDD and
+``FILLER_3_5259`` at (2,534.64, 26.46) um on VSS, both at the south edge. The highest current
+density on a grid strap is 38.7% of the technology LEF's DC limit, on a VSS Metal1 rail at
+(2,721.05, 336.42) um, and on a via 11.7%, on a VSS Via4 at (2,901.55, 571.83) um, against the
+specification's 70%. The block's Metal5 straps reach 24.7% beside the VDD pad at *k* = 6.
 The drop along the chip's straps down to the pads adds to the block's own and must be budgeted
 at chip level.
 
@@ -183,10 +176,10 @@ A lag of ``lite_clk`` behind ``clk`` at the pins takes hold from the paths into 
 registers and setup from the paths into the ``clk`` registers, and a lead does the reverse. The
 last two rows of the port timing table, whose slack is after the 200 ps window, therefore
 bound the skew that the chip may leave between the two pins. On this layout they allow
-``lite_clk`` 262 ps of lag (200 ps and the +0.062 ns hold of the paths into the ``lite_clk``
-registers at the fast corner; setup of the paths into the ``clk`` registers leaves 612 ps at the
-slow corner) and 494 ps of lead (200 ps and the +0.294 ns hold of the paths into the ``clk``
-registers at the fast corner; setup the other way leaves 1,122 ps), so the 200 ps window holds
+``lite_clk`` 236 ps of lag (200 ps and the +0.036 ns hold of the paths into the ``lite_clk``
+registers at the fast corner; setup of the paths into the ``clk`` registers leaves 531 ps at the
+slow corner) and 407 ps of lead (200 ps and the +0.207 ns hold of the paths into the ``clk``
+registers at the fast corner; setup the other way leaves 1,933 ps), so the 200 ps window holds
 either way at both corners. In shift mode the tester drives both
 clock pins in phase at 20 MHz.
 
@@ -202,20 +195,19 @@ and ``bist`` modes read the same arrivals.
    ============ ====== ========= ============= ========= =========== ===========
    clock        corner registers earliest (ns) mean (ns) latest (ns) spread (ps)
    ============ ====== ========= ============= ========= =========== ===========
-   ``clk``      slow   942       3.616         3.673     3.762       147
-   ``clk``      fast   942       1.576         1.612     1.643       67
-   ``lite_clk`` slow   78        3.719         3.778     3.853       134
-   ``lite_clk`` fast   78        1.600         1.629     1.662       62
+   ``clk``      slow   953       3.454         3.523     3.565       111
+   ``clk``      fast   953       1.501         1.539     1.565       64
+   ``lite_clk`` slow   104       3.578         3.638     3.716       137
+   ``lite_clk`` fast   104       1.519         1.554     1.583       64
    ============ ====== ========= ============= ========= =========== ===========
 
-The spread of ``clk`` is 147 ps, within the specification's 150 ps, with the sign-off
-extraction. The tree stage balances those registers on estimated clock wires, which the routed
-wires reach earlier at some taps (218 ps on the routed extraction of release 1.2 before its
-ECO); the ECO then puts ``buf_2`` cells ahead of the clock pins of the earliest port registers
-(515 on release 1.2) and routes only the nets it changes. In revision 1 the eight
-``beat_enable`` registers, which became port registers of the ``tdest`` pins, each take a spare
-buffer ahead of their clock pins that brings them inside that spread. The spread has 3 ps to
-spare, so a later layout may need another balance round. The Liberty models carry the earliest and the
+The spread is 111 ps for ``clk`` and 137 ps for ``lite_clk``, within the specification's 150 ps,
+with the sign-off extraction. The tree stage balances those registers on estimated clock wires,
+which the routed wires reach earlier at some taps (240 ps for ``clk`` and 171 ps for
+``lite_clk`` on the routed extraction of release 1.4 before its ECO stage); the ECO stage then
+puts delay buffers ahead of the clock pins of the earliest port registers (723 on release 1.4)
+and routes only the nets it changes. The closing stage after it changed one clock leaf net and
+left the arrivals as the ECO stage left them. The Liberty models carry the earliest and the
 latest arrival over every register of each clock, not the mean at the port registers, so the
 chip's tree is matched to the table above.
 
@@ -233,22 +225,22 @@ the functional period.
 
 .. table:: Port timing
 
-   ================================= ===== ================== ================ =============== =============== =============================== ===============================
-   interface                         ports budget (ns)        setup, slow (ns) hold, slow (ns) hold, fast (ns) worst setup at                  worst fast hold at
-   ================================= ===== ================== ================ =============== =============== =============================== ===============================
-   ingress data, ``in{i}_t*``        328   input delay 3.200  +0.297           +0.340          +0.077          ``in7_tlast``                   ``in2_tvalid``
-   ``in{i}_tready``                  8     output delay 2.900 +3.003           +0.625          +0.221          ``in0_tready``                  ``in5_tready``
-   egress data, ``out{j}_*``         576   output delay 3.600 +0.365           +0.457          +0.147          ``out7_valid``                  ``out5_data[33]``
-   ``out{j}_credit``                 8     input delay 2.900  +1.706           +0.320          +0.092          ``out5_credit``                 ``out2_credit``
-   AXI4-Lite inputs                  65    input delay 7.100  +4.767           +0.391          +0.133          ``axil_araddr[2]``              ``axil_awaddr[2]``
-   AXI4-Lite outputs                 41    output delay 7.100 +4.468           +0.493          +0.173          ``axil_rdata[15]``              ``axil_rdata[2]``
-   ``rst_n``                         1     max delay 7.142    +5.382           not timed       not timed       ``rst_n``
-   ``lite_rst_n``                    1     max delay 14.284   +13.157          not timed       not timed       ``lite_rst_n``
-   ``scan_in``                       16    input delay 2.857  +1.738           +0.445          +0.133          ``scan_in[15]``                 ``scan_in[0]``
-   ``scan_out``                      16    output delay 2.857 +1.361           +1.023          +0.336          ``scan_out[9]``                 ``scan_out[1]``
-   ``clk`` to ``lite_clk`` registers       next edge, 7.142   +0.922           +0.505          +0.062          ``u_csr.axil_rdata[6]``         ``u_csr.axil_rdata[14]``
-   ``lite_clk`` to ``clk`` registers       next edge, 7.142   +0.412           +1.322          +0.294          ``g_input[7].u_ingress.tready`` ``g_input[1].u_ingress.tready``
-   ================================= ===== ================== ================ =============== =============== =============================== ===============================
+   ================================= ===== ================== ================ =============== =============== ============================== ====================================
+   interface                         ports budget (ns)        setup, slow (ns) hold, slow (ns) hold, fast (ns) worst setup at                 worst fast hold at
+   ================================= ===== ================== ================ =============== =============== ============================== ====================================
+   ingress data, ``in{i}_t*``        328   input delay 3.200  +0.327           +0.324          +0.050          ``in6_tdest[1]``               ``in6_tdest[2]``
+   ``in{i}_tready``                  8     output delay 2.900 +3.123           +0.567          +0.209          ``in5_tready``                 ``in4_tready``
+   egress data, ``out{j}_*``         576   output delay 3.600 +0.443           +0.541          +0.188          ``out0_data[58]``              ``out3_data[34]``
+   ``out{j}_credit``                 8     input delay 2.900  +1.684           +0.355          +0.114          ``out5_credit``                ``out2_credit``
+   AXI4-Lite inputs                  65    input delay 7.100  +2.073           +0.455          +0.158          ``axil_wvalid``                ``axil_wstrb[0]``
+   AXI4-Lite outputs                 41    output delay 7.100 +4.285           +0.470          +0.159          ``axil_rdata[21]``             ``axil_awready``
+   ``rst_n``                         1     max delay 7.142    +6.046           not timed       not timed       ``rst_n``
+   ``lite_rst_n``                    1     max delay 14.284   +13.175          not timed       not timed       ``lite_rst_n``
+   ``scan_in``                       16    input delay 2.857  +1.197           +0.477          +0.117          ``scan_in[15]``                ``scan_in[6]``
+   ``scan_out``                      16    output delay 2.857 +1.394           +0.989          +0.327          ``scan_out[14]``               ``scan_out[1]``
+   ``clk`` to ``lite_clk`` registers       next edge, 7.142   +1.733           +0.478          +0.036          ``u_csr.bist_request``         ``u_csr.axil_rdata[15]``
+   ``lite_clk`` to ``clk`` registers       next edge, 7.142   +0.331           +1.037          +0.207          ``u_mbist_ctrl.wait_count[1]`` ``g_input[1].u_ingress.beat_enable``
+   ================================= ===== ================== ================ =============== =============== ============================== ====================================
 
 Resets
 ======
@@ -278,9 +270,8 @@ At a core reset, ``out{j}_valid``, its sideband and ``in{i}_tready`` fall just a
 neighbours see them change on the block's ordinary clock-to-output paths, which the Liberty
 views carry. The AXI4-Lite outputs fall at a lite reset through their registers' asynchronous
 clear, whose arcs the views leave out. The block's own check of that clear times it on the final
-layout against the AXI4-Lite budget: on the layout of commit aab8992 it meets by 1.28 ns (setup,
-slow corner) and 0.36 ns (hold, fast corner), with the final stage's extraction (run record
-*Synchronous port clear*).
+layout against the AXI4-Lite budget: on release 1.4 it meets by 1.34 ns (setup, slow corner)
+and 0.36 ns (hold, fast corner), with the sign-off run's extraction (run record *Closing ECO*).
 
 Credit advertisement
 ====================
@@ -304,7 +295,7 @@ same 200 ps window as in operation, every input and output other than the clocks
 and ``scan_en`` is constrained at 20 ns against the 50 ns cycle, and the tester strobes at 40% of
 the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains of release 1.3
+.. list-table:: Scan chains of release 1.4
    :header-rows: 1
    :widths: 25 25 50
 
@@ -313,20 +304,19 @@ the cycle. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``.
      - flip-flops
    * - 0
      - ``lite_clk``
-     - 107 (99 on release 1.2, and the eight bits of OUTPUT_DISABLE)
-   * - 3 and 10
+     - 107, the eight bits of OUTPUT_DISABLE among them
+   * - 1, 4, 8 and 12
      - ``clk``
-     - 773 each (765 on release 1.2, and one copy of OUTPUT_DISABLE each)
-   * - the other thirteen
+     - 765 each
+   * - the other eleven
      - ``clk``
-     - 765 or 766 each
+     - 766 each
 
-A flush of all 16 chains, 2,351 shift cycles, passes on the final netlist of release 1.3
-(``scripts/scan_shift.sh``); the 192 unused spare flip-flops stand outside the chains. In chain
-0 each bit of OUTPUT_DISABLE stands just ahead of the read data register of the same bit,
-whose scan input carries it in a read (*Shadbush-VOQ Specification*, section Test access). Sign-off times the ``func``, ``shift`` and ``bist`` modes. A
-capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a mode of its own, and
-no test patterns are delivered with the block.
+A flush of all 16 chains, 2,330 shift cycles, passes on the final netlist of release 1.4
+(``scripts/scan_shift.sh``); the 216 unused spare flip-flops stand outside the chains. Sign-off
+times the ``func``, ``shift`` and ``bist`` modes. A capture cycle with ``test_mode`` high and
+``scan_en`` low is not timed as a mode of its own, and no test patterns are delivered with the
+block.
 
 The memory test of the 16 macros runs in the ``bist`` mode, which is functional clocking with
 ``test_mode`` and ``scan_en`` low. The controller first disables every input in PORT_ENABLE and
@@ -335,18 +325,18 @@ OKAY when the test starts and with SLVERR, and no effect, while the block is not
 BIST_STATUS (0x010) reads busy for 2,577 ``clk`` cycles and then done, with pass set when no
 macro failed and bit 16 + 2\ *i* + *b* set for a fault in bank *b* of input *i*. The registers,
 the idle rule and the timing are given in *Shadbush-VOQ Interface*, section Memory test. The
-march over all 16 macros passes on the final netlist of release 1.3 in the sign-off run's
+march over all 16 macros passes on the final netlist of release 1.4 in the sign-off run's
 gate-level simulation.
 
 Hand-off set
 ============
 
 ``make handoff`` writes the set into ``build/handoff`` from the final database, its views and
-the sign-off run of the same layout, and runs the whole sign-off first when that run is missing
-or older than the database. It stops when the sign-off run read another database or when a file
+the sign-off run of the same layout, and runs the whole sign-off first when that run's report
+is missing or older than the database. It stops when the sign-off run read another database or when a file
 is missing or empty. Its ``manifest.txt`` lists every file with the commit and the run that made
 it, gives the sign-off verdict, and quotes the exit-criteria lines of the final netlist with
-their logs: the peak workload's throughput (100.0% on release 1.3), the uncontended latency (9
+their logs: the peak workload's throughput (100.0% on release 1.4), the uncontended latency (9
 cycles), the march test and the scan flush.
 
 .. list-table::

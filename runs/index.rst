@@ -401,3 +401,14 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - not run; two nets over the antenna rule after the ECO stage
      - sign-off in parts: timing passes but for two macro pins' slew (3 ps over); reset clears pass
        (no asynchronous clear behind a core-reset output, lite +1.282 ns)
+   * - :doc:`closing-eco` (release 1.4: the layout of aab8992 with the closing ECO stage, clean
+       clone at ffbc446)
+     - aab8992
+     - final, signed off
+     - +0.0907 (sign-off's extraction)
+     - 0
+     - +0.0359 (sign-off, fast)
+     - 0
+     - passes (3 of 3, the kit's extra rules included)
+     - SIGNOFF PASS in the record run (29 passed, every own check passing) and the release run
+       (30 passed)

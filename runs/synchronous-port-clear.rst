@@ -154,3 +154,6 @@ stage's third antenna round repaired and routed again without checking once more
 at two macro BIST inputs of ``g_input[0]`` bank 1, 3 ps over the SDC's limit, which the ECO's
 extraction had already reported (``eco: round 1 extracted 2 slew and 0 load violations``).
 Both misses stand in ``signoff/pending`` with these figures.
+
+The closing ECO stage mended both on this layout, which then passed sign-off as release 1.4
+(run record *Closing ECO*).

@@ -11,77 +11,64 @@ BIST and full scan. Revision 1 adds OUTPUT_DISABLE, which takes an output out of
 Release 1.3 made it as a metal-only change of release 1.2's layout. The tree's RTL holds revision 1
 itself with two fixes: the AXI4-Lite slave abandons an access that never transferred, and at a
 core reset the port registers take a synchronous clear one edge before the rest of the core
-enters reset, so the ports change only on timed paths (specification, Resets).
+enters reset, so the ports change only on timed paths (specification, Resets). Release 1.4 is
+that RTL's layout, laid out from synthesis.
 
-![The head's final layout, commit aab8992](runs/synchronous-port-clear-final.png)
+![Release 1.4's final layout](runs/closing-eco-final.png)
 
-The picture is the final layout of the head's RTL (commit aab8992, run record
-[synchronous-port-clear](runs/synchronous-port-clear.rst)): the 16 macro columns against the north
-edge, the logic columns between them, the south band that carries the crossbar, and the control
-column at the west end.
+The picture is release 1.4's final layout (run record [closing-eco](runs/closing-eco.rst)): the
+16 macro columns against the north edge, the logic columns between them, the south band that
+carries the crossbar, and the control column at the west end.
 
 ## Targets and results
 
-**The head's layout is built and not yet signed off.** A clean clone of commit aab8992 ran
-`make final views` on 8 threads (23:44 to 03:54). The sign-off command ran only on parts of it
-(`--only timing`, then some layout and logic checks, below); the whole record and release runs
-and `make signoff` were not run, so the head is not signed off. Its timing group passes every
-setup and hold check in every mode at both corners with sign-off's extraction (setup +0.0906 ns,
-the hold stage's recovery into `u_scheduler.service_count[52]`; hold +0.0359 ns at the fast
-corner), and fails `electrical` on two macro pins (`A_BIST_DIN[29]` and `[30]` of
-`g_input[0]` bank 1, slew 0.5983 ns against 0.5952 ns). The ECO stage left two nets over the
-antenna rule (`g_input[0].u_ingress.beat_data[13]` and `net52199`, after its third antenna
-round), which sign-off's `antenna` fails with ratios of 210.48 and 399.19 against 200 on Metal2.
-Sign-off's `size`, `structure`, `crossings`, `equiv`, `rtl`, `placement`, `grid`, `macros`,
-`routing` and `gatesim` pass on it, the reset synchronizers keeping their scheme with the hold stage. The reset clears
-pass on it: no output port's register has an asynchronous clear from the core reset, every path
-from the synchronizer to a port register is timed, and the lite reset's clear of the AXI4-Lite
-outputs meets its budget by +1.282 ns (slow setup) and +0.355 ns (fast hold) with the final stage's extraction.
-The first gate-level run failed every item at edge 1 ("output 0: valid fell after word 0 of a
-cell"): the port registers no longer have an asynchronous clear, so from a random start a valid
-can be high before the first reset acts, and the bench's new pin tracker judged it. The tracker
-now starts at the first core reset, and all 24 items pass from every start.
+**Release 1.4 is the head's layout, signed off.** It is the RTL of commit aab8992 laid out from
+synthesis (run record [synchronous-port-clear](runs/synchronous-port-clear.rst)) and mended by
+the closing ECO stage, which sizes one driver for two macro pins' slew and hangs two gates that
+broke the antenna rule on buffers (commit 573d8e4). Its record run, `make signoff
+SIGNOFF_ARGS=--record` at commit ffbc446 in a clean clone, gave `SIGNOFF PASS shadbush_voq: 29
+passed` with every own check passing; its release run, `make signoff SIGNOFF_ARGS=--release` at commit 1ee0d93 (which adds only the
+record's figures), gave `SIGNOFF PASS shadbush_voq: 30 passed`, every own check passing again. The commits after ffbc446 change the
+record's figures (`runs/signoff.csv`), run records, documents and `scripts/handoff.sh` (commit
+97d3f64), none of them a flow input or a file that sign-off or the own checks read.
 
-The layouts signed off are release 1.2 (commit 0438598) and release 1.3, the output disable ECO
-on release 1.2's final database, whose stages and sign-off run with the Makefile of commit
-1ec058b ([release-1.3](runs/release-1.3.rst)). Release 1.3 passed its record run (`SIGNOFF PASS
-shadbush_voq-output_disable: 30 passed`), but its release run (`--release`) was not made, so
-release 1.2, which passed both, stays the current release. Both carry the two faults that the
-head's RTL mends: the AXI4-Lite slave acts on an access that never transferred at a lite reset,
-and the core reset clears the output ports asynchronously through its whole tree, which reaches
-them up to 3.41 ns too late for edge *A* + 2 on release 1.2's layout (`out7_valid`; run record
-[reset-clear-timing](runs/reset-clear-timing.rst)). The head's column comes from the runs that
-the cells name on the layout of aab8992 (the testbench, coverage and mutants at the head, whose
-commits after aab8992 change only the testbench, scripts and documents); release 1.2's from its
-record run at 0438598.
+The layouts signed off before are release 1.2 (commit 0438598) and release 1.3, the output
+disable ECO on release 1.2's final database, whose stages and sign-off run with the Makefile of
+commit 1ec058b ([release-1.3](runs/release-1.3.rst)); release 1.3 passed its record run but its
+release run was not made. Both carry two faults that release 1.4 mends: the AXI4-Lite slave acts
+on an access that never transferred at a lite reset, and the core reset clears the output ports
+asynchronously through its whole tree, which reaches them up to 3.41 ns too late for edge *A* + 2
+on release 1.2's layout (`out7_valid`; run record [reset-clear-timing](runs/reset-clear-timing.rst)).
+The release 1.4 column comes from its record run at ffbc446; release 1.2's from its record run at
+0438598.
 
-| target | specification | head (layout of aab8992, not signed off) | release 1.2 | check |
+| target | specification | release 1.4 (record run at ffbc446) | release 1.2 | check |
 |---|---|---|---|---|
-| throughput, peak workload | at least 95% | 100.0% on the RTL, and the workload run passes on both netlists | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
-| uncontended latency | at most 11 cycles | 9 cycles on the RTL, and the latency run passes on both netlists | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | met with sign-off's extraction: worst setup +0.0906 ns, the hold stage's recovery into `u_scheduler.service_count[52]` (`--only timing`) | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
+| throughput, peak workload | at least 95% | 100.0% on the RTL and on the final netlist | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
+| uncontended latency | at most 11 cycles | 9 cycles on the RTL and on the final netlist | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | met: worst +0.0907 ns, the hold stage's recovery into `u_scheduler.service_count[52]`; worst data setup +0.1457 ns, `u_scheduler.output_due[1]` to `grant_valid[5]` | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
 | hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met (worst +0.0359 ns, fast corner, `g_input[6].u_ingress.drop_count[15]` into `u_csr.axil_rdata[15]`) | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
-| clock skew at the port registers | under 150 ps, slow corner | 111 ps for `clk` (3.454 to 3.565 ns), 137 ps for `lite_clk`, sign-off's extraction | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
-| clock slew, clock fanout | 150 ps; Liberty's 8 | pass (24 of 24) | pass | sign-off `clocks`, `electrical` |
-| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | fails (25 of 28): two macro pins of `g_input[0]` bank 1 (`A_BIST_DIN[29]`, `[30]`) at 0.5983 ns against 0.5952 ns, in every mode at the slow corner | met at every corner | sign-off `electrical` |
-| routing rules, antennas | clean | antennas fail: 2 nets on Metal2 (`g_input[0].u_ingress.beat_data[13]` at ratio 210.48 and `net52199` into bank 1's `A_BIST_REN` at 399.19, against 200); routing rules pass (6 of 6) | pass (6 of 6), clean | sign-off `routing`, `antenna` |
-| DRC | clean | not run | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
-| LVS | clean | not run | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | not run | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
-| current density | under 70% of the LEF limit | not run | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
+| clock skew at the port registers | under 150 ps, slow corner | 111 ps for `clk` (3.454 to 3.565 ns), 137 ps for `lite_clk` | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
+| clock slew, clock fanout | 150 ps; Liberty's 8 | pass (24 of 24), worst clock slew 95.9 ps | pass | sign-off `clocks`, `electrical` |
+| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | met at every corner (28 of 28); worst macro pin 0.5496 ns against 0.5952 ns | met at every corner | sign-off `electrical` |
+| routing rules, antennas | clean | pass (6 of 6), 0 antenna nets | pass (6 of 6), clean | sign-off `routing`, `antenna` |
+| DRC | clean | passes (3 of 3, 862 rules with the kit's extra ones; macros as black boxes, density not checked) | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
+| LVS | clean | clean (10 of 10, the macros as black boxes) | clean (the macros as black boxes) | sign-off `lvs` |
+| static IR drop | 2% per rail at 1.25 x peak power | 6.42 mV on VDD and 6.46 mV on VSS (0.59% and 0.60% of 1.08 V) at 1.25 times 174.85 mW | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
+| current density | under 70% of the LEF limit | 38.7% (Metal1 strap on VSS), worst via 11.7% | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
-| gate-level simulation | every run on the synthesized and final netlists | passes (24 of 24 items) with the testbench of the head, after its first gate-level run failed every item on the bench's own start (below) | passes (24 of 24 items) | sign-off `gatesim` |
-| equivalence, RTL to final netlist | equivalent | passes (`equiv` 6 of 6, `rtl` 6 of 6) | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
-| scan shift through every chain | 16 chains | all 16 flush on the final netlist (2,330 cycles; chain 0 107 flip-flops, the others 765 or 766) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
-| output ports low from edge *A* + 3 of a core reset and *A* + 2 of a lite reset | core reset: no asynchronous clear behind an output and every path to a port register timed; lite reset's clear within 6.98 ns of the mean clock | pass: the core's 72 port registers clear synchronously (worst path from the synchronizer +1.121 ns, judged by sign-off's setup); lite reset +1.282 ns slow setup, +0.355 ns fast hold (final stage's extraction) | misses (asynchronous clear, ports at *A* + 2): 72 of 72 core-reset ports at the slow corner, worst -3.407 ns at `out7_valid`; lite reset +2.232 ns (layout rebuilt at f8bd68f) | `scripts/reset_clear_timing.sh` |
-| AXI4-Lite access dropped at a lite reset | no effect, no response | abandoned, no effect and no response | acts on it | bench `+test=resets` on the head's RTL |
+| gate-level simulation | every run on the synthesized and final netlists | passes (24 of 24 items) | passes (24 of 24 items) | sign-off `gatesim` |
+| equivalence, RTL to final netlist | equivalent | passes (`equiv` 6 of 6, `rtl` 6 of 6, with `scan_en` low) | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
+| scan shift through every chain | 16 chains | all 16 flush on the final netlist (2,330 cycles) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
+| output ports low from edge *A* + 3 of a core reset and *A* + 2 of a lite reset | core reset: no asynchronous clear behind an output and every path to a port register timed; lite reset's clear within 6.98 ns of the mean clock | pass: the core's 72 port registers clear synchronously (worst path from the synchronizer +1.121 ns, judged by sign-off's setup); lite reset +1.341 ns slow setup, +0.355 ns fast hold | misses (asynchronous clear, ports at *A* + 2): 72 of 72 core-reset ports at the slow corner, worst -3.407 ns at `out7_valid`; lite reset +2.232 ns (layout rebuilt at f8bd68f) | `scripts/reset_clear_timing.sh` |
+| AXI4-Lite access dropped at a lite reset | no effect, no response | abandoned, no effect and no response | acts on it | bench `+test=resets` |
 | no control output unknown after reset | four-state simulation | none on the RTL and the final netlist | none on the RTL, the placed and the final netlists | `scripts/reset_four_state.sh` |
-| spare cells | about 1% of the cells, one within about 100 um of any register | pass on the placed database (CI at 810aeb7); not run on the final layout | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
-| floorplan and pin rules | the specification's | pass on the placed database (CI at 810aeb7); not run on the final layout | pass | `scripts/check_floorplan_cases.sh` |
-| power, peak workload | reported | not run | 177.06 mW (typical corner) | sign-off `power` |
-| size | planned about 32,000 cells | 135,912 cells synthesized with ABC buffers (release 1.2: 135,350), sign-off `size` passes; not counted without them | 62,876 cells synthesized, 1.013 mm2 | size |
-| utilization | 48% at the floorplan, 4:1 | 48.2% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | release-1.2 |
+| spare cells | about 1% of the cells, one within about 100 um of any register | 2,160 cells in 216 groups, every kind within 92.8 um of every register | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
+| floorplan and pin rules | the specification's | pass on the final layout | pass | `scripts/check_floorplan_cases.sh` |
+| power, peak workload | reported | 174.85 mW (typical corner) | 177.06 mW (typical corner) | sign-off `power` |
+| size | planned about 32,000 cells | 135,896 cells synthesized with ABC buffers, sign-off `size` passes; not counted without them | 62,876 cells synthesized, 1.013 mm2 | size |
+| utilization | 48% at the floorplan, 4:1 | 48.2% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | `scripts/check_floorplan.py` (floorplan), `scripts/port_register_clock.sh` (final, reported only) |
 | march test on all 16 macros | passes on the final netlist | passes on the RTL and both netlists | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
 ## The output disable ECO (revision 1, release 1.3)
@@ -152,24 +139,18 @@ reference model, the full RTL at full size, the self-checking testbench (all twe
 the head's RTL, with coverage 99.5% of lines and 99.4% of branches and mutants 28 of 30 and 20 of
 20), the constraints of the `func`, `shift` and `bist` modes, and the flow as scripted stages in
 `make`: synthesis, floorplan, scan, grid, placement with port buffers and spare cells, clock
-tree, routing, ECO on the routed database, final (GDS, netlist, SPEF per corner), hand-off views
-and `make handoff`. Release 1.2 passes sign-off in its record and release runs, and every own
-check of that time passes on it. Release 1.3 passes sign-off in its record run (30 passed), with
-every own check of that time passing on it. The head's RTL mends the AXI4-Lite slave's fault and
-the core reset's untimed clear at the output ports, and its layout is built.
+tree, routing, ECO on the routed database, the closing ECO (slew and antenna mends on the routed
+database), final (GDS, netlist, SPEF per corner), hand-off views and `make handoff`. Release 1.4,
+the head's layout, passes sign-off in its record run (29 passed) and its release run (30 passed), and every own check
+passes on it. Release 1.2 passes sign-off in its record and release runs. Release 1.3 passes
+sign-off in its record run (30 passed).
 
 Open:
 
-- Sign-off of the head's layout (commit aab8992): the whole record run, the release run and
-  `make signoff` were not run. Of the parts run, `electrical` fails on the slew at two macro pins
-  (`g_input[0]` bank 1, `A_BIST_DIN[29]` and `[30]`, 0.5983 ns against 0.5952 ns), and the ECO
-  stage's last antenna round left two nets over the rule, which its loop does not check again
-  after the third repair. Both want a scripted ECO on the routed database, and both stand in
-  `signoff/pending` (`shadbush_voq:antenna`, `shadbush_voq:electrical`) with their figures.
-- Release 1.3's release run (`--release` of its configuration): not made, and the integration
-  notes of revision 1 still carry release 1.2's tables of pins, timing and supply.
-- Sign-off does not run the kit's extra DRC rules or the density check at this size, as its
-  release run notes.
+- Release 1.3's release run (`--release` of its configuration): not made; release 1.4 takes its
+  place as the current layout.
+- Sign-off's release run leaves out the kit's extra DRC rules at this size (the record run ran
+  them), and no run checks density.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
@@ -179,10 +160,11 @@ behind output ports, so the core reset's clear of registers that the register fi
 checked against the clock window (V14), and the Liberty views carry no clear arcs; an upset of the
 core reset's hold stage resets the core for a cycle while the port registers run (design review
 S5); four
-spare groups stand in the grid's dense Metal5 windows (V24); the ECO's closing placement and
-antenna checks read the last round's database, which on release 1.2 is the round it keeps; the
-port-register skew passes with 3 ps to spare (147 ps), so another route may miss it; clock
-insertion at the port registers is about 3.6 to 3.9 ns at the slow corner; the `bist_mode`
+spare groups stand in the grid's dense Metal5 windows (V24); the ECO stage's third antenna round
+repairs and routes without checking again, which the closing ECO stage now covers by its own
+check and rounds; the closing stage's buffers lengthen two paths that had 4.5 ns or more of setup
+slack before it (`low_data[13]` of input 0, bank 1's `A_BIST_REN`); clock
+insertion at the port registers is about 3.5 to 3.7 ns at the slow corner; the `bist_mode`
 assertion is shown to fire only on a flag copy that stays set, since a lag of one or two cycles
 passes the bench. On the output disable ECO: sign-off's mutant draws other than its default
 (seeds 2 to 5) caught 20 to 25 of 30 over all modules, under the bar of 26, with survivors in
@@ -195,6 +177,14 @@ antenna stage's inverter pairs add two stages to a few static OUTPUT_DISABLE and
 the worst clock slew rose from 98.0 to 145.9 ps (against 150 ps) at the new clock buffers of
 the `beat_enable` registers, and the worst setup is now +0.152 ns on a path from input 7's
 `beat_enable`, whose clock the ECO delays.
+The default mutant draw leaves two survivors (28 of 30 caught): `rtl/read_port.sv:150`, bit 1 of
+`cell_source` stuck at 1 in input 3's read port, and `rtl/mbist_ctrl.sv:190`, the march's read
+command stuck at 1. Read against the RTL and the kit's macro model, not proved, neither changes
+what the block does: input 3's read port sends only cells that input 3 wrote, whose source is 3
+with bit 1 set; and the macro takes its BIST read enable only with the BIST memory enable, which
+the controller raises only in the march, where a read enable beside a write copies the written
+word to the read data (write-through) and the compare, which follows the read commands, does not
+sample it. No test that tells either apart was found, and none was added.
 The locked size limit (`cells = 64000`) is twice the requirements' estimate
 of 32,000; the design comes to 62,876 cells at the smallest legal `CELLS_PER_INPUT`, which the
 size check allows.
@@ -210,13 +200,13 @@ block idle that decides a memory test's start leaves the read ports out, since t
 block is busy whenever a read port is, and an assertion checks that at every edge (commit
 8fb84e8).
 
-Release 1.2's exit criteria on the final netlist, from the record run at commit 0438598 and
-quoted in the hand-off manifest of `make handoff` (run at commit 6c60dec, which changes no flow
-input): throughput 100.0% on the peak workload, uncontended latency 9 cycles, the march over
+Release 1.4's exit criteria on the final netlist, from its release run at commit 1ee0d93 and
+quoted in the hand-off manifest that `make handoff` wrote at commit 97d3f64 from the same build: throughput 100.0% on the peak workload, uncontended latency 9 cycles, the march over
 all 16 macros passing (BENCH PASS with BIST_STATUS done and pass), and all 16 scan chains
-flushing. The integration notes (doc/integration.rst) carry tables written by
-`scripts/integration_tables.py --document` from release 1.2's layout and its record run, with
-the clock window measured: `lite_clk` may lag `clk` at the pins by 262 ps and lead it by 494 ps.
+flushing (2,330 cycles). The integration notes (doc/integration.rst) carry tables written by
+`scripts/integration_tables.py --document` from release 1.4's layout and its release run, the
+same tables as that manifest's, with the clock window measured: `lite_clk` may lag `clk` at the
+pins by 236 ps and lead it by 407 ps.
 Release 1.1 (commit 56f76e9), release 1.0 (the fifth pass's layout, SIGNOFF FAIL on setup
 -0.187 ns) and a first release candidate before it (commit 1159459) are superseded.
 
@@ -228,7 +218,7 @@ Release 1.1 (commit 56f76e9), release 1.0 (the fifth pass's layout, SIGNOFF FAIL
 | `tb/` | the self-checking testbench (twelve runs, listed in `design.json`) |
 | `model/` | the Python reference model; `tests/test_model.py` holds it to the documents |
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
-| `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, clock tree, routing, ECO, final, views, reports, picture) |
+| `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, clock tree, routing, ECO, closing ECO, final, views, reports, picture) |
 | `signoff/` | the sign-off configuration, the output disable ECO's (run at commit 1ec058b), both sharing `shadbush_voq.implementation.toml`, the locked limits and the open items |
 | `eco/` | the output disable change's patch of release 1.2's tree, kept for release 1.3 (commit 1ec058b) |
 | `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, reset clears at the output ports, current density, spare cells and the assertions' bad RTL copies, each with bad cases in `tests/cases/`, and `signoff_checks.sh`, which `make signoff` runs |
@@ -243,14 +233,14 @@ with the flow's own checks (no untimed endpoint, no constraint that matches noth
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
 RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
-with an empty HOME at commit 7d6dccf in 41 minutes on 8 threads ("ci: 9 passed, 0 failed"), and
-at 810aeb7 in 49 minutes beside a routing stage; the commits after 7d6dccf change this file and
-a run record, which CI does not read.
+with an empty HOME at commit ffbc446 in 44 minutes on 8 threads ("ci: 9 passed, 0 failed"), beside
+the record run's last DRC rule.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
-`eco`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
-threads the stages take about 4 hours from a clean clone (the head's took 23:44 to 03:54 on
-this machine, beside CI and other runs). `make signoff` runs `signoff run signoff/shadbush_voq.toml` and
+`eco`, `close`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
+threads the stages take about 4.5 hours from a clean clone (release 1.4's took 23:44 to 03:54
+through the ECO stage and its views, and the closing ECO, final and view stages about 25 minutes,
+on this machine beside other runs). `make signoff` runs `signoff run signoff/shadbush_voq.toml` and
 the own checks on the final layout (`build/signoff/summary.txt`); its summary stands for the
 content of its inputs, so a make that stops part way goes on from the run that changed.
 `SIGNOFF_JOBS=14` gives the sign-off run 14 jobs, while every stage keeps its 8 threads, since a
@@ -258,7 +248,7 @@ stage's result follows its thread count, and `SIGNOFF_ARGS=--record` renews `run
 `make handoff` writes the hand-off set (GDS, LEF, Liberty per corner, final netlist, SPEF per
 corner, SDC per mode, grid, IR and current-density reports, integration tables and a manifest of
 each file's commit and run) into `build/handoff` from the final layout and its sign-off run,
-running the sign-off first where it is missing or older than the layout. `make report`, `make
+running the sign-off first where its report is missing or older than the final database. `make report`, `make
 picture`, `make scan-check`, `make reset-check` and `make spare-check` work on the placed
 database.
 
