@@ -173,3 +173,6 @@ byte for byte the set's ``reports/integration_tables.rst``. The notes' figures i
 (power, pad currents, IR drop and worst points, current density, the clock window, the spread and
 its balance) were rewritten from the set's reports and the ECO stage's log: the window now
 allows ``lite_clk`` 236 ps of lag and 407 ps of lead.
+
+``make handoff`` at 605e16a, which carries those notes, wrote the set again from the same build
+(exit status 0, 15:41 UTC) with ``Integration notes: doc/integration.rst holds these tables``.
