@@ -233,8 +233,8 @@ with the flow's own checks (no untimed endpoint, no constraint that matches noth
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
 RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
-with an empty HOME at commit ffbc446 in 44 minutes on 8 threads ("ci: 9 passed, 0 failed"), beside
-the record run's last DRC rule.
+with an empty HOME at commit 605e16a in 45 minutes on 8 threads ("ci: 9 passed, 0 failed"), and
+at ffbc446 in 44 minutes beside the record run's last DRC rule.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `close`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
