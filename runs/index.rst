@@ -410,5 +410,6 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - +0.0359 (sign-off, fast)
      - 0
      - passes (3 of 3, the kit's extra rules included)
-     - SIGNOFF PASS in the record run (29 passed, every own check passing) and the release run
-       (30 passed)
+     - 135,896 cells synthesized with ABC buffers, 43.4% of the core less macros; SIGNOFF PASS in
+       the record run (29 passed, every own check passing) and the release run (30 passed); hand-off
+       written at 605e16a
