@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 source [file join [file dirname [info script]] stored_wires.tcl]
 
 # closing ECO on the routed database
@@ -306,7 +307,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set ::violations_now [antenna_violations $report_dir/5_4_close_antennas_$round.rpt]
     puts "close: round $round, [dict size $::violations_now] gate pins over the antenna limit: $::violations_now"
   }
-  if {[dict size $::violations_now] == 0 && ($round > 1 || [dict size $resized] == 0)} {
+  set undiode [llength [macro_diode_targets]]
+  if {[dict size $::violations_now] == 0 && $undiode == 0 && ($round > 1 || [dict size $resized] == 0)} {
     break
   }
   incr rounds
@@ -324,7 +326,9 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [dict keys $::violations_now] {
     buffer_gate $name
   }
+  set diodes [macro_diodes]
   place_and_route $before
+  report_macro_diodes "close: round $round" $diodes
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 }
@@ -351,4 +355,5 @@ puts "close: [dict size $changed] nets routed again, $kept other wires kept,\
 check_placement
 set remaining [antenna_violations $report_dir/5_4_close_antennas.rpt]
 puts "close: [dict size $remaining] gate pins over the antenna limit after the stage"
+puts "close: [llength [macro_diode_targets]] macro inputs and macro-driven gates without a diode beside them after the stage"
 write_db $flow_dir/5_close.odb

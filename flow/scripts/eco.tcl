@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -315,6 +316,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 0.06
+  set diodes [macro_diodes]
 
   # legalize the changed cells alone
   # the balanced port registers stay where they are and their buffers move
@@ -336,6 +338,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
+  report_macro_diodes "eco: round $round" $diodes
 
   # nets on a new, changed or moved cell
   set touched {}

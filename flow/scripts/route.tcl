@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -101,8 +102,14 @@ if {[llength $chain_buffers] > 0} {
   repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.03
-detailed_placement
 puts "route: repair_timing took [expr {[clock seconds] - $start}] s"
+
+# diodes at the macros
+# set after the repair, whose buffers would otherwise part a diode from its pin
+set diodes [macro_diodes]
+detailed_placement
+global_connect
+report_macro_diodes route $diodes
 
 file delete -force $report_dir/5_1_congestion.rpt
 set start [clock seconds]
