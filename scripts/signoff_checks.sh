@@ -72,13 +72,16 @@ own_check current_density openroad -exit -no_splash -threads 4 -python scripts/c
 # which an ECO keeps
 own_check floorplan_final env FLOW_DIR=build/flow bash scripts/check_floorplan_cases.sh "$database"
 own_check spare_cells bash scripts/spare_cells.sh --self-test "$database"
+# the GDS with the macros' own metal and gates, by the kit's antenna deck in a
+# stricter form, which sign-off's antenna check does not read
+own_check antenna_gds bash scripts/antenna_gds.sh --self-test "$flow_dir/6_final.gds"
 
 # summary
 status=0
 {
   echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"
   echo "$verdict"
-  for key in scan_shift reset_four_state port_register_skew reset_clear_timing current_density floorplan_final spare_cells; do
+  for key in scan_shift reset_four_state port_register_skew reset_clear_timing current_density floorplan_final spare_cells antenna_gds; do
     row=$(awk -v key="$key$suffix" '$1 == key' signoff/pending)
     if [ "${results[$key]}" = pass ]; then
       echo "$key$suffix pass"
