@@ -307,8 +307,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set ::violations_now [antenna_violations $report_dir/5_4_close_antennas_$round.rpt]
     puts "close: round $round, [dict size $::violations_now] gate pins over the antenna limit: $::violations_now"
   }
+  # diodes are added in the first round alone, since a pin among crowded
+  # neighbours gets its diode legalized beyond the reach again in every round
   set undiode [llength [macro_diode_targets]]
-  if {[dict size $::violations_now] == 0 && $undiode == 0 && ($round > 1 || [dict size $resized] == 0)} {
+  if {[dict size $::violations_now] == 0 && ($round > 1 || ([dict size $resized] == 0 && $undiode == 0))} {
     break
   }
   incr rounds
@@ -326,7 +328,10 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [dict keys $::violations_now] {
     buffer_gate $name
   }
-  set diodes [macro_diodes]
+  set diodes {}
+  if {$round == 1} {
+    set diodes [macro_diodes]
+  }
   place_and_route $before
   report_macro_diodes "close: round $round" $diodes
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
