@@ -297,6 +297,29 @@ proc place_and_route {before} {
 
 set routed_shapes [wire_prints]
 set ::violations_now [antenna_violations $report_dir/5_4_close_antennas_before.rpt]
+
+# signal nets in the routing violations that the ECO stage's last route left
+# are routed again in the first round
+set drc_report $report_dir/5_3_eco_drc.rpt
+if {![file exists $drc_report]} {
+  error "close: $drc_report is missing"
+}
+set source [open $drc_report]
+set drc_nets {}
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $source]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "close: no net $name of the ECO stage's routing violations"
+  }
+  if {![$net isSpecial]} {
+    dict set drc_nets [$net getName] 1
+  }
+}
+close $source
+puts "close: [dict size $drc_nets] signal nets in the ECO stage's routing violations: [dict keys $drc_nets]"
 puts "close: [dict size $::violations_now] gate pins over the antenna limit: $::violations_now"
 
 # round 1: sizing and the antenna buffers; further rounds buffer any gate
@@ -310,7 +333,8 @@ for {set round 1} {$round <= 3} {incr round} {
   # diodes are added in the first round alone, since a pin among crowded
   # neighbours gets its diode legalized beyond the reach again in every round
   set undiode [llength [macro_diode_targets]]
-  if {[dict size $::violations_now] == 0 && ($round > 1 || ([dict size $resized] == 0 && $undiode == 0))} {
+  if {[dict size $::violations_now] == 0 && ($round > 1 || ([dict size $resized] == 0 && $undiode == 0 &&
+      [dict size $drc_nets] == 0))} {
     break
   }
   incr rounds
@@ -331,6 +355,15 @@ for {set round 1} {$round <= 3} {incr round} {
   set diodes {}
   if {$round == 1} {
     set diodes [macro_diodes]
+    # a pin taken off and put back marks the net for the incremental global
+    # route, so that it gets new guides as well as a new wire
+    foreach name [dict keys $drc_nets] {
+      set net [$block findNet $name]
+      set pin [lindex [$net getITerms] 0]
+      $pin disconnect
+      $pin connect $net
+      dict set ::changed $name 1
+    }
   }
   place_and_route $before
   report_macro_diodes "close: round $round" $diodes
