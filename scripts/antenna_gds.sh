@@ -12,10 +12,12 @@ if [ $# -ne 1 ]; then
   echo "$check: usage: $0 [--self-test] GDS"
   exit 1
 fi
-gds=$1
+# the deck writes its report relative to the layout's folder, so every path is
+# made absolute
+gds=$(realpath -m "$1")
 topcell=${ANTENNA_TOPCELL:-shadbush_voq}
 flow_dir=${FLOW_DIR:-build/flow}
-work=${CHECK_DIR:-$flow_dir/checks}/$check
+work=$(realpath -m "${CHECK_DIR:-$flow_dir/checks}/$check")
 
 cannot_run() {
   echo "$check: FAIL, cannot run: $1"
