@@ -24,6 +24,11 @@ routes only their nets on the ECO stage's stored wires, and checks the antennas 
 three rounds. The stage ran in the clean clone of the synchronous port clear's layout, whose
 earlier stages it kept (their inputs are unchanged), then ``make final views``.
 
+The kit's antenna deck in a strict form, which reads the macros' own metal and gates and counts a
+diode only from the metal that joins it, later found six macro inputs of this layout's GDS over
+the rule on Metal3 (run record *Macro diodes*). Neither sign-off nor this stage's check reads
+them.
+
 .. image:: closing-eco-final.png
    :alt: the final layout after the closing ECO
 

@@ -413,3 +413,14 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - 135,896 cells synthesized with ABC buffers, 43.4% of the core less macros; SIGNOFF PASS in
        the record run (29 passed, every own check passing) and the release run (30 passed); hand-off
        written at 605e16a
+   * - :doc:`macro-diodes` (the layout of aab8992 with a diode at every macro input and
+       macro-driven gate, clean clone, stages of b2631d2)
+     - aab8992
+     - final, passes sign-off, one own check misses
+     - +0.0713 (sign-off's extraction)
+     - 0
+     - +0.0488 (sign-off, fast)
+     - 0
+     - passes (3 of 3, the kit's extra rules included)
+     - 44.2% of the core less macros, 5,619 macro diodes; SIGNOFF PASS in the record run (29
+       passed) and the release run (30 passed); ``antenna_gds`` misses (200.64 against 200 at one standard-cell input)
