@@ -12,63 +12,75 @@ Release 1.3 made it as a metal-only change of release 1.2's layout. The tree's R
 itself with two fixes: the AXI4-Lite slave abandons an access that never transferred, and at a
 core reset the port registers take a synchronous clear one edge before the rest of the core
 enters reset, so the ports change only on timed paths (specification, Resets). Release 1.4 is
-that RTL's layout, laid out from synthesis.
+that RTL's layout, laid out from synthesis. Its GDS breaks the kit's antenna rule at six macro
+inputs, which sign-off does not read. The flow now places a diode beside every macro input and
+every gate that a macro drives, and the head's layout is the same RTL laid out again with them.
 
-![Release 1.4's final layout](runs/closing-eco-final.png)
+![The head's final layout](runs/macro-diodes-final.png)
 
-The picture is release 1.4's final layout (run record [closing-eco](runs/closing-eco.rst)): the
+The picture is the head's final layout (run record [macro-diodes](runs/macro-diodes.rst)): the
 16 macro columns against the north edge, the logic columns between them, the south band that
 carries the crossbar, and the control column at the west end.
 
 ## Targets and results
 
-**Release 1.4 is the head's layout, signed off.** It is the RTL of commit aab8992 laid out from
-synthesis (run record [synchronous-port-clear](runs/synchronous-port-clear.rst)) and mended by
-the closing ECO stage, which sizes one driver for two macro pins' slew and hangs two gates that
-broke the antenna rule on buffers (commit 573d8e4). Its record run, `make signoff
-SIGNOFF_ARGS=--record` at commit ffbc446 in a clean clone, gave `SIGNOFF PASS shadbush_voq: 29
-passed` with every own check passing; its release run, `make signoff SIGNOFF_ARGS=--release` at commit 1ee0d93 (which adds only the
-record's figures), gave `SIGNOFF PASS shadbush_voq: 30 passed`, every own check passing again. The commits after ffbc446 change the
-record's figures (`runs/signoff.csv`), run records, documents and `scripts/handoff.sh` (commit
-97d3f64), none of them a flow input or a file that sign-off or the own checks read.
+**The head's layout passes sign-off but is not signed off, because one own check misses.** It is
+the RTL of commit aab8992, release 1.4's, laid out again from synthesis with a diode beside every
+macro input and every gate that a macro drives (run record [macro-diodes](runs/macro-diodes.rst),
+stages of commit b2631d2). Its record run, `signoff run signoff/shadbush_voq.toml --record` at
+b2631d2 in a clean clone, gave `SIGNOFF PASS shadbush_voq: 29 passed`, the kit's extra DRC rules
+included, and its release run at the same commit with those figures gave `SIGNOFF PASS
+shadbush_voq: 30 passed`. Every own check passes on it except `antenna_gds`, the kit's antenna
+deck in its strict form on the GDS, which finds one input of a standard cell
+(`g_input[0].u_ingress.beat_data[8]`) at a ratio of 200.64 against 200 on Metal2 and stays open
+in `signoff/pending`. No macro input and no macro-driven gate is over the rule. The commits after
+b2631d2 change the own check's handling of paths (725ab8d), `signoff/pending`, the record's
+figures (`runs/signoff.csv`), the run records and this file, none of them a flow input.
+
+Release 1.4 (commit ffbc446, run record [closing-eco](runs/closing-eco.rst)) passed its record
+run (29 passed) and its release run at 1ee0d93 (30 passed), with every own check of that time
+passing, but its GDS breaks the kit's antenna rule at six macro inputs on Metal3 (ratios 221 to
+249 against 200, found by the strict form of the deck on a clean checkout of commit 0bbdbdd and
+not measured again here), which neither sign-off nor its own checks read.
 
 The layouts signed off before are release 1.2 (commit 0438598) and release 1.3, the output
 disable ECO on release 1.2's final database, whose stages and sign-off run with the Makefile of
 commit 1ec058b ([release-1.3](runs/release-1.3.rst)); release 1.3 passed its record run but its
-release run was not made. Both carry two faults that release 1.4 mends: the AXI4-Lite slave acts
+release run was not made. Both carry two faults that release 1.4 and the head's layout mend: the AXI4-Lite slave acts
 on an access that never transferred at a lite reset, and the core reset clears the output ports
 asynchronously through its whole tree, which reaches them up to 3.41 ns too late for edge *A* + 2
 on release 1.2's layout (`out7_valid`; run record [reset-clear-timing](runs/reset-clear-timing.rst)).
-The release 1.4 column comes from its record run at ffbc446; release 1.2's from its record run at
-0438598.
+The head's column comes from its record run at b2631d2 and the own checks beside it; release
+1.2's from its record run at 0438598.
 
-| target | specification | release 1.4 (record run at ffbc446) | release 1.2 | check |
+| target | specification | head's layout (record run at b2631d2) | release 1.2 | check |
 |---|---|---|---|---|
 | throughput, peak workload | at least 95% | 100.0% on the RTL and on the final netlist | 100.0% on the RTL and on the final netlist | bench `+test=workload`, sign-off `gatesim` |
 | uncontended latency | at most 11 cycles | 9 cycles on the RTL and on the final netlist | 9 cycles on the RTL and on the final netlist | bench `+test=latency`, sign-off `gatesim` |
-| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | met: worst +0.0907 ns, the hold stage's recovery into `u_scheduler.service_count[52]`; worst data setup +0.1457 ns, `u_scheduler.output_due[1]` to `grant_valid[5]` | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
-| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met (worst +0.0359 ns, fast corner, `g_input[6].u_ingress.drop_count[15]` into `u_csr.axil_rdata[15]`) | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
-| clock skew at the port registers | under 150 ps, slow corner | 111 ps for `clk` (3.454 to 3.565 ns), 137 ps for `lite_clk` | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
-| clock slew, clock fanout | 150 ps; Liberty's 8 | pass (24 of 24), worst clock slew 95.9 ps | pass | sign-off `clocks`, `electrical` |
-| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | met at every corner (28 of 28); worst macro pin 0.5496 ns against 0.5952 ns | met at every corner | sign-off `electrical` |
+| clock | 140 MHz (7.142 ns), 200 ps setup uncertainty, 5% OCV, 400 ps between `clk` and `lite_clk` | met: worst +0.0713 ns, the hold stage's recovery into `u_scheduler.service_count[52]`; worst data setup +0.1199 ns, `u_scheduler.output_partner_flag[4]` to `grant_output[16]` | met: worst setup +0.2405 ns, `u_scheduler.output_partner_flag[0]` to `grant_passed[62]` | sign-off `slack` |
+| hold, every corner | 50 ps uncertainty, 250 ps between `clk` and `lite_clk` | met (worst +0.0488 ns, fast corner, `g_input[0].u_ingress.drop_count[10]` into `u_csr.axil_rdata[10]`) | met (worst +0.0617 ns, fast corner, into `u_csr.axil_rdata[14]`) | sign-off `slack` |
+| clock skew at the port registers | under 150 ps, slow corner | 110 ps for `clk` (3.464 to 3.574 ns), 148 ps for `lite_clk` (3.502 to 3.651 ns) | 147 ps for `clk` (3.616 to 3.762 ns), 134 ps for `lite_clk` | `scripts/port_register_clock.sh` |
+| clock slew, clock fanout | 150 ps; Liberty's 8 | pass (24 of 24), worst clock slew 96.4 ps | pass | sign-off `clocks`, `electrical` |
+| slew, load, fanout, a buffer at each port | Liberty limits; sign-off's rule | met at every corner (28 of 28); worst macro pin 0.5451 ns against 0.5952 ns | met at every corner | sign-off `electrical` |
 | routing rules, antennas | clean | pass (6 of 6), 0 antenna nets | pass (6 of 6), clean | sign-off `routing`, `antenna` |
+| antennas in the GDS, macros' metal and gates included | the kit's rule (200 on metal) | misses: 2 gates of one input of `g_input[0].u_ingress.beat_data[8]` at 200.64 on Metal2, in `signoff/pending`; no macro pin or macro-driven gate over the rule (release 1.4: six macro inputs at 221 to 249 on Metal3) | not run | `scripts/antenna_gds.sh` |
 | DRC | clean | passes (3 of 3, 862 rules with the kit's extra ones; macros as black boxes, density not checked) | passes (3 of 3; macros as black boxes, density and the kit's extra rules not run at this size) | sign-off `drc` |
 | LVS | clean | clean (10 of 10, the macros as black boxes) | clean (the macros as black boxes) | sign-off `lvs` |
-| static IR drop | 2% per rail at 1.25 x peak power | 6.42 mV on VDD and 6.46 mV on VSS (0.59% and 0.60% of 1.08 V) at 1.25 times 174.85 mW | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
+| static IR drop | 2% per rail at 1.25 x peak power | 6.44 mV on VDD and 6.49 mV on VSS (0.60% of 1.08 V each) at 1.25 times 174.82 mW | 6.32 mV on VDD and 7.02 mV on VSS (0.59% and 0.65% of 1.08 V) at 1.25 times 177.06 mW | sign-off `ir`, `scripts/current_density.py` |
 | current density | under 70% of the LEF limit | 38.7% (Metal1 strap on VSS), worst via 11.7% | 41.4% (Metal1 strap on VSS), worst via 11.0% | `scripts/current_density.py` |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.5% lines, 99.4% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | gate-level simulation | every run on the synthesized and final netlists | passes (24 of 24 items) | passes (24 of 24 items) | sign-off `gatesim` |
 | equivalence, RTL to final netlist | equivalent | passes (`equiv` 6 of 6, `rtl` 6 of 6, with `scan_en` low) | passes (with `scan_en` low) | sign-off `equiv`, `rtl` |
-| scan shift through every chain | 16 chains | all 16 flush on the final netlist (2,330 cycles) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
-| output ports low from edge *A* + 3 of a core reset and *A* + 2 of a lite reset | core reset: no asynchronous clear behind an output and every path to a port register timed; lite reset's clear within 6.98 ns of the mean clock | pass: the core's 72 port registers clear synchronously (worst path from the synchronizer +1.121 ns, judged by sign-off's setup); lite reset +1.341 ns slow setup, +0.355 ns fast hold | misses (asynchronous clear, ports at *A* + 2): 72 of 72 core-reset ports at the slow corner, worst -3.407 ns at `out7_valid`; lite reset +2.232 ns (layout rebuilt at f8bd68f) | `scripts/reset_clear_timing.sh` |
+| scan shift through every chain | 16 chains | all 16 flush on the final netlist (chains of 107, 765 and 766 flip-flops) | all 16 flush (2,330 cycles) | `scripts/scan_shift.sh` |
+| output ports low from edge *A* + 3 of a core reset and *A* + 2 of a lite reset | core reset: no asynchronous clear behind an output and every path to a port register timed; lite reset's clear within 6.98 ns of the mean clock | pass: the core's 72 port registers clear synchronously (worst path from the synchronizer +1.609 ns, judged by sign-off's setup); lite reset +0.947 ns slow setup, +0.394 ns fast hold | misses (asynchronous clear, ports at *A* + 2): 72 of 72 core-reset ports at the slow corner, worst -3.407 ns at `out7_valid`; lite reset +2.232 ns (layout rebuilt at f8bd68f) | `scripts/reset_clear_timing.sh` |
 | AXI4-Lite access dropped at a lite reset | no effect, no response | abandoned, no effect and no response | acts on it | bench `+test=resets` |
 | no control output unknown after reset | four-state simulation | none on the RTL and the final netlist | none on the RTL, the placed and the final netlists | `scripts/reset_four_state.sh` |
 | spare cells | about 1% of the cells, one within about 100 um of any register | 2,160 cells in 216 groups, every kind within 92.8 um of every register | 2,160 cells in 216 groups, every kind within 92.8 um of every register | `scripts/spare_cells.sh` |
 | floorplan and pin rules | the specification's | pass on the final layout | pass | `scripts/check_floorplan_cases.sh` |
-| power, peak workload | reported | 174.85 mW (typical corner) | 177.06 mW (typical corner) | sign-off `power` |
+| power, peak workload | reported | 174.82 mW (typical corner) | 177.06 mW (typical corner) | sign-off `power` |
 | size | planned about 32,000 cells | 135,896 cells synthesized with ABC buffers, sign-off `size` passes; not counted without them | 62,876 cells synthesized, 1.013 mm2 | size |
-| utilization | 48% at the floorplan, 4:1 | 48.2% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | `scripts/check_floorplan.py` (floorplan), `scripts/port_register_clock.sh` (final, reported only) |
+| utilization | 48% at the floorplan, 4:1 | 48.2% at the floorplan of the frozen outline; 44.2% of the core less macros on the final layout | 48.1% at the floorplan of the frozen outline; 43.4% of the core less macros on the final layout | `scripts/check_floorplan.py` (floorplan), `scripts/port_register_clock.sh` (final, reported only) |
 | march test on all 16 macros | passes on the final netlist | passes on the RTL and both netlists | passes on the RTL, the synthesized and the final netlists | sign-off `bench`, `gatesim` |
 
 ## The output disable ECO (revision 1, release 1.3)
@@ -140,17 +152,30 @@ the head's RTL, with coverage 99.5% of lines and 99.4% of branches and mutants 2
 20), the constraints of the `func`, `shift` and `bist` modes, and the flow as scripted stages in
 `make`: synthesis, floorplan, scan, grid, placement with port buffers and spare cells, clock
 tree, routing, ECO on the routed database, the closing ECO (slew and antenna mends on the routed
-database), final (GDS, netlist, SPEF per corner), hand-off views and `make handoff`. Release 1.4,
-the head's layout, passes sign-off in its record run (29 passed) and its release run (30 passed), and every own check
-passes on it. Release 1.2 passes sign-off in its record and release runs. Release 1.3 passes
-sign-off in its record run (30 passed).
+database), final (GDS, netlist, SPEF per corner), hand-off views and `make handoff`. The head's
+layout passes sign-off in its record run (29 passed) and its release run (30 passed), and every
+own check but `antenna_gds`.
+Release 1.4 passes sign-off in its record run (29 passed) and its release run (30 passed).
+Release 1.2 passes sign-off in its record and release runs. Release 1.3 passes sign-off in its
+record run (30 passed).
 
 Open:
 
-- Release 1.3's release run (`--release` of its configuration): not made; release 1.4 takes its
-  place as the current layout.
+- `antenna_gds` on the head's layout: one input of `g_input[0].u_ingress.beat_data[8]` at 200.64
+  against 200 on Metal2 in the strict form of the kit's antenna deck (`signoff/pending`). The mend
+  is a diode beside that input in a scripted ECO on the routed database, followed by a new
+  sign-off. The flow's own antenna check reads the cell's LEF gate area and passes that net, so
+  no flow stage sees such a miss before the GDS is checked.
+- Release 1.4's GDS breaks the kit's antenna rule at six macro inputs (221 to 249 on Metal3), so
+  release 1.4 should not be taped out. No layout yet passes every check.
+- The integration notes (doc/integration.rst) and `make handoff` were not brought to the head's
+  layout. Their tables are release 1.4's.
+- Release 1.3's release run (`--release` of its configuration): not made.
 - Sign-off's release run leaves out the kit's extra DRC rules at this size (the record run ran
   them), and no run checks density.
+- 28 macro inputs of the head's layout (A_DIN, A_BM and their BIST twins of one bit each, four
+  pins within 11 um) have their diode 40 to 62 um away, where the legalizer found no nearer site.
+  The strict check finds none of them over the rule.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
@@ -218,10 +243,10 @@ Release 1.1 (commit 56f76e9), release 1.0 (the fifth pass's layout, SIGNOFF FAIL
 | `tb/` | the self-checking testbench (twelve runs, listed in `design.json`) |
 | `model/` | the Python reference model; `tests/test_model.py` holds it to the documents |
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
-| `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, clock tree, routing, ECO, closing ECO, final, views, reports, picture) |
+| `flow/` | ORFS synthesis settings and the team's Tcl stages (floorplan, macros, pins, scan, grid, placement, clock tree, routing with the macro diodes, ECO, closing ECO, final, views, reports, picture) |
 | `signoff/` | the sign-off configuration, the output disable ECO's (run at commit 1ec058b), both sharing `shadbush_voq.implementation.toml`, the locked limits and the open items |
 | `eco/` | the output disable change's patch of release 1.2's tree, kept for release 1.3 (commit 1ec058b) |
-| `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, reset clears at the output ports, current density, spare cells and the assertions' bad RTL copies, each with bad cases in `tests/cases/`, and `signoff_checks.sh`, which `make signoff` runs |
+| `scripts/` | the project's own checks: floorplan and pin rules, scan shift, four-state reset, port-register clock, reset clears at the output ports, current density, spare cells, the strict antenna check of the GDS and the assertions' bad RTL copies, each with bad cases in `tests/cases/` or generated layouts, and `signoff_checks.sh`, which `make signoff` runs |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -232,15 +257,15 @@ sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis t
 with the flow's own checks (no untimed endpoint, no constraint that matches nothing, macros
 legal, every supply pin connected), the early sign-off on the placed database, the floorplan
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
-RTL copies that named assertions must stop (`make assertion-cases`). It passed from a clean clone
-with an empty HOME at commit 605e16a in 45 minutes on 8 threads ("ci: 9 passed, 0 failed"), and
-at ffbc446 in 44 minutes beside the record run's last DRC rule.
+RTL copies that named assertions must stop (`make assertion-cases`). The strict antenna check of
+the GDS runs only in `make signoff`, since CI builds no GDS. CI passed from a clean clone with
+an empty HOME at commit 6dbb1cd in 22 minutes on 8 threads ("ci: 9 passed, 0 failed"); the
+later commits change no file that CI reads but `signoff/pending`.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `close`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
-threads the stages take about 4.5 hours from a clean clone (release 1.4's took 23:44 to 03:54
-through the ECO stage and its views, and the closing ECO, final and view stages about 25 minutes,
-on this machine beside other runs). `make signoff` runs `signoff run signoff/shadbush_voq.toml` and
+threads the stages take about 2.5 hours from a clean clone (the head's layout took 01:41 to 03:59,
+on this machine beside other runs, with detailed routing and the ECO stage's routes most of it). `make signoff` runs `signoff run signoff/shadbush_voq.toml` and
 the own checks on the final layout (`build/signoff/summary.txt`); its summary stands for the
 content of its inputs, so a make that stops part way goes on from the run that changed.
 `SIGNOFF_JOBS=14` gives the sign-off run 14 jobs, while every stage keeps its 8 threads, since a
@@ -253,5 +278,5 @@ picture`, `make scan-check`, `make reset-check` and `make spare-check` work on t
 database.
 
 Tools used, as installed on the machine: OpenROAD-flow-scripts with the ihp-sg13g2 platform,
-Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest for
+Yosys (with read_slang), OpenROAD, KLayout (and its Python module in `$PYTHON_EXE`, which writes the antenna check's test layouts), Verilator, Icarus Verilog, Python 3 with pytest for
 the model's tests, and the `signoff` command, which is the project's sign-off.
