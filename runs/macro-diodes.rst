@@ -63,7 +63,7 @@ The head's RTL (commit aab8992, unchanged since release 1.4) was built from synt
 clone with ``make cts`` at commit 0bbdbdd and ``make final views`` after it, 01:41 to 03:59 on
 the machine's clock, 8 threads. The routing and ECO stages ran the scripts of commit 6dbb1cd, the
 closing, final and view stages those of b2631d2. The stages through the clock tree took inputs
-identical to release 1.4's and gave its figures (tree stage -0.019 ns slow setup, +0.028 ns fast
+identical to release 1.4's and gave its tree-stage figures (-0.019 ns slow setup, +0.028 ns fast
 hold).
 
 .. image:: macro-diodes-final.png
@@ -107,10 +107,12 @@ first free sites beside the macros' pin edges and are not visible at this scale.
 The routing stage's short was ``net44769`` against a VDD strap on Metal5 at the south edge of
 ``g_input[2]`` bank 0 (1266.76 and 1280.44 um, 371.13 um), which 30 router iterations and the ECO
 stage's route did not clear; the closing stage's route cleared it (its report lists no
-violation). The final database holds 6,067 diodes, 5,619 of them placed for the macros. Of the
-macro inputs, 28 have their diode 40 to 62 um away, all of them A_DIN, A_BM and their BIST twins
-of one bit (four pins within 11 um) of ``g_input[1]`` bank 0, ``g_input[4]``, ``g_input[5]`` and
-``g_input[6]`` bank 1, where the legalizer found no nearer site.
+violation). The final database holds 6,067 diodes, 5,619 of them placed for the macros. On the
+routing stage's database 24 macro inputs had their diode 40 to 62 um away, all of them A_DIN,
+A_BM and their BIST twins of one bit (four pins within 11 um) of ``g_input[1]`` bank 0 and
+``g_input[4]``, ``g_input[5]`` and ``g_input[6]`` bank 1, where the legalizer found no nearer
+site. The ECO and closing stages added diodes for them again, and the final database still
+counts 28 macro inputs without a diode within 40 um, which were not listed one by one.
 
 The strict antenna check
 ========================

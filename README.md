@@ -173,9 +173,10 @@ Open:
 - Release 1.3's release run (`--release` of its configuration): not made.
 - Sign-off's release run leaves out the kit's extra DRC rules at this size (the record run ran
   them), and no run checks density.
-- 28 macro inputs of the head's layout (A_DIN, A_BM and their BIST twins of one bit each, four
-  pins within 11 um) have their diode 40 to 62 um away, where the legalizer found no nearer site.
-  The strict check finds none of them over the rule.
+- 28 macro inputs of the head's layout have no diode within 40 um. On the routing stage's
+  database such pins were A_DIN, A_BM and their BIST twins of one bit (four pins within 11 um),
+  with their diode 40 to 62 um away, where the legalizer found no nearer site. The strict check
+  finds no macro input over the rule.
 
 Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
