@@ -260,8 +260,8 @@ legal, every supply pin connected), the early sign-off on the placed database, t
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
 RTL copies that named assertions must stop (`make assertion-cases`). The strict antenna check of
 the GDS runs only in `make signoff`, since CI builds no GDS. CI passed from a clean clone with
-an empty HOME at commit 6dbb1cd in 22 minutes on 8 threads ("ci: 9 passed, 0 failed"); the
-later commits change no file that CI reads but `signoff/pending`.
+an empty HOME at commit c722f88 in 25 minutes on 8 threads ("ci: 9 passed, 0 failed"); the
+commits after it change only the run record and this file.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `close`, `final`, `views`), rerunning a stage only when the content of its inputs changes. On 8
