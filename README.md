@@ -178,7 +178,7 @@ Open:
   with their diode 40 to 62 um away, where the legalizer found no nearer site. The strict check
   finds no macro input over the rule.
 
-Weaknesses known and not yet mended: the ECO's route on the stored wires stopped once at pins
+Weaknesses known and not yet mended: the closing stage takes the nets to route again from the ECO stage's last routing report, which comes from its last round even when an earlier round is kept (on the head's layout round 1 was both); the macro diodes' offsets repeat the halo of `flow/scripts/macros.tcl` (10.08 and 5.04 um) as figures of their own, and `report_macro_diodes` keeps an unused variable, which were left because `flow/scripts/diodes.tcl` is an input of the routing stage and an edit would route the layout again; the ECO's route on the stored wires stopped once at pins
 without access points (DRT-1231) on the fifth pass's ECO with its rebuffer chains removed, which
 is not understood, so the ECO falls back to the guides when that happens (not met on release
 1.2); the preset and clear arcs of the flip-flops are timed by the own check only for the registers
