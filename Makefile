@@ -22,7 +22,7 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 SDC = $(wildcard constraints/*.sdc)
 COMMON = flow/scripts/common.tcl
 
-.PHONY: all synth floorplan place report picture cts route eco close final views signoff handoff ci clean FORCE
+.PHONY: all synth floorplan place report picture cts route eco close antenna final views signoff handoff ci clean FORCE
 all: final views
 
 # content stamps
@@ -45,7 +45,8 @@ $(eval $(call stamp,cts,$(COMMON) $(SDC) flow/scripts/cts.tcl flow/scripts/cts_s
 $(eval $(call stamp,route,$(COMMON) $(FLOW_SDC) flow/scripts/route.tcl flow/scripts/diodes.tcl,$(BUILD_DIR)/4_cts.odb))
 $(eval $(call stamp,eco,$(COMMON) $(SDC) flow/scripts/eco.tcl flow/scripts/stored_wires.tcl flow/scripts/diodes.tcl,$(BUILD_DIR)/5_route.odb))
 $(eval $(call stamp,close,$(COMMON) $(FLOW_SDC) flow/scripts/close.tcl flow/scripts/stored_wires.tcl flow/scripts/diodes.tcl,$(BUILD_DIR)/5_eco.odb))
-$(eval $(call stamp,final,$(COMMON) $(FLOW_SDC) flow/scripts/final.tcl,$(BUILD_DIR)/5_close.odb))
+$(eval $(call stamp,antenna,$(COMMON) $(FLOW_SDC) flow/scripts/antenna.tcl flow/scripts/antenna_pins.py flow/scripts/diodes.tcl flow/scripts/stored_wires.tcl flow/scripts/gds.tcl scripts/antenna_gds.sh scripts/antenna_gds_report.py,$(BUILD_DIR)/5_close.odb))
+$(eval $(call stamp,final,$(COMMON) $(FLOW_SDC) flow/scripts/final.tcl flow/scripts/gds.tcl,$(BUILD_DIR)/5_antenna.odb))
 $(eval $(call stamp,views,$(FLOW_SDC) flow/scripts/views.tcl $(wildcard $(BUILD_DIR)/6_final_*.spef),$(BUILD_DIR)/6_final.odb))
 $(eval $(call stamp,modes,$(TEST_SDC) flow/scripts/views.tcl $(wildcard $(BUILD_DIR)/6_final_*.spef),$(BUILD_DIR)/6_final.odb))
 
@@ -99,6 +100,13 @@ close: $(BUILD_DIR)/5_close.odb
 
 $(BUILD_DIR)/5_close.odb: $(STAMP_DIR)/close.sha256
 	$(OPENROAD) flow/scripts/close.tcl 2>&1 | tee $(LOG_DIR)/5_close.log; exit $${PIPESTATUS[0]}
+
+# the kit's antenna deck in its strict form on the GDS, and a diode beside
+# each gate that it reports
+antenna: $(BUILD_DIR)/5_antenna.odb
+
+$(BUILD_DIR)/5_antenna.odb: $(STAMP_DIR)/antenna.sha256
+	ANTENNA_THREADS=$(NUM_CORES) $(OPENROAD) flow/scripts/antenna.tcl 2>&1 | tee $(LOG_DIR)/5_antenna.log; exit $${PIPESTATUS[0]}
 
 # final database, netlist, GDS and extracted timing
 final: $(BUILD_DIR)/6_final.odb

@@ -64,7 +64,7 @@ made_by() {
     echo "commit $commit, except $(echo $changed | tr " " "\n" | sort -u | paste -s -d " " | sed "s/ /, /g"), which changed since"
   fi
 }
-stages="synth floorplan scan pdn place cts route eco close final"
+stages="synth floorplan scan pdn place cts route eco close antenna final"
 [ -z "$eco" ] || stages="$stages eco_source eco_stage eco_antenna eco_final"
 for stage in $stages ${eco:+eco_}views ${eco:+eco_}modes; do
   [ -f "$stamp_dir/$stage.sha256" ] || fail "no stamp of the $stage stage in $stamp_dir"

@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] gds.tcl]
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-read_db $flow_dir/5_close.odb
+read_db $flow_dir/5_antenna.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_rules
@@ -17,23 +18,7 @@ write_def $flow_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/6_final.v
 
 # GDS
-# the layout tool finds the LEFs named in its technology file relative to the
-# DEF's folder, so the file is written for that folder; a DEF streamed from
-# elsewhere loses its vias with only a warning; pins go on the kit's pin
-# datatype 2, and the cells' and macros' own GDS replace their abstracts
-set technology $flow_dir/6_final.lyt
-exec python3 $flow_home/util/generate_klayout_tech.py \
-  --template $platform_dir/sg13g2.lyt --output $technology \
-  --lef-files $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
-  $platform_dir/lef/$macro_name.lef \
-  --reference-dir $flow_dir --map-files $platform_dir/sg13g2.map >@ stdout 2>@ stderr
-# the kit's macro GDS holds four empty edge cells of its bit array, which the
-# merge would otherwise report as cells without layout
-set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_1P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)}
-exec klayout -zz -rd design_name=shadbush_voq -rd in_def=$flow_dir/6_final.def \
-  -rd in_files=[list $platform_dir/gds/sg13g2_stdcell.gds $platform_dir/gds/$macro_name.gds] \
-  -rd seal_file= -rd out_file=$flow_dir/6_final.gds -rd tech_file=$technology -rd layer_map= \
-  -r $flow_home/util/def2stream.py >@ stdout 2>@ stderr
+write_gds $flow_dir 6_final
 
 # pictures
 set ::env(QT_QPA_PLATFORM) offscreen
