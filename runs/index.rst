@@ -404,7 +404,8 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
    * - :doc:`closing-eco` (release 1.4: the layout of aab8992 with the closing ECO stage, clean
        clone at ffbc446)
      - aab8992
-     - final, signed off
+     - final, passes sign-off; its GDS breaks the kit's antenna rule at six macro inputs
+       (:doc:`macro-diodes`), so not signed off
      - +0.0907 (sign-off's extraction)
      - 0
      - +0.0359 (sign-off, fast)
@@ -424,3 +425,15 @@ tree is measured with ideal clocks and is repaired after it, so it is given but 
      - passes (3 of 3, the kit's extra rules included)
      - 44.2% of the core less macros, 5,619 macro diodes; SIGNOFF PASS in the record run (29
        passed) and the release run (30 passed); ``antenna_gds`` misses (200.64 against 200 at one standard-cell input)
+   * - :doc:`strict-antenna` (the layout of aab8992 by the head's flow with the strict antenna
+       stage, clean clone of ec6e47f)
+     - aab8992
+     - final; sign-off not run
+     - +0.071 (flow's extraction)
+     - 0
+     - +0.037 (flow, fast)
+     - 0
+     - not run
+     - stages through the closing stage as :doc:`macro-diodes`; the strict antenna stage added one
+       diode and its last round found no item over the kit's antenna rule in its strict form;
+       ``make signoff`` not run, so not signed off
