@@ -10,10 +10,16 @@ built, 4,581.12 um by 1,164.24 um with a slot pitch of 557.76 um (see *Shadbush-
 Specification*, section Floorplan). Ports, budgets and protocols are given in *Shadbush-VOQ
 Interface*.
 
-This is revision 2 of the notes, for release 1.4: the RTL of revision 1 (section Revision 1) with
-the mends of the AXI4-Lite slave at a lite reset and of the core reset's clear at the output
-ports, laid out from synthesis and signed off at commit ffbc446 (run record *Closing ECO*). The
-figures and tables below are those of release 1.4's final layout. The tables of outline, pins,
+This is revision 2 of the notes. Its figures and tables are those of release 1.4's final layout:
+the RTL of revision 1 (section Revision 1) with the mends of the AXI4-Lite slave at a lite reset
+and of the core reset's clear at the output ports, laid out from synthesis at commit ffbc446 (run
+record *Closing ECO*). **Release 1.4 is not signed off and must not be taped out.** It passed the
+sign-off command's runs, but its GDS breaks the kit's antenna rule, counted in its strict form, at
+six macro inputs on Metal3 (ratios 221 to 249 against 200), which that command does not read. No
+layout of this RTL is signed off yet. Its pins, their order, the outline, the layers, the supply
+pads, the clocks and the port budgets are fixed by the specification and the interface, and the
+tables that come from the layout (wire by layer, pad currents, clock arrival and port slack) will
+change with the next layout. The tables of outline, pins,
 layers, supply pads, clock arrival and port timing are written by
 ``scripts/integration_tables.py`` (with ``scripts/integration_tables.tcl`` for the timing) from
 the final database and the sign-off run of the same layout. ``make handoff`` writes them again
