@@ -76,7 +76,7 @@ hold for the head's RTL, which is unchanged since release 1.4.
 
 | release | what it is | commit | sign-off | state |
 |---|---|---|---|---|
-| none | the head's RTL (aab8992) laid out by the head's flow, with the strict antenna stage | ec6e47f | `make signoff` not finished | not signed off |
+| not released | the head's RTL (aab8992) laid out by the head's flow, with the strict antenna stage | ec6e47f | `make signoff` not run | not signed off |
 | not released | the same RTL with a diode at every macro input and macro-driven gate, without the strict antenna stage | b2631d2 | record and release runs pass; `antenna_gds` misses | not signed off: two gates at 200.64 against 200 on Metal2 |
 | 1.4 | the same RTL, laid out without the macro diodes and the strict antenna stage | ffbc446 | record and release runs pass, own checks of that time pass | its GDS breaks the kit's antenna rule at six macro inputs on Metal3 (221 to 249 against 200), which neither sign-off nor those checks read; not for tape-out |
 | 1.3 | release 1.2's layout with OUTPUT_DISABLE added in metal alone | Makefile of 1ec058b | record run passes; release run not made | carries the two reset faults below; the strict antenna check was never run on it |
@@ -117,7 +117,7 @@ Open:
 - No layout is signed off. `antenna_gds` stands in `signoff/pending` with the figures of the
   layout of b2631d2 (two gates of `g_input[0].u_ingress.beat_data[8]`'s D input at 200.64
   against 200 on Metal2). On the layout of the head's flow (clean clone of ec6e47f) the
-  strict antenna stage's last round its round 1 found no item over the rule in 31 categoriesB, but `make signoff`, which runs the check on the
+  strict antenna stage's last round found no item in 31 categories on the GDS of its database, but `make signoff`, which runs the check on the
   final GDS beside the sign-off command, was not run on it.
 - The integration notes (doc/integration.rst) and the hand-off set are release 1.4's, whose GDS
   breaks the kit's antenna rule at six macro inputs; the notes say so, and `make handoff` was not
@@ -128,12 +128,6 @@ Open:
 - 28 macro inputs have no diode within 40 um on the layout of b2631d2. They are A_DIN, A_BM and
   their BIST twins of one bit (four pins within 11 um), whose diodes the legalizer put 40 to 62
   um away. The strict check finds no macro input over the rule there.
-- Release 1.3's release run (`--release` of its configuration) was not made.
-- Sign-off's release run leaves out the kit's extra DRC rules at this size (the record run runs
-  them), and no run checks density.
-- 28 macro inputs have no diode within 40 um. They are A_DIN, A_BM and their BIST twins of one
-  bit (four pins within 11 um), whose diodes the legalizer put 40 to 62 um away. The strict check
-  finds no macro input over the rule.
 
 Weaknesses known and not mended:
 
