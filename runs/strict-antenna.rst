@@ -39,7 +39,7 @@ signed off.
 The layout
 ==========
 
-``make`` in a clean clone of commit ec6e47f, on 8 threads, from synthesis, 00:05 to 06:06 on the machine's clock through the final stage (the views followed). A CI run of
+``make`` in a clean clone of commit ec6e47f, on 8 threads, from synthesis, 00:05 to 06:06 on the machine's clock through the final stage and to 06:10 with the views. A CI run of
 commit 3097478 shared the machine from 00:06 to 00:53. The flow's inputs at ec6e47f are those
 of b2631d2 through the closing stage, and each stage up to it gave the figures of record
 :doc:`macro-diodes` again:
@@ -111,7 +111,7 @@ Own checks
 No own check was run on this final layout. The strict antenna stage ran
 ``scripts/antenna_gds.sh`` (the own check ``antenna_gds``) on the GDS of its own database in each
 round, as above; the final stage writes the GDS again from that database. A run of the check on
-``6_final.gds`` was started beside the views and had not ended when these records were written.
+``6_final.gds`` was started beside the views and stopped before it ended, with no result.
 
 Sign-off
 ========
