@@ -202,8 +202,7 @@ legal, every supply pin connected), the early sign-off on the placed database, t
 rule check, the scan, reset and spare-cell checks, each own check with its bad cases, and the bad
 RTL copies that named assertions must stop (`make assertion-cases`). The strict antenna check of
 the GDS runs in the strict antenna stage and in `make signoff`, since CI builds no GDS. CI with an empty HOME (`env -i ... HOME=/nonexistent bash .ci/run` in a clean clone) passed at
-commit 3097478, in 2,776 s beside a layout run; the commits after it change only documents, run
-records and `signoff/pending`.
+commit e9d2e75 in 2,117 s; the commit after it changes only this file and a run record.
 
 `make` builds every stage into `build/flow` (`synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `close`, `antenna`, `final`, `views`), rerunning a stage only when the content of its
